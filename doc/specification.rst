@@ -327,8 +327,9 @@ that stamp. Every field that a later tile stage needs travels with the stamp.
 5. Sample Tile
 ==============
 
-Each tile evaluates one stamp per clock with a latency of seven clocks, from
-its input registers to its output register, while it is not stalled.
+Each tile evaluates one stamp per clock while it is not stalled. It has seven
+register stages, counting its input and output registers, so a stamp captured
+from the pins at edge E appears on the outputs after edge E+6.
 
 5.1 Sample distances
 --------------------
@@ -405,8 +406,12 @@ written once.
 -------------------------
 
 The threshold leaves room for every word that can still be written after the
-compare fires, that one included. Its value and derivation are given with the
-coverage FIFO's design in section 7.4.
+compare fires, that one included. The compare on the occupancy after edge c
+is registered by the stall copies at c+1. The tiles still advance at c+1 and
+hold from c+2, so four more words can be written, at edges c+1 to c+4: the
+word in the assembly register, the word in the return stage, and the tile
+output words loaded at c and at c+1. The threshold is therefore
+128 - 4 = 124, and the stall is set while the occupancy is 124 or more.
 
 7.3 Setup flow control
 ----------------------

@@ -1,0 +1,156 @@
+// ============================================================================
+// rast_out_queue.sv
+// Registered coverage output queue with read credits
+// ============================================================================
+
+module rast_out_queue
+  import rast_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        rst_n_pin,
+  input  logic                        scan_en,
+
+  input  logic                        read_request,
+  output logic                        read_issue,
+  input  logic                        read_valid,
+  input  logic [COV_WORD_W-1:0]       read_data,
+
+  output logic [TILES*COVERAGE_W-1:0] cov_pixel,
+  output logic [TILES*ORIGIN_W-1:0]   cov_origin,
+  output logic [TILES-1:0]            cov_mask,
+  output logic [LINE_ID_W-1:0]        cov_line_id,
+  output logic                        cov_last,
+  output logic                        cov_valid,
+  input  logic                        cov_ready
+);
+
+  localparam int PIXEL_LSB   = 0;
+  localparam int ORIGIN_LSB  = PIXEL_LSB + TILES * COVERAGE_W;
+  localparam int MASK_LSB    = ORIGIN_LSB + TILES * ORIGIN_W;
+  localparam int LINE_ID_LSB = MASK_LSB + TILES;
+  localparam int LAST_BIT    = LINE_ID_LSB + LINE_ID_W;
+
+  // A read issued in cycle k reaches a buffer place at edge k+3 and moves to
+  // the head register at k+4 at the earliest, so four buffer places keep one
+  // read per clock going. With the head register the queue has five places.
+  localparam int PLACES      = 4;
+  localparam int PLACE_W     = 2;
+  localparam int POINTER_W   = PLACE_W + 1;
+
+  // ==========================================================================
+  // Read credits
+  // ==========================================================================
+
+  logic [POINTER_W-1:0] issue_count_q;
+  logic [POINTER_W-1:0] buffer_write_pointer_q;
+  logic [POINTER_W-1:0] buffer_read_pointer_q;
+  logic [POINTER_W-1:0] places_claimed;
+  logic [POINTER_W-1:0] places_filled;
+  logic                 buffer_not_empty;
+
+  // Reads in flight and words in the buffer, from registers only
+  assign places_claimed   = issue_count_q - buffer_read_pointer_q;
+  assign places_filled    = buffer_write_pointer_q - buffer_read_pointer_q;
+  assign buffer_not_empty = places_filled != '0;
+  assign read_issue       = read_request && places_claimed != POINTER_W'(PLACES);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_count_q          <= '0;
+      buffer_write_pointer_q <= '0;
+    end else begin
+      issue_count_q          <= issue_count_q + POINTER_W'(read_issue);
+      buffer_write_pointer_q <= buffer_write_pointer_q + POINTER_W'(read_valid);
+    end
+  end
+
+  // ==========================================================================
+  // Buffer places
+  // ==========================================================================
+
+  logic [COV_WORD_W-1:0] place_word [PLACES];
+
+  for (genvar place = 0; place < PLACES; place++) begin : gen_place
+    logic place_enable;
+    logic place_clk;
+
+    assign place_enable = read_valid && buffer_write_pointer_q[PLACE_W-1:0] == PLACE_W'(place);
+
+    rast_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (place_enable),
+      .test_enable (scan_en),
+      .gated_clk   (place_clk)
+    );
+
+    logic [COV_WORD_W-1:0] word_q;
+
+    always_ff @(posedge place_clk) begin
+      word_q <= read_data;
+    end
+
+    assign place_word[place] = word_q;
+  end
+
+  // ==========================================================================
+  // Head register
+  // ==========================================================================
+
+  // cov_ready reaches only this gate enable. The gate is forced open during
+  // the core reset so that the queue clears while cov_ready is held low.
+  logic                  head_enable;
+  logic                  head_clk;
+  logic                  head_valid_q;
+  logic [COV_WORD_W-1:0] head_word_q;
+
+  assign head_enable = cov_ready || !head_valid_q || !rst_n;
+
+  rast_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_enable),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (!rst_n) begin
+      head_valid_q          <= 1'b0;
+      buffer_read_pointer_q <= '0;
+    end else begin
+      head_valid_q          <= buffer_not_empty;
+      buffer_read_pointer_q <= buffer_read_pointer_q + POINTER_W'(buffer_not_empty);
+    end
+  end
+
+  always_ff @(posedge head_clk) begin
+    head_word_q <= place_word[buffer_read_pointer_q[PLACE_W-1:0]];
+  end
+
+  // ==========================================================================
+  // Coverage port
+  // ==========================================================================
+
+  assign cov_pixel   = head_word_q[PIXEL_LSB +: TILES*COVERAGE_W];
+  assign cov_origin  = head_word_q[ORIGIN_LSB +: TILES*ORIGIN_W];
+  assign cov_mask    = head_word_q[MASK_LSB +: TILES];
+  assign cov_line_id = head_word_q[LINE_ID_LSB +: LINE_ID_W];
+  assign cov_last    = head_word_q[LAST_BIT];
+  assign cov_valid   = head_valid_q && rst_n_pin;
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  // The FIFO must be read in every cycle in which it holds a word and
+  // cov_ready was high in the cycle before.
+  always_ff @(posedge clk) begin
+    if (rst_n && $past(rst_n)) begin
+      assert (!(read_valid && places_filled == POINTER_W'(PLACES)))
+        else $error("output queue overflow");
+      assert (!(read_request && $past(cov_ready) && !read_issue))
+        else $error("coverage FIFO not read after a cycle with cov_ready high");
+    end
+  end
+
+endmodule
