@@ -172,6 +172,12 @@ sides (31 eighth-pixel steps beyond the half-width plus one). In units of
 
 Rx is at least sqrt(2) R, so the walk range covers every stamp column that
 the region's rectangle reaches. Columns off the viewport are never walked.
+When ``empty`` is set, the fields ``col_first`` to ``axial`` of the line
+record are not used and their values are undefined.
+
+Note that the walk range is clipped along the major axis only. A line that
+runs just outside the viewport along the major axis walks its columns, finds
+no row on screen and costs one clock for every three columns.
 
 3.5 Band half-extent
 --------------------
@@ -366,7 +372,11 @@ With W[i] the profile weight i::
     coverage(p) = min(floor((w(4p) + w(4p+1) + w(4p+2) + w(4p+3) + 2) / 4), 255)
 
 The product is a radix-4 Booth multiplication of two u0.8 values, rounded
-half up to u0.8. px_coverage bits [8p+7:8p] hold pixel p.
+half up to u0.8. px_coverage bits [8p+7:8p] hold pixel p. Note that the
+largest weight is 254, so a fully covered pixel reads 254 and the saturation
+never acts. A profile should end with W[31] = 0, because samples beyond R
+inside the walked band otherwise receive coverage that stamps outside the
+band do not.
 
 6. Coverage Word
 ================
