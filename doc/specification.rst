@@ -303,8 +303,9 @@ stamp::
     last = col > col_last
 
 A beat is issued as a coverage word when it holds at least one stamp or when
-``last`` is set. A beat with no stamp and ``last`` clear is dropped, and costs
-one clock. A line with ``empty`` set gives one word with no stamp and the last
+``last`` is set. A beat with no stamp and ``last`` clear is dropped. The
+walker generates one column a clock, so a run of columns with no stamp costs
+one clock for each column. This affects timing only, never a word. A line with ``empty`` set gives one word with no stamp and the last
 flag. So does a line whose columns hold no stamp at all.
 
 The stamp mask has bit k set when slot k holds a stamp, so it always has the
@@ -321,7 +322,7 @@ For a stamp at column c and row r, the walker sends tile k::
 The negation is applied to the 2^-26 value before the floor. The stamp origin
 in screen axes is (x, y) = (c, r) when ``swap`` is clear and (r, c) when it is
 set. A slot with no stamp has st_valid low, origin 0 and coverage 0 in the
-word.
+word. Its st_perp and st_axial are undefined.
 
 4.5 Operands
 ------------
