@@ -125,7 +125,8 @@ y1 * 2^-24 * 2^-t.
    lo = 2 + (i - 64)/32, hi = lo + 1/32 for i >= 64. With
    y0 = 1 / sqrt((lo + hi) / 2) in double precision, the entry holds
    ``A = round(1.5 * y0 * 2^24)`` (u1.24) and
-   ``B = round(0.5 * y0^3 * 2^26)`` (u0.26), rounded half away from zero.
+   ``B = round(0.5 * y0^3 * 2^26)`` (u0.26, below 2^25 in every entry),
+   rounded half away from zero.
    The table is generated from this rule and committed with its generator.
 3. Newton step. ``y1 = A - floor(Mn * B / 2^28)``. This is one Newton step
    y1 = y0 (3 - M y0^2) / 2 written with the two table values.
@@ -216,16 +217,20 @@ The perpendicular distance and the axial coordinate at the stamp origin
     perp  = floor(((2^9 * row_est - m0) * unit_major - (X - M0) * unit_minor) / 2^8)
     axial = floor(((X - M0) * unit_major + (2^9 * row_est - m0) * unit_minor) / 2^8)
 
-Three correction steps follow. Each step applies the first case that holds::
+The line record holds the unique row for which -2 unit_major < perp <= 0,
+with its perp and axial. The estimate is only a starting row, and the model
+reaches the result by three correction steps. Each step applies the first
+case that holds::
 
     perp > 0:                 row -= 1, perp -= 2 unit_major, axial -= 2 unit_minor
     perp <= -2 unit_major:    row += 1, perp += 2 unit_major, axial += 2 unit_minor
 
 Here 2 unit_major means 2 * unit_major in the same units (a shift). After the
 third step, -2 unit_major < perp <= 0 holds for every line that the input
-format allows (verified by the model tests, which also show that at most one
-step changes anything). The result is ``row_centre``, ``perp`` and ``axial``
-of the line record.
+format allows (checked by the model tests on 60,000 extreme lines, of which
+none needed more than one step). The result is ``row_centre``, ``perp`` and
+``axial`` of the line record. An implementation may start one row off the
+estimate, as long as its steps reach the same row.
 
 Note that perp is measured in major and minor axes. When ``swap`` is set the
 screen perpendicular distance is -perp (3.3 maps the unit vector and 4.4 the
@@ -236,7 +241,10 @@ distances).
 
 Setup reads the line's profile from the profile store once, at its last
 stages, and the 256-bit row travels with the line record. Weight i of a
-profile is bits [8i+7:8i] of the row, a u0.8 value.
+profile is bits [8i+7:8i] of the row, a u0.8 value. The macro output is
+captured into a hold register in the clock after every read, so a read's data
+is never pending for more than one clock and a waiting commit cannot block a
+held pipeline.
 
 3.9 Operands for the tiles
 --------------------------
@@ -429,7 +437,7 @@ output words loaded at c and at c+1. The threshold is therefore
 
 The setup pipeline advances as a whole. It holds when its last stage has a
 line and the setup queue is full, and for one clock when a profile commit
-takes the profile store's port (8.3). The primitive FIFO feeds setup, and
+takes the profile store's port (8.3), which costs at most two clocks. The primitive FIFO feeds setup, and
 ``prim_ready`` is low while the FIFO and the input register cannot take
 another line.
 
