@@ -475,8 +475,12 @@ Address    Name         Access  Content
 Byte b of staging word k holds weight 4k + b of the profile. Writes to the
 staging words honour ``axi_wstrb``. A write to ``COMMIT`` stores the eight
 staging words into the profile named by bits 5:0 of the written data (byte 0
-must be strobed), and reads of ``COMMIT`` return the index of the last
-commit. Any other address gives SLVERR, and a write to it changes nothing.
+must be strobed, or the write does nothing), and reads of ``COMMIT`` return
+the index of the last commit in bits 5:0, which is undefined before the first
+commit. Writes to ``ID`` and ``STATUS`` are answered OKAY and change nothing.
+Reserved bits read 0. Any other address, an unaligned one included, gives
+SLVERR, and a write to it changes nothing. ``STATUS`` bit 0 clears at the
+edge where the commit's B response becomes valid.
 
 8.2 Transactions
 ----------------
@@ -497,7 +501,10 @@ new profile, and the commit's B response follows the store write. The commit
 passes from the AXI4-Lite domain to the core by a four-phase request and
 acknowledge handshake. The core records the number of lines accepted so far,
 waits until setup has read the profile for all of them, and then writes the
-row in a clock in which setup does not read. While the request is high, the
+row in a clock in which setup does not read. The count is kept modulo 256,
+which holds because at most 146 lines can lie between the ``prim_`` handshake
+and the profile read (128 in the FIFO and 18 in the input register and setup
+stages). While the request is high, the
 staging words cannot change, because the slave accepts no write.
 
 9. Resets
@@ -523,7 +530,11 @@ alone, the AXI4-Lite port stays available and a commit written then is
 applied after the core leaves reset, its B response waiting for that. A reset
 of the AXI4-Lite domain alone leaves the handshake consistent: a commit whose
 B response has not been given is either applied whole or not at all, and never
-twice. The staging words and the profile store are not reset.
+twice. A core reset that clears the acknowledge before the AXI4-Lite side has
+seen it makes the core write the same row again with the same data, which is
+not visible at the ports. The staging words and the profile store are not
+reset. A primitive offered in the first clock after ``rst_n`` rises is
+accepted one clock later, because ``prim_ready`` is a register.
 
 10. Accuracy
 ============
