@@ -1,0 +1,190 @@
+==============================
+Helenor-RAST Verification Plan
+==============================
+
+1. Testbench
+============
+
+The top-level testbench ``rast_tb`` (``tb/rast_tb.sv``) holds one instance of
+``rast`` as ``dut`` and drives it only through its ports. It is written from
+the specification and takes every expected result from the reference model.
+Stimulus and expected coverage words are generated offline by
+``tb/gen_vectors.py`` and read with ``$readmemh`` from ``tests/cases/bench``.
+The bench writes no file, uses no DPI and overrides no parameter.
+
+``clk`` takes its period from ``+period_ns``. ``aclk`` toggles on every rising
+edge of ``clk``, so it runs at twice the period and its rising edges coincide
+with every other rising ``clk`` edge. Both resets are driven synchronously,
+``rst_n`` for at least 8 ``clk`` cycles and ``aresetn`` for at least 4
+``aclk`` cycles. Inputs change on the falling edge of ``clk`` and outputs are
+sampled on the rising edge. ``scan_en`` and ``scan_in`` are held at 0.
+
+A monitor follows every handshake at the ports. Each accepted primitive joins
+a queue together with the profile versions that it may use, and every
+coverage word is compared, bit for bit, with the next expected word of the
+line at the head of that queue. A run passes when its last line is
+``BENCH PASS``. Every failure prints ``BENCH FAIL`` with the run, the ``clk``
+cycle and, for a word, the expected and the seen fields. A watchdog ends a run
+after 25,000 ``clk`` cycles, and a run also fails when no word leaves for 6,000
+cycles while lines are outstanding and ``cov_ready`` is high.
+
+2. Vectors
+==========
+
+The generator writes four files for each run. Every file starts with a
+comment line that names the generator, and the files are committed with it.
+
+===================  ====  ====================================================
+File                 Bits  Entry
+===================  ====  ====================================================
+``RUN.lines.hex``    176   Primitive record, first word variant, first profile
+                           version, number of versions, group, present flag
+``RUN.variants.hex``  32   First word and word count of one line at one
+                           profile version
+``RUN.words.hex``    471   Coverage word as ``{cov_pixel, cov_origin,
+                           cov_mask, cov_line_id, cov_last}``
+``RUN.commits.hex``  288   Profile row, profile index, version, group,
+                           present flag
+===================  ====  ====================================================
+
+A profile version is the content of one profile after a given commit of the
+run. Lines are sent in groups, and the bench issues the commits of a group at
+the point that its run defines. Where a line can meet a commit, the generator
+writes its words for each profile version that it may see.
+
+``python3 tb/gen_vectors.py`` rewrites every run, and ``python3
+tb/gen_vectors.py RUN`` rewrites one. The output is the same on every call.
+
+3. Profile Selection
+====================
+
+The bench assigns each accepted line the profile versions it may use, by the
+rule of section 8.3 of the specification. A commit's handshake is the
+``aclk`` edge at which the later of AW and W is taken. A line accepted at that
+edge or earlier uses the old row, and a line accepted at a later ``clk`` edge
+uses the new row.
+
+A commit whose B response has not been given when ``aresetn`` is asserted may
+have been applied whole or not at all. The lines of that profile accepted
+after its handshake may then use either row. Once the words of such a line
+show which row it used, every later line of that profile must use that row or
+a newer one. A row that no commit wrote, a mixture of the old and the new
+staging words, and a return to an older row all fail.
+
+After a core reset, the words of the lines accepted before it must form a
+prefix of their expected words, and every later word must belong to a line
+accepted after the reset.
+
+4. Port-Level Checks
+====================
+
+The monitor applies the following checks in every run, from the first edge
+of the power-on reset.
+
+=========================================  ====================================
+Check                                      Rule
+=========================================  ====================================
+Core reset                                 ``prim_ready`` and ``cov_valid`` are
+                                           low at every edge with ``rst_n``
+                                           low, the first one included
+AXI4-Lite reset                            ``axi_awready``, ``axi_wready``,
+                                           ``axi_arready``, ``axi_bvalid`` and
+                                           ``axi_rvalid`` are low at every edge
+                                           with ``aresetn`` low
+Known outputs                              No control output is unknown after
+                                           reset
+Coverage word                              Every word is bit-exact and in
+                                           order, none lost, none repeated
+Coverage hold                              ``cov_valid`` stays high with a
+                                           stable payload until ``cov_ready``
+B and R hold                               ``axi_bvalid`` and ``axi_rvalid``
+                                           stay high with a stable payload
+                                           until their handshake
+Write ordering                             B only after AW and W were both
+                                           taken. No second AW or W before the
+                                           B response is accepted
+Read ordering                              One read at a time. R no earlier
+                                           than the edge after AR
+Register read                              Value as before every write that
+                                           completes at the AR edge or later.
+                                           Either value while a write to the
+                                           same register waits for its B
+Responses                                  OKAY for mapped registers, SLVERR
+                                           for other addresses, which a write
+                                           does not change
+Commit in core reset                       The B response of a commit written
+                                           during a core reset waits for the
+                                           end of that reset. ``STATUS`` bit 0
+                                           reads 1 from two ``aclk`` cycles
+                                           after its handshake to that end
+``STATUS`` idle                            Reads 0 when no commit is
+                                           outstanding
+=========================================  ====================================
+
+5. Runs
+=======
+
+The bench has eleven runs, each named by its ``+test`` plusarg. The following
+table gives the stimulus of each and what it checks beyond the port-level
+checks.
+
+===================  ==========================================================
+Run                  Stimulus and checks
+===================  ==========================================================
+``workload``         CAD lines inside the viewport, log-uniform lengths of 4 to
+                     512 pixels, half-widths 0.5 to 8, every angle, six
+                     falloff profiles, back to back with ``cov_ready`` high.
+                     Prints ``FIGURE stamps_per_clock``
+``backpressure``     Mixed lines with ``cov_ready`` low on a random 30% of
+                     cycles. Prints ``FIGURE ready_low_pct``
+``clipped``          Lines along and across each viewport edge and corner,
+                     endpoints far off screen and at the format's extremes,
+                     lines entirely off screen, zero length, half-width 0 and
+                     maximum, (100, 1) to (400, 1) at half-width 0.5 and the
+                     same line at y = -3
+``one_beat``         One-word lines back to back, with stamps near a corner or
+                     off screen, six profiles and varied half-widths, with
+                     ``cov_ready`` high and then low half of the time
+``profile_race``     Eight commits to one profile while lines of that profile
+                     are sent, with ``cov_ready`` high, random and held low.
+                     At least one line must meet a commit's handshake edge
+``axi``              Every register, all strobe patterns, ten unmapped
+                     addresses, writes to read-only registers, AW before W and
+                     W before AW, delayed BREADY and RREADY, reads at the edge
+                     of a write to the same register (at least one must occur),
+                     reads while a B waits, a second write offered while a B
+                     waits, and a commit checked by the lines after it
+``core_reset``       ``rst_n`` for 8 cycles in mid-traffic with a line offered
+                     at its first edge and in the first cycle after it, a reset
+                     with ``cov_ready`` low from before until after it, and a
+                     reset during a stall of 500 cycles with the coverage FIFO
+                     full. AXI4-Lite reads during each reset
+``axi_reset``        ``aresetn`` for 4 cycles during register traffic with
+                     lines running, an access in the first cycle after it, then
+                     a commit waiting behind queued lines cut off by
+                     ``aresetn``, partial staging writes and a commit to
+                     another profile. The lines after show which rows were used
+``both_resets``      Both resets together from three random states of lines,
+                     backpressure and register traffic, then at each of 28
+                     ``clk`` cycles from a commit's handshake, past its B
+                     response
+``fifo_full``        320 lines with ``cov_ready`` low until ``prim_ready`` is
+                     low, which must follow at least 128 accepted lines, then
+                     stalls of 100 to 400 cycles on medium lines
+``commit_in_reset``  A commit written during a core reset of 200 cycles with
+                     lines offered through it, a commit waiting behind queued
+                     lines when a core reset comes, and commits taken up to 4
+                     cycles before the end of a core reset or written up to 3
+                     cycles after it
+===================  ==========================================================
+
+6. Figures
+==========
+
+The workload run prints ``FIGURE stamps_per_clock``, the number of set mask
+bits divided by the ``clk`` cycles from the first to the last coverage word,
+and the times of those words as ``FIGURE workload_start_ns`` and
+``FIGURE workload_end_ns``. The backpressure run prints
+``FIGURE ready_low_pct``, the share of ``clk`` cycles with ``cov_ready`` low
+from the start of its traffic to its last word. Every run prints
+``FIGURE cycles`` with the ``clk`` cycles it ran.
