@@ -383,7 +383,7 @@ With W[i] the profile weight i::
 The product is a radix-4 Booth multiplication of two u0.8 values, rounded
 half up to u0.8. px_coverage bits [8p+7:8p] hold pixel p. Note that the
 largest weight is 254, so a fully covered pixel reads 254 and the saturation
-never acts. A profile should end with W[31] = 0, because samples beyond R
+never acts. The tile therefore has no saturation logic. A profile should end with W[31] = 0, because samples beyond R
 inside the walked band otherwise receive coverage that stamps outside the
 band do not.
 
@@ -431,6 +431,11 @@ hold from c+2, so four more words can be written, at edges c+1 to c+4: the
 word in the assembly register, the word in the return stage, and the tile
 output words loaded at c and at c+1. The threshold is therefore
 128 - 4 = 124, and the stall is set while the occupancy is 124 or more.
+
+The tile registers its reset at the pin, one clock after the top's core
+reset register, and takes no stamp in the first clock after its own reset
+ends. No stamp can reach it then, because the first stamp after a reset
+passes the primitive FIFO and the seventeen setup stages first.
 
 7.3 Setup flow control
 ----------------------
