@@ -117,13 +117,19 @@ module rast_collector
   // Checks
   // ==========================================================================
 
+  // Unreset copies of the last edge, because Icarus has no $past
+  logic rst_n_last_q;
+  logic stall_last_q;
+
   always_ff @(posedge clk) begin
-    if (rst_n && $past(rst_n)) begin
-      assert (!(take && $past(stall)))
+    if (rst_n && rst_n_last_q) begin
+      assert (!(take && stall_last_q))
         else $error("collector took a tile word that was held at the last edge");
       assert (px_valid == (sb_valid ? sb_mask : '0))
         else $error("tile outputs and sideband out of step: px_valid %b, mask %b", px_valid, sb_mask);
     end
+    rst_n_last_q <= rst_n;
+    stall_last_q <= stall;
   end
 
 endmodule

@@ -142,15 +142,21 @@ module rast_out_queue
   // Checks
   // ==========================================================================
 
+  // Unreset copies of the last edge, because Icarus has no $past
+  logic rst_n_last_q;
+  logic cov_ready_last_q;
+
   // The FIFO must be read in every cycle in which it holds a word and
   // cov_ready was high in the cycle before.
   always_ff @(posedge clk) begin
-    if (rst_n && $past(rst_n)) begin
+    if (rst_n && rst_n_last_q) begin
       assert (!(read_valid && places_filled == POINTER_W'(PLACES)))
         else $error("output queue overflow");
-      assert (!(read_request && $past(cov_ready) && !read_issue))
+      assert (!(read_request && cov_ready_last_q && !read_issue))
         else $error("coverage FIFO not read after a cycle with cov_ready high");
     end
+    rst_n_last_q     <= rst_n;
+    cov_ready_last_q <= cov_ready;
   end
 
 endmodule
