@@ -1,0 +1,53 @@
+# ============================================================================
+# load.tcl
+# Session setup shared by the OpenROAD stages
+# ============================================================================
+
+set design $::env(DESIGN)
+set out    $::env(OUT)
+source flow/kit.tcl
+foreach file [lsort [glob flow/settings/$design/*.tcl]] {
+  source $file
+}
+set_thread_count $::env(THREADS)
+suppress_message STA 1212
+suppress_message ORD 2011
+
+# The top sees each tile through the views of the tile's own run
+set tile_lef     build/rast_tile/rast_tile.lef
+set tile_liberty build/rast_tile/rast_tile_ss.lib
+
+proc read_timing_views {} {
+  global design sram_libs tile_liberty
+  foreach file [kit_liberty SS] {
+    read_liberty $file
+  }
+  if {$design eq "rast"} {
+    foreach file $sram_libs {
+      read_liberty $file
+    }
+    read_liberty $tile_liberty
+  }
+}
+
+proc read_constraints {} {
+  global design platform_dir min_routing_layer max_routing_layer
+  set ::scan_en_free 1
+  read_sdc constraints/$design.func.sdc
+  source $platform_dir/setRC.tcl
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer
+  set_routing_layers -clock $min_routing_layer-$max_routing_layer
+}
+
+proc load_checkpoint {name} {
+  global out
+  read_timing_views
+  read_db $out/$name.odb
+  read_constraints
+}
+
+proc write_checkpoint {name} {
+  global out
+  write_db $out/$name.odb.tmp
+  file rename -force $out/$name.odb.tmp $out/$name.odb
+}

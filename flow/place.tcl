@@ -1,0 +1,30 @@
+# ============================================================================
+# place.tcl
+# Repair, detailed placement and placed timing
+# ============================================================================
+
+source flow/load.tcl
+load_checkpoint global
+set_dont_use $dont_use_cells
+
+# ============================================================================
+# Electrical and setup repair
+# ============================================================================
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0 -skip_last_gasp
+
+# ============================================================================
+# Detailed placement
+# ============================================================================
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+write_checkpoint placed
+write_def $out/placed.def
+set stage placed
+source flow/reports.tcl

@@ -1,0 +1,33 @@
+# ============================================================================
+# rast_pdn.tcl
+# Top mesh on M7 to M9 and macro connections
+# ============================================================================
+
+# ============================================================================
+# Upper mesh
+# ============================================================================
+
+# M7 straps reach down to the strip's M6 and to every tile's M6 pins. M8 and
+# M9 carry the mesh from the bumps above the die.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 4.0
+
+# Default via arrays here break the kit's cut spacing, so the cut pitch is set
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ============================================================================
+# Macro grids
+# ============================================================================
+
+# SRAM supply pins run on M4 and are met by the M5 straps above them
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_macros \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid sram -layers {M4 M5}
+
+# Tile supply pins run on M6 and are met by the M7 straps
+define_pdn_grid -name tile -voltage_domains CORE -macro -cells rast_tile \
+  -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078

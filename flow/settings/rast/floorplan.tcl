@@ -1,0 +1,30 @@
+# ============================================================================
+# floorplan.tcl
+# Top floorplan settings
+# ============================================================================
+
+# Outline
+set die_aspect             2.4
+set core_margin            2.16
+set strip_height_min       52.0
+set strip_utilization_max  0.55
+set tile_row_gap           10.0
+set tile_channel           6.0
+
+# Pins, as fractions of the die width (south) and height (west)
+set pin_layer_south        M5
+set pin_layer_west         M6
+set south_spans            {cov 0.06 0.44 clock 0.495 0.505 prim 0.70 0.80}
+set west_spans             {axi 0.03 0.30 scan 0.36 0.96}
+
+# Macros, spans as fractions of the core width
+set macro_halo             2.0
+set coverage_fifo_pattern  *u_cov_fifo*
+set primitive_fifo_pattern *u_prim_fifo*
+set coverage_fifo_span     {0.06 0.44}
+set macro_channel          10.0
+set profile_channel        16.0
+
+# Routing
+set min_routing_layer      M2
+set max_routing_layer      M7

@@ -1,0 +1,11 @@
+# ============================================================================
+# synth.tcl
+# Sample tile synthesis settings
+# ============================================================================
+
+set clock_period           909.09
+set synth_blackboxes       {}
+set synth_keep_modules     {rast_booth_mul}
+set synth_abc_script       speed
+set synth_abc_flavours     {LVT}
+set synth_booth            1

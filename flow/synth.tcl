@@ -1,0 +1,90 @@
+# ============================================================================
+# synth.tcl
+# Yosys synthesis of one level
+# ============================================================================
+
+yosys -import
+
+set design $::env(DESIGN)
+set out    $::env(OUT)
+source flow/kit.tcl
+source flow/settings/$design/synth.tcl
+
+# ============================================================================
+# Libraries and RTL
+# ============================================================================
+
+set liberty_files [concat [kit_liberty SS] $sram_libs]
+foreach file $liberty_files {
+  read_liberty -overwrite -setattr liberty_cell -lib $file
+}
+
+set slang_args [list -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $design]
+foreach module $synth_blackboxes {
+  lappend slang_args --blackboxed-module $module
+}
+read_slang {*}$slang_args {*}$::env(RTL_FILES) flow/synth_clock_gate.sv
+hierarchy -check -top $design
+
+# ============================================================================
+# Coarse synthesis, keeping the multipliers apart
+# ============================================================================
+
+set synth_args [list -top $design -extra-map +/choices/kogge-stone.v]
+if {$synth_booth} {
+  lappend synth_args -booth
+}
+
+synth -run :fine {*}$synth_args
+foreach module $synth_keep_modules {
+  setattr -mod -set keep_hierarchy 1 $module*
+}
+synth -flatten -run coarse:fine {*}$synth_args
+synth -run fine:check -noabc {*}$synth_args
+opt -purge
+
+# Flops take the names of the registers that they drive
+rename -wire -suffix _reg t:$_*DFF*
+
+# ============================================================================
+# Technology mapping
+# ============================================================================
+
+set dont_use_args {}
+foreach pattern $dont_use_cells {
+  lappend dont_use_args -dont_use $pattern
+}
+set flop_liberty [lsearch -inline -glob [kit_liberty SS] *SEQ_[lindex $vt_flavours 0]_*]
+dfflibmap -liberty $flop_liberty {*}$dont_use_args
+opt
+
+set constraint_file $out/abc.constr
+set handle [open $constraint_file w]
+puts $handle "set_driving_cell $buffer_cell"
+puts $handle "set_load 3.898"
+close $handle
+
+set liberty_args {}
+foreach file [kit_liberty SS $synth_abc_flavours] {
+  lappend liberty_args -liberty $file
+}
+abc -script $::env(FLOW_HOME)/scripts/abc_$synth_abc_script.script \
+  {*}$liberty_args {*}$dont_use_args -constr $constraint_file -D $clock_period
+
+setundef -zero
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell $tie_hi_cell H -locell $tie_lo_cell L
+insbuf -buf $buffer_cell A Y
+
+# ============================================================================
+# Checks, reports and netlist
+# ============================================================================
+
+check -assert -mapped
+set stat_args {}
+foreach file [kit_liberty SS] {
+  lappend stat_args -liberty $file
+}
+tee -q -o $out/synth_stat.txt stat {*}$stat_args
+write_verilog -noattr -noexpr -nohex -nodec $out/synth.v
