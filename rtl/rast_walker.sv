@@ -6,8 +6,10 @@
 module rast_walker
   import rast_pkg::*;
 #(
-  parameter int LINE_DEPTH   = 4,
-  parameter int COLUMN_DEPTH = 4
+  parameter int LINE_DEPTH    = 4,
+  parameter int WALK_DEPTH    = 2,
+  parameter int OPERAND_DEPTH = 2,
+  parameter int COLUMN_DEPTH  = 4
 ) (
   input  logic                               clk,
   input  logic                               rst_n,
@@ -30,30 +32,68 @@ module rast_walker
   output logic                               beat_last
 );
 
-  localparam int LINE_POINTER_W = $clog2(LINE_DEPTH);
-  localparam int COUNT_W        = 6;
+  localparam int COUNT_W = 6;
+  localparam int WINDOW  = 3;
 
   // ==========================================================================
   // Setup queue
   // ==========================================================================
 
-  line_t                              lines [LINE_DEPTH];
-  logic [LINE_POINTER_W:0]            line_write_pointer;
+  logic                               load;
+  logic                               load_available;
+  logic                               load_empty;
+  logic                               load_swap;
+  logic [STAMP_COORD_W-1:0]           load_col_first;
+  logic [STAMP_COORD_W-1:0]           load_col_last;
+  logic signed [ROW_W-1:0]            load_row_centre;
+  logic signed [WALK_PERP_W-1:0]      load_perp;
+  logic signed [WALK_AXIAL_W-1:0]     load_axial;
+  logic [BAND_W-1:0]                  load_band;
+  logic signed [UNIT_W-1:0]           load_unit_major;
+  logic signed [UNIT_W-1:0]           load_unit_minor;
+
+  logic [LINE_DEPTH-1:0]              beat_select;
+  logic signed [UNIT_W-1:0]           beat_unit_major;
+  logic signed [UNIT_W-1:0]           beat_unit_minor;
+
+  logic                               operands_taken;
   logic                               release_line;
+  logic                               head_swap;
+  logic [LINE_ID_W-1:0]               head_line_id;
+  operands_t                          head_operands;
 
   rast_walker_line_queue #(
-    .DEPTH (LINE_DEPTH)
+    .DEPTH         (LINE_DEPTH),
+    .WALK_DEPTH    (WALK_DEPTH),
+    .OPERAND_DEPTH (OPERAND_DEPTH)
   ) u_line_queue (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .stall         (stall),
-    .scan_en       (scan_en),
-    .in_valid      (in_valid),
-    .in_ready      (in_ready),
-    .in_line       (in_line),
-    .release_line  (release_line),
-    .write_pointer (line_write_pointer),
-    .lines         (lines)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .stall           (stall),
+    .scan_en         (scan_en),
+    .in_valid        (in_valid),
+    .in_ready        (in_ready),
+    .in_line         (in_line),
+    .load            (load),
+    .load_available  (load_available),
+    .load_empty      (load_empty),
+    .load_swap       (load_swap),
+    .load_col_first  (load_col_first),
+    .load_col_last   (load_col_last),
+    .load_row_centre (load_row_centre),
+    .load_perp       (load_perp),
+    .load_axial      (load_axial),
+    .load_band       (load_band),
+    .load_unit_major (load_unit_major),
+    .load_unit_minor (load_unit_minor),
+    .beat_select     (beat_select),
+    .beat_unit_major (beat_unit_major),
+    .beat_unit_minor (beat_unit_minor),
+    .operands_taken  (operands_taken),
+    .release_line    (release_line),
+    .head_swap       (head_swap),
+    .head_line_id    (head_line_id),
+    .head_operands   (head_operands)
   );
 
   // ==========================================================================
@@ -70,24 +110,33 @@ module rast_walker
   logic signed [WALK_AXIAL_W-1:0]     push_axial;
 
   rast_walker_column_gen #(
-    .LINE_DEPTH   (LINE_DEPTH),
     .COLUMN_DEPTH (COLUMN_DEPTH),
     .COUNT_W      (COUNT_W)
   ) u_column_gen (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .stall              (stall),
-    .scan_en            (scan_en),
-    .lines              (lines),
-    .line_write_pointer (line_write_pointer),
-    .pop_count          (pop_count),
-    .push_valid         (push_valid),
-    .push_column        (push_column),
-    .push_count         (push_count),
-    .push_first_row     (push_first_row),
-    .push_last          (push_last),
-    .push_perp          (push_perp),
-    .push_axial         (push_axial)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .stall           (stall),
+    .scan_en         (scan_en),
+    .load            (load),
+    .load_available  (load_available),
+    .load_empty      (load_empty),
+    .load_swap       (load_swap),
+    .load_col_first  (load_col_first),
+    .load_col_last   (load_col_last),
+    .load_row_centre (load_row_centre),
+    .load_perp       (load_perp),
+    .load_axial      (load_axial),
+    .load_band       (load_band),
+    .load_unit_major (load_unit_major),
+    .load_unit_minor (load_unit_minor),
+    .pop_count       (pop_count),
+    .push_valid      (push_valid),
+    .push_column     (push_column),
+    .push_count      (push_count),
+    .push_first_row  (push_first_row),
+    .push_last       (push_last),
+    .push_perp       (push_perp),
+    .push_axial      (push_axial)
   );
 
   // ==========================================================================
@@ -95,93 +144,103 @@ module rast_walker
   // ==========================================================================
 
   logic                               count_write;
-  logic [COLUMN_DEPTH-1:0]            count_entry;
+  logic [WINDOW-1:0]                  count_select;
   logic [COUNT_W-1:0]                 count_value;
-  logic                               base_write;
-  logic [COLUMN_DEPTH-1:0]            base_entry;
-  logic [STAMP_COORD_W-1:0]           base_first_row;
-  logic signed [WALK_PERP_W-1:0]      base_perp;
-  logic signed [WALK_AXIAL_W-1:0]     base_axial;
 
-  logic [STAMP_COORD_W-1:0]           entry_column [COLUMN_DEPTH];
-  logic [COUNT_W-1:0]                 entry_count [COLUMN_DEPTH];
-  logic                               entry_last [COLUMN_DEPTH];
-  logic [STAMP_COORD_W-1:0]           entry_first_row [COLUMN_DEPTH];
-  logic signed [WALK_PERP_W-1:0]      entry_perp [COLUMN_DEPTH];
-  logic signed [WALK_AXIAL_W-1:0]     entry_axial [COLUMN_DEPTH];
+  logic [STAMP_COORD_W-1:0]           head_column;
+  logic                               window_present [WINDOW];
+  logic [COUNT_W-1:0]                 window_count [WINDOW];
+  logic                               window_last [WINDOW];
+  logic [STAMP_COORD_W-1:0]           window_first_row [WINDOW];
+  logic signed [WALK_PERP_W-1:0]      window_perp [WINDOW];
+  logic signed [WALK_AXIAL_W-1:0]     window_axial [WINDOW];
 
   rast_walker_column_queue #(
     .DEPTH   (COLUMN_DEPTH),
-    .COUNT_W (COUNT_W)
+    .COUNT_W (COUNT_W),
+    .WINDOW  (WINDOW)
   ) u_column_queue (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .stall           (stall),
-    .scan_en         (scan_en),
-    .push_valid      (push_valid),
-    .push_column     (push_column),
-    .push_count      (push_count),
-    .push_first_row  (push_first_row),
-    .push_last       (push_last),
-    .push_perp       (push_perp),
-    .push_axial      (push_axial),
-    .count_write     (count_write),
-    .count_entry     (count_entry),
-    .count_value     (count_value),
-    .base_write      (base_write),
-    .base_entry      (base_entry),
-    .base_first_row  (base_first_row),
-    .base_perp       (base_perp),
-    .base_axial      (base_axial),
-    .entry_column    (entry_column),
-    .entry_count     (entry_count),
-    .entry_last      (entry_last),
-    .entry_first_row (entry_first_row),
-    .entry_perp      (entry_perp),
-    .entry_axial     (entry_axial)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .stall            (stall),
+    .scan_en          (scan_en),
+    .push_valid       (push_valid),
+    .push_column      (push_column),
+    .push_count       (push_count),
+    .push_first_row   (push_first_row),
+    .push_last        (push_last),
+    .push_perp        (push_perp),
+    .push_axial       (push_axial),
+    .pop_count        (pop_count),
+    .count_write      (count_write),
+    .count_select     (count_select),
+    .count_value      (count_value),
+    .head_column      (head_column),
+    .window_present   (window_present),
+    .window_count     (window_count),
+    .window_last      (window_last),
+    .window_first_row (window_first_row),
+    .window_perp      (window_perp),
+    .window_axial     (window_axial)
   );
 
   // ==========================================================================
   // Packer
   // ==========================================================================
 
-  logic                               plan_valid;
-  logic                               plan_last;
-  logic [TILES-1:0]                   plan_mask;
-  logic [LINE_POINTER_W-1:0]          plan_line;
-  logic                               plan_load_operands;
-  logic [TILES-1:0][COLUMN_DEPTH-1:0] plan_slot_entry;
-  logic [TILES-1:0][2:0]              plan_slot_step;
-  logic                               plan_partial;
-  logic [COLUMN_DEPTH-1:0]            plan_partial_entry;
-  logic [3:0]                         plan_partial_take;
+  logic signed [WALK_PERP_W-1:0]      continue_perp;
+  logic signed [WALK_AXIAL_W-1:0]     continue_axial;
+  logic [STAMP_COORD_W-1:0]           continue_row;
+
+  logic                               issue;
+  logic                               issue_last;
+  logic [TILES-1:0]                   issue_mask;
+  logic                               issue_first;
+  logic                               issue_load_operands;
+  logic [TILES-1:0][WINDOW-1:0]       issue_slot_select;
+  logic [WINDOW-1:0]                  issue_partial_select;
+  logic [STAMP_COORD_W-1:0]           issue_column;
+  logic signed [WALK_PERP_W-1:0]      issue_perp [WINDOW];
+  logic signed [WALK_AXIAL_W-1:0]     issue_axial [WINDOW];
+  logic [STAMP_COORD_W-1:0]           issue_row [WINDOW];
 
   rast_walker_packer #(
-    .LINE_DEPTH   (LINE_DEPTH),
-    .COLUMN_DEPTH (COLUMN_DEPTH),
-    .COUNT_W      (COUNT_W)
+    .LINE_DEPTH (LINE_DEPTH),
+    .COUNT_W    (COUNT_W),
+    .WINDOW     (WINDOW)
   ) u_packer (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .stall              (stall),
-    .scan_en            (scan_en),
-    .push_valid         (push_valid),
-    .entry_count        (entry_count),
-    .entry_last         (entry_last),
-    .pop_count          (pop_count),
-    .count_write        (count_write),
-    .count_entry        (count_entry),
-    .count_value        (count_value),
-    .plan_valid         (plan_valid),
-    .plan_last          (plan_last),
-    .plan_mask          (plan_mask),
-    .plan_line          (plan_line),
-    .plan_load_operands (plan_load_operands),
-    .plan_slot_entry    (plan_slot_entry),
-    .plan_slot_step     (plan_slot_step),
-    .plan_partial       (plan_partial),
-    .plan_partial_entry (plan_partial_entry),
-    .plan_partial_take  (plan_partial_take)
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .stall                 (stall),
+    .scan_en               (scan_en),
+    .head_column           (head_column),
+    .window_present        (window_present),
+    .window_count          (window_count),
+    .window_last           (window_last),
+    .window_first_row      (window_first_row),
+    .window_perp           (window_perp),
+    .window_axial          (window_axial),
+    .pop_count             (pop_count),
+    .count_write           (count_write),
+    .count_select          (count_select),
+    .count_value           (count_value),
+    .beat_select           (beat_select),
+    .beat_unit_major       (beat_unit_major),
+    .beat_unit_minor       (beat_unit_minor),
+    .continue_perp         (continue_perp),
+    .continue_axial        (continue_axial),
+    .continue_row          (continue_row),
+    .issue                 (issue),
+    .issue_last            (issue_last),
+    .issue_mask            (issue_mask),
+    .issue_first           (issue_first),
+    .issue_load_operands   (issue_load_operands),
+    .issue_slot_select     (issue_slot_select),
+    .issue_partial_select  (issue_partial_select),
+    .issue_column          (issue_column),
+    .issue_perp            (issue_perp),
+    .issue_axial           (issue_axial),
+    .issue_row             (issue_row)
   );
 
   // ==========================================================================
@@ -189,43 +248,42 @@ module rast_walker
   // ==========================================================================
 
   rast_walker_broadcast #(
-    .LINE_DEPTH   (LINE_DEPTH),
-    .COLUMN_DEPTH (COLUMN_DEPTH)
+    .WINDOW (WINDOW)
   ) u_broadcast (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .stall              (stall),
-    .scan_en            (scan_en),
-    .lines              (lines),
-    .plan_valid         (plan_valid),
-    .plan_last          (plan_last),
-    .plan_mask          (plan_mask),
-    .plan_line          (plan_line),
-    .plan_load_operands (plan_load_operands),
-    .plan_slot_entry    (plan_slot_entry),
-    .plan_slot_step     (plan_slot_step),
-    .plan_partial       (plan_partial),
-    .plan_partial_entry (plan_partial_entry),
-    .plan_partial_take  (plan_partial_take),
-    .entry_column       (entry_column),
-    .entry_first_row    (entry_first_row),
-    .entry_perp         (entry_perp),
-    .entry_axial        (entry_axial),
-    .base_write         (base_write),
-    .base_entry         (base_entry),
-    .base_first_row     (base_first_row),
-    .base_perp          (base_perp),
-    .base_axial         (base_axial),
-    .release_line       (release_line),
-    .op                 (op),
-    .st_valid           (st_valid),
-    .st_perp            (st_perp),
-    .st_axial           (st_axial),
-    .beat_valid         (beat_valid),
-    .beat_origin        (beat_origin),
-    .beat_mask          (beat_mask),
-    .beat_line_id       (beat_line_id),
-    .beat_last          (beat_last)
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .stall                 (stall),
+    .scan_en               (scan_en),
+    .issue                 (issue),
+    .issue_last            (issue_last),
+    .issue_mask            (issue_mask),
+    .issue_first           (issue_first),
+    .issue_load_operands   (issue_load_operands),
+    .issue_slot_select     (issue_slot_select),
+    .issue_partial_select  (issue_partial_select),
+    .issue_column          (issue_column),
+    .issue_perp            (issue_perp),
+    .issue_axial           (issue_axial),
+    .issue_row             (issue_row),
+    .issue_unit_major      (beat_unit_major),
+    .issue_unit_minor      (beat_unit_minor),
+    .head_swap             (head_swap),
+    .head_line_id          (head_line_id),
+    .head_operands         (head_operands),
+    .continue_perp         (continue_perp),
+    .continue_axial        (continue_axial),
+    .continue_row          (continue_row),
+    .operands_taken        (operands_taken),
+    .release_line          (release_line),
+    .op                    (op),
+    .st_valid              (st_valid),
+    .st_perp               (st_perp),
+    .st_axial              (st_axial),
+    .beat_valid            (beat_valid),
+    .beat_origin           (beat_origin),
+    .beat_mask             (beat_mask),
+    .beat_line_id          (beat_line_id),
+    .beat_last             (beat_last)
   );
 
 endmodule

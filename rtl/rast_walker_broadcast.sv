@@ -6,37 +6,35 @@
 module rast_walker_broadcast
   import rast_pkg::*;
 #(
-  parameter int LINE_DEPTH   = 4,
-  parameter int COLUMN_DEPTH = 4
+  parameter int WINDOW = 3
 ) (
   input  logic                                    clk,
   input  logic                                    rst_n,
   input  logic                                    stall,
   input  logic                                    scan_en,
 
-  input  line_t                                   lines [LINE_DEPTH],
+  input  logic                                    issue,
+  input  logic                                    issue_last,
+  input  logic [TILES-1:0]                        issue_mask,
+  input  logic                                    issue_first,
+  input  logic                                    issue_load_operands,
+  input  logic [TILES-1:0][WINDOW-1:0]            issue_slot_select,
+  input  logic [WINDOW-1:0]                       issue_partial_select,
+  input  logic [STAMP_COORD_W-1:0]                issue_column,
+  input  logic signed [WALK_PERP_W-1:0]           issue_perp [WINDOW],
+  input  logic signed [WALK_AXIAL_W-1:0]          issue_axial [WINDOW],
+  input  logic [STAMP_COORD_W-1:0]                issue_row [WINDOW],
+  input  logic signed [UNIT_W-1:0]                issue_unit_major,
+  input  logic signed [UNIT_W-1:0]                issue_unit_minor,
 
-  input  logic                                    plan_valid,
-  input  logic                                    plan_last,
-  input  logic [TILES-1:0]                        plan_mask,
-  input  logic [$clog2(LINE_DEPTH)-1:0]           plan_line,
-  input  logic                                    plan_load_operands,
-  input  logic [TILES-1:0][COLUMN_DEPTH-1:0]      plan_slot_entry,
-  input  logic [TILES-1:0][2:0]                   plan_slot_step,
-  input  logic                                    plan_partial,
-  input  logic [COLUMN_DEPTH-1:0]                 plan_partial_entry,
-  input  logic [3:0]                              plan_partial_take,
+  input  logic                                    head_swap,
+  input  logic [LINE_ID_W-1:0]                    head_line_id,
+  input  operands_t                               head_operands,
 
-  input  logic [STAMP_COORD_W-1:0]                entry_column [COLUMN_DEPTH],
-  input  logic [STAMP_COORD_W-1:0]                entry_first_row [COLUMN_DEPTH],
-  input  logic signed [WALK_PERP_W-1:0]           entry_perp [COLUMN_DEPTH],
-  input  logic signed [WALK_AXIAL_W-1:0]          entry_axial [COLUMN_DEPTH],
-
-  output logic                                    base_write,
-  output logic [COLUMN_DEPTH-1:0]                 base_entry,
-  output logic [STAMP_COORD_W-1:0]                base_first_row,
-  output logic signed [WALK_PERP_W-1:0]           base_perp,
-  output logic signed [WALK_AXIAL_W-1:0]          base_axial,
+  output logic signed [WALK_PERP_W-1:0]           continue_perp,
+  output logic signed [WALK_AXIAL_W-1:0]          continue_axial,
+  output logic [STAMP_COORD_W-1:0]                continue_row,
+  output logic                                    operands_taken,
   output logic                                    release_line,
 
   output operands_t                               op,
@@ -50,177 +48,33 @@ module rast_walker_broadcast
   output logic                                    beat_last
 );
 
-  localparam int PERP_SUM_W = WALK_PERP_W + 1;
-  localparam int DROP_W     = UNIT_FRAC - DIST_FRAC;
-  localparam int LOW_W      = 31;
-  localparam int HIGH_W     = WALK_AXIAL_W - LOW_W;
+  localparam int DROP_W = UNIT_FRAC - DIST_FRAC;
+  localparam int LOW_W  = 31;
+  localparam int HIGH_W = WALK_AXIAL_W - LOW_W;
 
   // ==========================================================================
-  // Line values
-  // ==========================================================================
-
-  line_t                           beat_line;
-  logic                            swap;
-  logic [PERP_SUM_W-1:0]           step_major;
-  logic signed [WALK_AXIAL_W-1:0]  step_minor;
-
-  assign beat_line  = lines[plan_line];
-  assign swap       = beat_line.swap;
-
-  // unit_major is never negative, so its step is zero-extended and the upper
-  // columns of every perp sum reduce to an increment.
-  assign step_major = PERP_SUM_W'({beat_line.unit_major[UNIT_W-2:0], 1'b0});
-  assign step_minor = WALK_AXIAL_W'(beat_line.unit_minor) <<< 1;
-
-  // ==========================================================================
-  // Slot values
-  // ==========================================================================
-
-  // Column entries keep perp one unit low. The carry-in of one restores it
-  // for the floor, and for a swapped line the inversion of the low value is
-  // exactly the floor of the negated distance.
-  //
-  // The row steps of a beat stay below 2^31, so the axial sum adds them into
-  // the low 31 bits and passes only a carry of -1, 0 or +1 to the high bits.
-  // Slot k can be at most k rows into its column, which trims its steps.
-  logic [TILES-1:0][ST_PERP_W-1:0]  slot_perp;
-  logic [TILES-1:0][ST_AXIAL_W-1:0] slot_axial;
-  logic [TILES-1:0][ORIGIN_W-1:0]   slot_origin;
-
-  for (genvar slot = 0; slot < TILES; slot++) begin : g_slot
-    localparam logic [2:0] STEP_MASK = 3'((1 << $clog2(slot + 1)) - 1);
-
-    logic signed [WALK_PERP_W-1:0]  entry_perp_value;
-    logic signed [WALK_AXIAL_W-1:0] entry_axial_value;
-    logic [STAMP_COORD_W-1:0]       column;
-    logic [STAMP_COORD_W-1:0]       first_row;
-    logic [STAMP_COORD_W-1:0]       row;
-    logic [2:0]                     step;
-    logic signed [PERP_SUM_W-1:0]   perp_sum;
-    logic signed [LOW_W+2:0]        axial_low;
-    logic [HIGH_W-1:0]              axial_high;
-
-    always_comb begin
-      entry_perp_value  = '0;
-      entry_axial_value = '0;
-      column            = '0;
-      first_row         = '0;
-
-      for (int entry = 0; entry < COLUMN_DEPTH; entry++) begin
-        if (plan_slot_entry[slot][entry]) begin
-          entry_perp_value  = entry_perp_value | entry_perp[entry];
-          entry_axial_value = entry_axial_value | entry_axial[entry];
-          column            = column | entry_column[entry];
-          first_row         = first_row | entry_first_row[entry];
-        end
-      end
-    end
-
-    assign step = plan_slot_step[slot] & STEP_MASK;
-
-    assign perp_sum = PERP_SUM_W'(entry_perp_value)
-                    + (step[0] ? step_major : '0)
-                    + (step[1] ? step_major << 1 : '0)
-                    + (step[2] ? step_major << 2 : '0)
-                    + PERP_SUM_W'(!swap);
-
-    assign axial_low = (LOW_W + 3)'(entry_axial_value[LOW_W-1:0])
-                     + (step[0] ? (LOW_W + 3)'(step_minor) : '0)
-                     + (step[1] ? (LOW_W + 3)'(step_minor <<< 1) : '0)
-                     + (step[2] ? (LOW_W + 3)'(step_minor <<< 2) : '0);
-
-    assign axial_high = entry_axial_value[WALK_AXIAL_W-1:LOW_W]
-                      + HIGH_W'($signed(axial_low[LOW_W+2:LOW_W]));
-
-    assign row = first_row + STAMP_COORD_W'(step);
-
-    assign slot_perp[slot]  = perp_sum[PERP_SUM_W-1:DROP_W] ^ {ST_PERP_W{swap}};
-    assign slot_axial[slot] = {axial_high, axial_low[LOW_W-1:DROP_W]};
-
-    always_comb begin
-      if (!plan_mask[slot]) begin
-        slot_origin[slot] = '0;
-      end else if (swap) begin
-        slot_origin[slot] = {column, row};
-      end else begin
-        slot_origin[slot] = {row, column};
-      end
-    end
-  end
-
-  // ==========================================================================
-  // Partial column rewrite
-  // ==========================================================================
-
-  logic signed [WALK_PERP_W-1:0]   partial_perp;
-  logic signed [WALK_AXIAL_W-1:0]  partial_axial;
-  logic [STAMP_COORD_W-1:0]        partial_first_row;
-  logic signed [WALK_PERP_W-1:0]   take_perp_first;
-  logic signed [WALK_AXIAL_W-1:0]  take_axial_first;
-  logic signed [LOW_W+2:0]         partial_axial_low;
-
-  always_comb begin
-    partial_perp      = '0;
-    partial_axial     = '0;
-    partial_first_row = '0;
-
-    for (int entry = 0; entry < COLUMN_DEPTH; entry++) begin
-      if (plan_partial_entry[entry]) begin
-        partial_perp      = partial_perp | entry_perp[entry];
-        partial_axial     = partial_axial | entry_axial[entry];
-        partial_first_row = partial_first_row | entry_first_row[entry];
-      end
-    end
-  end
-
-  assign base_write     = plan_valid && plan_partial;
-  assign base_entry     = plan_partial_entry;
-  assign base_first_row = partial_first_row + STAMP_COORD_W'(plan_partial_take);
-
-  // A take of 8 has no other bit set, so the 8-row and 1-row steps share
-  // one term.
-  always_comb begin
-    if (plan_partial_take[3]) begin
-      take_perp_first  = WALK_PERP_W'(step_major << 3);
-      take_axial_first = step_minor <<< 3;
-    end else if (plan_partial_take[0]) begin
-      take_perp_first  = WALK_PERP_W'(step_major);
-      take_axial_first = step_minor;
-    end else begin
-      take_perp_first  = '0;
-      take_axial_first = '0;
-    end
-  end
-
-  assign base_perp = partial_perp
-                   + take_perp_first
-                   + (plan_partial_take[1] ? WALK_PERP_W'(step_major << 1) : '0)
-                   + (plan_partial_take[2] ? WALK_PERP_W'(step_major << 2) : '0);
-
-  assign partial_axial_low = (LOW_W + 3)'(partial_axial[LOW_W-1:0])
-                           + (LOW_W + 3)'(take_axial_first)
-                           + (plan_partial_take[1] ? (LOW_W + 3)'(step_minor <<< 1) : '0)
-                           + (plan_partial_take[2] ? (LOW_W + 3)'(step_minor <<< 2) : '0);
-
-  assign base_axial[LOW_W-1:0]            = partial_axial_low[LOW_W-1:0];
-  assign base_axial[WALK_AXIAL_W-1:LOW_W] = partial_axial[WALK_AXIAL_W-1:LOW_W]
-                                          + HIGH_W'($signed(partial_axial_low[LOW_W+2:LOW_W]));
-
-  assign release_line = plan_valid && plan_last;
-
-  // ==========================================================================
-  // Broadcast register
+  // Stage clocks
   // ==========================================================================
 
   logic control_clk;
+  logic plan_clk;
   logic beat_clk;
   logic operand_clk;
+  logic plan_valid;
+  logic plan_load_operands;
 
   rast_clock_gate u_control_gate (
     .clk         (clk),
     .enable      (!stall || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (control_clk)
+  );
+
+  rast_clock_gate u_plan_gate (
+    .clk         (clk),
+    .enable      (!stall && issue),
+    .test_enable (scan_en),
+    .gated_clk   (plan_clk)
   );
 
   rast_clock_gate u_beat_gate (
@@ -238,6 +92,184 @@ module rast_walker_broadcast
     .test_enable (scan_en),
     .gated_clk   (operand_clk)
   );
+
+  // ==========================================================================
+  // Plan register
+  // ==========================================================================
+
+  logic                            plan_last;
+  logic                            plan_first;
+  logic [TILES-1:0]                plan_mask;
+  logic [TILES-1:0][WINDOW-1:0]    plan_slot_select;
+  logic [WINDOW-1:0]               plan_partial_select;
+  logic [STAMP_COORD_W-1:0]        plan_column;
+  logic signed [WALK_PERP_W-1:0]   plan_perp [WINDOW];
+  logic signed [WALK_AXIAL_W-1:0]  plan_axial [WINDOW];
+  logic [STAMP_COORD_W-1:0]        plan_row [WINDOW];
+  logic signed [UNIT_W-1:0]        plan_unit_major;
+  logic signed [UNIT_W-1:0]        plan_unit_minor;
+
+  always_ff @(posedge control_clk) begin
+    if (!rst_n) begin
+      plan_valid <= 1'b0;
+    end else begin
+      plan_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge plan_clk) begin
+    plan_last            <= issue_last;
+    plan_first           <= issue_first;
+    plan_mask            <= issue_mask;
+    plan_load_operands   <= issue_load_operands;
+    plan_slot_select     <= issue_slot_select;
+    plan_partial_select  <= issue_partial_select;
+    plan_column          <= issue_column;
+    plan_perp            <= issue_perp;
+    plan_axial           <= issue_axial;
+    plan_row             <= issue_row;
+    plan_unit_major      <= issue_unit_major;
+    plan_unit_minor      <= issue_unit_minor;
+  end
+
+  // ==========================================================================
+  // Line values
+  // ==========================================================================
+
+  logic                            swap;
+  logic signed [WALK_AXIAL_W-1:0]  step_major;
+  logic signed [WALK_AXIAL_W-1:0]  step_minor;
+  logic [STAMP_COORD_W-1:0]        column [WINDOW];
+
+  // unit_major is never negative, so its step is zero-extended
+  assign swap       = head_swap;
+  assign step_major = WALK_AXIAL_W'({plan_unit_major[UNIT_W-2:0], 1'b0});
+  assign step_minor = WALK_AXIAL_W'(plan_unit_minor) <<< 1;
+
+  // The columns of a beat are consecutive
+  always_comb begin
+    for (int position = 0; position < WINDOW; position++) begin
+      column[position] = plan_column + STAMP_COORD_W'(position);
+    end
+  end
+
+  // Distance change from a row to the row that lies a given number of rows
+  // further, with at most two shifted terms
+  function automatic logic signed [WALK_AXIAL_W-1:0] rows_ahead(
+    input int                             rows,
+    input logic signed [WALK_AXIAL_W-1:0] step
+  );
+    case (rows)
+      1:       return step;
+      2:       return step <<< 1;
+      3:       return (step <<< 1) + step;
+      4:       return step <<< 2;
+      5:       return (step <<< 2) + step;
+      6:       return (step <<< 2) + (step <<< 1);
+      7:       return (step <<< 3) - step;
+      8:       return step <<< 3;
+      default: return '0;
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Slot values
+  // ==========================================================================
+
+  // Slot k lies k rows beyond the base of its column. The row steps of a beat
+  // stay below 2^31, so the axial sum adds them into the low 31 bits and
+  // passes only a carry of -1, 0 or +1 to the high bits. The perp bases of a
+  // swapped line stay one unit low, so inverting the floor gives exactly the
+  // floor of the negated distance.
+  logic [TILES-1:0][ST_PERP_W-1:0]  slot_perp;
+  logic [TILES-1:0][ST_AXIAL_W-1:0] slot_axial;
+  logic [TILES-1:0][ORIGIN_W-1:0]   slot_origin;
+
+  for (genvar slot = 0; slot < TILES; slot++) begin : g_slot
+    logic signed [WALK_PERP_W-1:0]  base_perp;
+    logic signed [WALK_AXIAL_W-1:0] base_axial;
+    logic [STAMP_COORD_W-1:0]       base_row;
+    logic [STAMP_COORD_W-1:0]       slot_column;
+    logic [STAMP_COORD_W-1:0]       row;
+    logic signed [WALK_PERP_W-1:0]  perp_sum;
+    logic signed [LOW_W+2:0]        axial_low;
+    logic [HIGH_W-1:0]              axial_high;
+
+    always_comb begin
+      base_perp   = '0;
+      base_axial  = '0;
+      base_row    = '0;
+      slot_column = '0;
+
+      for (int position = 0; position < WINDOW; position++) begin
+        if (plan_slot_select[slot][position]) begin
+          base_perp   = base_perp | plan_perp[position];
+          base_axial  = base_axial | plan_axial[position];
+          base_row    = base_row | plan_row[position];
+          slot_column = slot_column | column[position];
+        end
+      end
+    end
+
+    assign perp_sum   = base_perp + WALK_PERP_W'(rows_ahead(slot, step_major));
+    assign axial_low  = (LOW_W + 3)'(base_axial[LOW_W-1:0])
+                      + (LOW_W + 3)'(rows_ahead(slot, step_minor));
+    assign axial_high = base_axial[WALK_AXIAL_W-1:LOW_W] + HIGH_W'($signed(axial_low[LOW_W+2:LOW_W]));
+    assign row        = base_row + STAMP_COORD_W'(slot);
+
+    assign slot_perp[slot]  = ST_PERP_W'($signed(perp_sum[WALK_PERP_W-1:DROP_W])) ^ {ST_PERP_W{swap}};
+    assign slot_axial[slot] = {axial_high, axial_low[LOW_W-1:DROP_W]};
+
+    always_comb begin
+      if (!plan_mask[slot]) begin
+        slot_origin[slot] = '0;
+      end else if (swap) begin
+        slot_origin[slot] = {slot_column, row};
+      end else begin
+        slot_origin[slot] = {row, slot_column};
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Column continuation
+  // ==========================================================================
+
+  // The next beat resumes a partly used column eight rows further on
+  logic signed [WALK_PERP_W-1:0]   partial_perp;
+  logic signed [WALK_AXIAL_W-1:0]  partial_axial;
+  logic [STAMP_COORD_W-1:0]        partial_row;
+  logic signed [LOW_W+2:0]         continue_axial_low;
+
+  always_comb begin
+    partial_perp  = '0;
+    partial_axial = '0;
+    partial_row   = '0;
+
+    for (int position = 0; position < WINDOW; position++) begin
+      if (plan_partial_select[position]) begin
+        partial_perp  = partial_perp | plan_perp[position];
+        partial_axial = partial_axial | plan_axial[position];
+        partial_row   = partial_row | plan_row[position];
+      end
+    end
+  end
+
+  assign continue_perp = partial_perp + WALK_PERP_W'(rows_ahead(TILES, step_major));
+  assign continue_row  = partial_row + STAMP_COORD_W'(TILES);
+
+  assign continue_axial_low = (LOW_W + 3)'(partial_axial[LOW_W-1:0])
+                            + (LOW_W + 3)'(rows_ahead(TILES, step_minor));
+  assign continue_axial     = {partial_axial[WALK_AXIAL_W-1:LOW_W]
+                               + HIGH_W'($signed(continue_axial_low[LOW_W+2:LOW_W])),
+                               continue_axial_low[LOW_W-1:0]};
+
+  assign operands_taken = plan_valid && plan_first;
+  assign release_line   = plan_valid && plan_last;
+
+  // ==========================================================================
+  // Broadcast register
+  // ==========================================================================
 
   always_ff @(posedge control_clk) begin
     if (!rst_n) begin
@@ -257,11 +289,11 @@ module rast_walker_broadcast
     st_perp      <= slot_perp;
     st_axial     <= slot_axial;
     beat_origin  <= slot_origin;
-    beat_line_id <= beat_line.line_id;
+    beat_line_id <= head_line_id;
   end
 
   always_ff @(posedge operand_clk) begin
-    op <= beat_line.operands;
+    op <= head_operands;
   end
 
   // ==========================================================================

@@ -6,7 +6,6 @@
 module rast_walker_column_gen
   import rast_pkg::*;
 #(
-  parameter int LINE_DEPTH   = 4,
   parameter int COLUMN_DEPTH = 4,
   parameter int COUNT_W      = 6
 ) (
@@ -15,8 +14,18 @@ module rast_walker_column_gen
   input  logic                              stall,
   input  logic                              scan_en,
 
-  input  line_t                             lines [LINE_DEPTH],
-  input  logic [$clog2(LINE_DEPTH):0]       line_write_pointer,
+  output logic                              load,
+  input  logic                              load_available,
+  input  logic                              load_empty,
+  input  logic                              load_swap,
+  input  logic [STAMP_COORD_W-1:0]          load_col_first,
+  input  logic [STAMP_COORD_W-1:0]          load_col_last,
+  input  logic signed [ROW_W-1:0]           load_row_centre,
+  input  logic signed [WALK_PERP_W-1:0]     load_perp,
+  input  logic signed [WALK_AXIAL_W-1:0]    load_axial,
+  input  logic [BAND_W-1:0]                 load_band,
+  input  logic signed [UNIT_W-1:0]          load_unit_major,
+  input  logic signed [UNIT_W-1:0]          load_unit_minor,
   input  logic [1:0]                        pop_count,
 
   output logic                              push_valid,
@@ -28,13 +37,14 @@ module rast_walker_column_gen
   output logic signed [WALK_AXIAL_W-1:0]    push_axial
 );
 
-  localparam int LINE_POINTER_W = $clog2(LINE_DEPTH);
   localparam int CREDIT_W       = $clog2(COLUMN_DEPTH) + 1;
   localparam int STEP_W         = UNIT_W + 1;
   localparam int PAIR_W         = UNIT_W + 2;
   localparam int CLIP_W         = ROW_W + 2;
   localparam int LOOP_W         = UNIT_W + 2;
   localparam int OFFSET_W       = 6;
+  localparam int LOW_W          = 32;
+  localparam int HIGH_W         = WALK_AXIAL_W - LOW_W;
   localparam int LAST_ROW       = 2 ** STAMP_COORD_W - 1;
 
   // ==========================================================================
@@ -44,7 +54,6 @@ module rast_walker_column_gen
   logic control_clk;
   logic walk_clk;
   logic clip_clk;
-  logic load;
   logic advance;
   logic emit;
   logic clip_valid;
@@ -74,13 +83,13 @@ module rast_walker_column_gen
   // Column walk
   // ==========================================================================
 
-  logic [LINE_POINTER_W:0]         line_pointer;
   logic [CREDIT_W-1:0]             credits;
   logic                            walk_valid;
   logic [STAMP_COORD_W-1:0]        walk_column;
   logic [STAMP_COORD_W-1:0]        walk_column_last;
   logic                            walk_last;
   logic                            walk_empty;
+  logic                            walk_swap;
   logic [BAND_W-1:0]               walk_band;
   logic signed [ROW_W-1:0]         walk_row;
   logic signed [LOOP_W-1:0]        walk_perp;
@@ -91,10 +100,8 @@ module rast_walker_column_gen
   logic signed [PAIR_W-1:0]        step_sum;
   logic signed [PAIR_W-1:0]        step_difference;
 
-  line_t                           next_line;
   logic [STEP_W-2:0]               next_step_major;
   logic signed [STEP_W-1:0]        next_step_minor;
-  logic                            line_available;
   logic signed [LOOP_W-1:0]        perp_same_row;
   logic signed [LOOP_W-1:0]        perp_row_below;
   logic signed [LOOP_W-1:0]        perp_row_above;
@@ -102,13 +109,11 @@ module rast_walker_column_gen
   logic                            move_below;
   logic                            move_above;
 
-  assign next_line       = lines[line_pointer[LINE_POINTER_W-1:0]];
-  assign next_step_major = {next_line.unit_major[UNIT_W-2:0], 1'b0};
-  assign next_step_minor = {next_line.unit_minor, 1'b0};
-  assign line_available  = line_pointer != line_write_pointer;
+  assign next_step_major = {load_unit_major[UNIT_W-2:0], 1'b0};
+  assign next_step_minor = {load_unit_minor, 1'b0};
   assign emit            = walk_valid && credits != '0;
   assign advance         = emit && !walk_last;
-  assign load            = line_available && (!walk_valid || (emit && walk_last));
+  assign load            = load_available && (!walk_valid || (emit && walk_last));
 
   // Next column with all three row choices in parallel. Perp stays within
   // (-2 unit_major, 0] and each candidate within three times that, so the
@@ -128,14 +133,9 @@ module rast_walker_column_gen
 
   always_ff @(posedge control_clk) begin
     if (!rst_n) begin
-      line_pointer <= '0;
-      walk_valid   <= 1'b0;
-      credits      <= CREDIT_W'(COLUMN_DEPTH);
+      walk_valid <= 1'b0;
+      credits    <= CREDIT_W'(COLUMN_DEPTH);
     end else begin
-      if (load) begin
-        line_pointer <= line_pointer + 1'b1;
-      end
-
       walk_valid <= load || (walk_valid && !(emit && walk_last));
       credits    <= credits - CREDIT_W'(emit) + CREDIT_W'(pop_count);
     end
@@ -143,14 +143,15 @@ module rast_walker_column_gen
 
   always_ff @(posedge walk_clk) begin
     if (load) begin
-      walk_column      <= next_line.col_first;
-      walk_column_last <= next_line.col_last;
-      walk_last        <= next_line.empty || next_line.col_first == next_line.col_last;
-      walk_empty       <= next_line.empty;
-      walk_band        <= next_line.band;
-      walk_row         <= next_line.row_centre;
-      walk_perp        <= LOOP_W'(next_line.perp - 1'b1);
-      walk_axial_base  <= next_line.axial;
+      walk_column      <= load_col_first;
+      walk_column_last <= load_col_last;
+      walk_last        <= load_empty || load_col_first == load_col_last;
+      walk_empty       <= load_empty;
+      walk_swap        <= load_swap;
+      walk_band        <= load_band;
+      walk_row         <= load_row_centre;
+      walk_perp        <= LOOP_W'(load_perp - 1'b1);
+      walk_axial_base  <= load_axial;
       walk_axial_step  <= '0;
       step_major       <= next_step_major;
       step_minor       <= next_step_minor;
@@ -196,8 +197,9 @@ module rast_walker_column_gen
   logic [STAMP_COORD_W-1:0]        clip_first_row;
   logic [WALK_PERP_W-1:0]          clip_perp_sum;
   logic [WALK_PERP_W-1:0]          clip_perp_carry;
-  logic [WALK_AXIAL_W-1:0]         clip_axial_sum;
-  logic [WALK_AXIAL_W-1:0]         clip_axial_carry;
+  logic [LOW_W+1:0]                clip_axial_sum;
+  logic [LOW_W+1:0]                clip_axial_carry;
+  logic [HIGH_W-1:0]               clip_axial_high;
 
   assign band      = CLIP_W'(walk_band);
   assign row_low   = CLIP_W'(walk_row) - band;
@@ -278,7 +280,9 @@ module rast_walker_column_gen
   logic [1:0][WALK_AXIAL_W-1:0]    axial_level_3;
 
   // The first-row distance stays in carry-save form into the clip register,
-  // so the column push needs only one carry chain after it.
+  // so the column push needs only one carry chain after it. The axial step
+  // and the row offset term stay below 2^32, so only the low 32 bits of the
+  // axial coordinate take part and the high bits get a carry of -1, 0 or +1.
   assign perp_terms  = booth_terms(column_offset, STEP_W'(step_major));
   assign axial_terms = booth_terms(column_offset, step_minor);
 
@@ -286,25 +290,32 @@ module rast_walker_column_gen
   assign perp_level_2   = carry_save(perp_level_1[0], perp_level_1[1], perp_terms[2]);
   assign perp_level_3   = carry_save(perp_level_2[0], perp_level_2[1], perp_terms[3]);
 
-  assign axial_level_1a = carry_save(walk_axial_base, WALK_AXIAL_W'(walk_axial_step), axial_terms[0]);
+  assign axial_level_1a = carry_save(WALK_AXIAL_W'(walk_axial_base[LOW_W-1:0]),
+                                     WALK_AXIAL_W'(walk_axial_step), axial_terms[0]);
   assign axial_level_1b = carry_save(axial_terms[1], axial_terms[2], axial_terms[3]);
   assign axial_level_2  = carry_save(axial_level_1a[0], axial_level_1a[1], axial_level_1b[0]);
   assign axial_level_3  = carry_save(axial_level_2[0], axial_level_2[1], axial_level_1b[1]);
 
+  // The walk keeps perp one unit low. The free carry bit restores it for a
+  // line that is not swapped, and for a swapped line the inversion of the
+  // low value is later exactly the floor of the negated distance.
   always_ff @(posedge clip_clk) begin
     clip_column      <= walk_column;
     clip_last        <= walk_last;
     clip_count       <= column_count;
     clip_first_row   <= column_empty ? '0 : row_first[STAMP_COORD_W-1:0];
     clip_perp_sum    <= perp_level_3[0][WALK_PERP_W-1:0];
-    clip_perp_carry  <= perp_level_3[1][WALK_PERP_W-1:0];
-    clip_axial_sum   <= axial_level_3[0];
-    clip_axial_carry <= axial_level_3[1];
+    clip_perp_carry  <= {perp_level_3[1][WALK_PERP_W-1:1], !walk_swap};
+    clip_axial_sum   <= axial_level_3[0][LOW_W+1:0];
+    clip_axial_carry <= axial_level_3[1][LOW_W+1:0];
+    clip_axial_high  <= walk_axial_base[WALK_AXIAL_W-1:LOW_W];
   end
 
   // ==========================================================================
   // Column push
   // ==========================================================================
+
+  logic [LOW_W+1:0] push_axial_low;
 
   always_ff @(posedge control_clk) begin
     if (!rst_n) begin
@@ -320,7 +331,9 @@ module rast_walker_column_gen
   assign push_first_row = clip_first_row;
   assign push_last      = clip_last;
   assign push_perp      = clip_perp_sum + clip_perp_carry;
-  assign push_axial     = clip_axial_sum + clip_axial_carry;
+  assign push_axial_low = clip_axial_sum + clip_axial_carry;
+  assign push_axial     = {clip_axial_high + HIGH_W'($signed(push_axial_low[LOW_W+1:LOW_W])),
+                           push_axial_low[LOW_W-1:0]};
 
   // ==========================================================================
   // Checks
@@ -328,8 +341,8 @@ module rast_walker_column_gen
 
   always @(posedge clk) begin
     if (rst_n && !stall) begin
-      assert (!load || next_line.empty
-              || (next_line.perp <= 0 && next_line.perp + 2 * next_line.unit_major > 0))
+      assert (!load || load_empty
+              || (load_perp <= 0 && load_perp + 2 * load_unit_major > 0))
         else $error("line record perp outside (-2 unit_major, 0]");
       assert (credits <= CREDIT_W'(COLUMN_DEPTH))
         else $error("column credits above queue depth");

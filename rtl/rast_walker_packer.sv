@@ -6,89 +6,51 @@
 module rast_walker_packer
   import rast_pkg::*;
 #(
-  parameter int LINE_DEPTH   = 4,
-  parameter int COLUMN_DEPTH = 4,
-  parameter int COUNT_W      = 6
+  parameter int LINE_DEPTH = 4,
+  parameter int COUNT_W    = 6,
+  parameter int WINDOW     = 3
 ) (
   input  logic                                    clk,
   input  logic                                    rst_n,
   input  logic                                    stall,
   input  logic                                    scan_en,
 
-  input  logic                                    push_valid,
-  input  logic [COUNT_W-1:0]                      entry_count [COLUMN_DEPTH],
-  input  logic                                    entry_last [COLUMN_DEPTH],
+  input  logic [STAMP_COORD_W-1:0]                head_column,
+  input  logic                                    window_present [WINDOW],
+  input  logic [COUNT_W-1:0]                      window_count [WINDOW],
+  input  logic                                    window_last [WINDOW],
+  input  logic [STAMP_COORD_W-1:0]                window_first_row [WINDOW],
+  input  logic signed [WALK_PERP_W-1:0]           window_perp [WINDOW],
+  input  logic signed [WALK_AXIAL_W-1:0]          window_axial [WINDOW],
 
   output logic [1:0]                              pop_count,
   output logic                                    count_write,
-  output logic [COLUMN_DEPTH-1:0]                 count_entry,
+  output logic [WINDOW-1:0]                       count_select,
   output logic [COUNT_W-1:0]                      count_value,
 
-  output logic                                    plan_valid,
-  output logic                                    plan_last,
-  output logic [TILES-1:0]                        plan_mask,
-  output logic [$clog2(LINE_DEPTH)-1:0]           plan_line,
-  output logic                                    plan_load_operands,
-  output logic [TILES-1:0][COLUMN_DEPTH-1:0]      plan_slot_entry,
-  output logic [TILES-1:0][2:0]                   plan_slot_step,
-  output logic                                    plan_partial,
-  output logic [COLUMN_DEPTH-1:0]                 plan_partial_entry,
-  output logic [3:0]                              plan_partial_take
+  output logic [LINE_DEPTH-1:0]                   beat_select,
+  input  logic signed [UNIT_W-1:0]                beat_unit_major,
+  input  logic signed [UNIT_W-1:0]                beat_unit_minor,
+
+  input  logic signed [WALK_PERP_W-1:0]           continue_perp,
+  input  logic signed [WALK_AXIAL_W-1:0]          continue_axial,
+  input  logic [STAMP_COORD_W-1:0]                continue_row,
+
+  output logic                                    issue,
+  output logic                                    issue_last,
+  output logic [TILES-1:0]                        issue_mask,
+  output logic                                    issue_first,
+  output logic                                    issue_load_operands,
+  output logic [TILES-1:0][WINDOW-1:0]            issue_slot_select,
+  output logic [WINDOW-1:0]                       issue_partial_select,
+  output logic [STAMP_COORD_W-1:0]                issue_column,
+  output logic signed [WALK_PERP_W-1:0]           issue_perp [WINDOW],
+  output logic signed [WALK_AXIAL_W-1:0]          issue_axial [WINDOW],
+  output logic [STAMP_COORD_W-1:0]                issue_row [WINDOW]
 );
 
-  localparam int LINE_POINTER_W = $clog2(LINE_DEPTH);
-  localparam int POINTER_W      = $clog2(COLUMN_DEPTH);
-  localparam int WINDOW         = 3;
-
-  // ==========================================================================
-  // Stage clocks
-  // ==========================================================================
-
-  logic control_clk;
-  logic plan_clk;
-  logic issue;
-
-  rast_clock_gate u_control_gate (
-    .clk         (clk),
-    .enable      (!stall || !rst_n),
-    .test_enable (scan_en),
-    .gated_clk   (control_clk)
-  );
-
-  rast_clock_gate u_plan_gate (
-    .clk         (clk),
-    .enable      (!stall && issue),
-    .test_enable (scan_en),
-    .gated_clk   (plan_clk)
-  );
-
-  // ==========================================================================
-  // Column window
-  // ==========================================================================
-
-  logic [POINTER_W-1:0]      head;
-  logic [POINTER_W:0]        occupancy;
-  logic [LINE_POINTER_W-1:0] line;
-  logic                      operands_loaded;
-
-  logic [POINTER_W-1:0]      window_entry [WINDOW];
-  logic [COUNT_W-1:0]        window_count [WINDOW];
-  logic                      window_last [WINDOW];
-  logic                      window_present [WINDOW];
-  logic [COUNT_W:0]          count_01;
-  logic [COUNT_W+1:0]        count_012;
-
-  always_comb begin
-    for (int column = 0; column < WINDOW; column++) begin
-      window_entry[column]   = head + POINTER_W'(column);
-      window_count[column]   = entry_count[window_entry[column]];
-      window_last[column]    = entry_last[window_entry[column]];
-      window_present[column] = occupancy > (POINTER_W + 1)'(column);
-    end
-  end
-
-  assign count_01  = window_count[0] + window_count[1];
-  assign count_012 = count_01 + (COUNT_W + 1)'(window_count[2]);
+  localparam int LOW_W  = 31;
+  localparam int HIGH_W = WALK_AXIAL_W - LOW_W;
 
   // ==========================================================================
   // Beat decision
@@ -96,6 +58,8 @@ module rast_walker_packer
 
   // A beat is decided only when every column that it reaches is in the
   // window, so the packing never depends on how far ahead the generator is.
+  logic [COUNT_W:0]          count_01;
+  logic [COUNT_W+1:0]        count_012;
   logic                      ready;
   logic [3:0]                taken;
   logic [1:0]                pops;
@@ -106,6 +70,9 @@ module rast_walker_packer
   logic                      partial;
   logic [1:0]                partial_segment;
   logic [3:0]                partial_take;
+
+  assign count_01  = window_count[0] + window_count[1];
+  assign count_012 = count_01 + (COUNT_W + 1)'(window_count[2]);
 
   always_comb begin
     ready           = 1'b0;
@@ -192,31 +159,107 @@ module rast_walker_packer
   // Slot assignment
   // ==========================================================================
 
-  logic [TILES-1:0][COLUMN_DEPTH-1:0] slot_entry;
-  logic [TILES-1:0][2:0]              slot_step;
-  logic [TILES-1:0]                   mask;
-
   always_comb begin
     for (int slot = 0; slot < TILES; slot++) begin
       logic [1:0] segment;
-      logic [3:0] start;
 
       segment = 2'd0;
-      start   = '0;
 
       if (segments >= 2'd2 && 4'(slot) >= start_1) begin
         segment = 2'd1;
-        start   = start_1;
       end
 
       if (segments == 2'd3 && 4'(slot) >= start_2) begin
         segment = 2'd2;
-        start   = start_2;
       end
 
-      slot_entry[slot] = COLUMN_DEPTH'(1) << window_entry[segment];
-      slot_step[slot]  = 3'(4'(slot) - start);
-      mask[slot]       = 4'(slot) < taken;
+      issue_slot_select[slot] = WINDOW'(1) << segment;
+      issue_mask[slot]        = 4'(slot) < taken;
+    end
+  end
+
+  // ==========================================================================
+  // Segment bases
+  // ==========================================================================
+
+  // Each column of the beat gets the distances of the row that would sit in
+  // slot 0, so that every slot adds a fixed multiple of the row step. The
+  // slot where a column starts is recoded into two radix-4 digits, each of
+  // which picks one shifted copy of the step. The decoded picks carry the
+  // wide fanout, which keeps it off the counts that the beat decision needs.
+  logic [UNIT_W-1:0]               step_major;
+  logic signed [WALK_AXIAL_W-1:0]  step_minor;
+  logic [2:0]                      start [WINDOW];
+  logic signed [WALK_PERP_W-1:0]   segment_perp [WINDOW];
+  logic signed [WALK_AXIAL_W-1:0]  segment_axial [WINDOW];
+  logic [STAMP_COORD_W-1:0]        segment_row [WINDOW];
+
+  assign step_major = {beat_unit_major[UNIT_W-2:0], 1'b0};
+  assign step_minor = WALK_AXIAL_W'(beat_unit_minor) <<< 1;
+
+  // The starts come straight from the counts, which equal them whenever the
+  // column is part of the beat.
+  assign start[0] = '0;
+  assign start[1] = window_count[0][2:0];
+  assign start[2] = count_01[2:0];
+
+  always_comb begin
+    for (int position = 0; position < WINDOW; position++) begin
+      logic                     back_four;
+      logic                     back_eight;
+      logic                     low_one;
+      logic                     low_two;
+      logic                     low_ahead;
+      logic [WALK_PERP_W-1:0]   perp_high;
+      logic [WALK_PERP_W-1:0]   perp_low;
+      logic signed [LOW_W+2:0]  axial_high;
+      logic signed [LOW_W+2:0]  axial_low;
+      logic signed [LOW_W+2:0]  axial_sum;
+      logic [HIGH_W-1:0]        axial_upper;
+
+      // start = 4 * (s2 + s1) + (s0 - 2 * s1). A negative low digit moves
+      // the base ahead.
+      back_four  = start[position][2] ^ start[position][1];
+      back_eight = start[position][2] & start[position][1];
+      low_one    = start[position][0];
+      low_two    = start[position][1] & !start[position][0];
+      low_ahead  = start[position][1];
+
+      perp_high = back_eight ? WALK_PERP_W'(step_major) << 3
+                : back_four  ? WALK_PERP_W'(step_major) << 2
+                : '0;
+      perp_low  = low_two ? WALK_PERP_W'(step_major) << 1
+                : low_one ? WALK_PERP_W'(step_major)
+                : '0;
+
+      axial_high = back_eight ? (LOW_W + 3)'(step_minor <<< 3)
+                 : back_four  ? (LOW_W + 3)'(step_minor <<< 2)
+                 : '0;
+      axial_low  = low_two ? (LOW_W + 3)'(step_minor <<< 1)
+                 : low_one ? (LOW_W + 3)'(step_minor)
+                 : '0;
+
+      segment_perp[position] = window_perp[position]
+                             - perp_high
+                             + (perp_low ^ {WALK_PERP_W{!low_ahead}})
+                             + WALK_PERP_W'(!low_ahead);
+
+      axial_sum = (LOW_W + 3)'(window_axial[position][LOW_W-1:0])
+                - axial_high
+                + (axial_low ^ {(LOW_W + 3){!low_ahead}})
+                + (LOW_W + 3)'(!low_ahead);
+
+      // The high bits are formed in advance for each carry
+      axial_upper = window_axial[position][WALK_AXIAL_W-1:LOW_W];
+
+      case (axial_sum[LOW_W+2:LOW_W])
+        3'b111:  segment_axial[position][WALK_AXIAL_W-1:LOW_W] = axial_upper - 1'b1;
+        3'b001:  segment_axial[position][WALK_AXIAL_W-1:LOW_W] = axial_upper + 1'b1;
+        default: segment_axial[position][WALK_AXIAL_W-1:LOW_W] = axial_upper;
+      endcase
+
+      segment_axial[position][LOW_W-1:0] = axial_sum[LOW_W-1:0];
+      segment_row[position]              = window_first_row[position] - STAMP_COORD_W'(start[position]);
     end
   end
 
@@ -224,29 +267,56 @@ module rast_walker_packer
   // Partial column rewrite
   // ==========================================================================
 
-  assign pop_count   = ready ? pops : 2'd0;
-  assign count_write = ready && partial;
-  assign count_entry = COLUMN_DEPTH'(1) << window_entry[partial_segment];
-  assign count_value = window_count[partial_segment] - COUNT_W'(partial_take);
+  logic continued;
+
+  assign pop_count    = ready ? pops : 2'd0;
+  assign count_write  = ready && partial;
+  assign count_select = WINDOW'(1) << partial_segment;
+  assign count_value  = window_count[partial_segment] - COUNT_W'(partial_take);
+
+  // A partly used head column continues from the bases of the beat before,
+  // which the broadcast stage still holds.
+  always_comb begin
+    for (int position = 0; position < WINDOW; position++) begin
+      issue_perp[position]  = segment_perp[position];
+      issue_axial[position] = segment_axial[position];
+      issue_row[position]   = segment_row[position];
+    end
+
+    if (continued) begin
+      issue_perp[0]  = continue_perp;
+      issue_axial[0] = continue_axial;
+      issue_row[0]   = continue_row;
+    end
+  end
 
   // ==========================================================================
-  // State and plan
+  // State
   // ==========================================================================
+
+  logic                  control_clk;
+  logic [LINE_DEPTH-1:0] line_select;
+  logic                  operands_loaded;
+
+  rast_clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (!stall || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (control_clk)
+  );
 
   always_ff @(posedge control_clk) begin
     if (!rst_n) begin
-      head            <= '0;
-      occupancy       <= '0;
-      line            <= '0;
+      line_select     <= LINE_DEPTH'(1);
       operands_loaded <= 1'b0;
-      plan_valid      <= 1'b0;
+      continued       <= 1'b0;
     end else begin
-      head       <= head + POINTER_W'(pop_count);
-      occupancy  <= occupancy + (POINTER_W + 1)'(push_valid) - (POINTER_W + 1)'(pop_count);
-      plan_valid <= issue;
+      if (ready) begin
+        continued <= partial;
+      end
 
       if (ready && last) begin
-        line            <= line + 1'b1;
+        line_select     <= {line_select[LINE_DEPTH-2:0], line_select[LINE_DEPTH-1]};
         operands_loaded <= 1'b0;
       end else if (ready && taken != '0) begin
         operands_loaded <= 1'b1;
@@ -254,17 +324,15 @@ module rast_walker_packer
     end
   end
 
-  always_ff @(posedge plan_clk) begin
-    plan_last          <= last;
-    plan_mask          <= mask;
-    plan_line          <= line;
-    plan_load_operands <= taken != '0 && !operands_loaded;
-    plan_slot_entry    <= slot_entry;
-    plan_slot_step     <= slot_step;
-    plan_partial       <= partial;
-    plan_partial_entry <= count_entry;
-    plan_partial_take  <= partial_take;
-  end
+  // An issued beat with no stamp always ends its line, so the first issued
+  // beat of a line is also the one that loads its operands unless the line
+  // has no stamp at all.
+  assign beat_select          = line_select;
+  assign issue_last           = last;
+  assign issue_first          = !operands_loaded;
+  assign issue_load_operands  = taken != '0 && !operands_loaded;
+  assign issue_partial_select = count_select;
+  assign issue_column         = head_column;
 
   // ==========================================================================
   // Checks
@@ -272,16 +340,16 @@ module rast_walker_packer
 
   always @(posedge clk) begin
     if (rst_n && !stall) begin
-      assert (occupancy <= (POINTER_W + 1)'(COLUMN_DEPTH))
-        else $error("column queue overflow");
-      assert ((POINTER_W + 1)'(pop_count) <= occupancy)
-        else $error("packer pops more columns than present");
       assert (taken <= 4'(TILES))
         else $error("beat holds more than eight stamps");
       assert (!partial || taken == 4'(TILES))
         else $error("column left partly used by a short beat");
       assert (!(partial && last))
         else $error("last beat leaves a column partly used");
+      assert (!(segments >= 2'd2 && start_1 >= 4'(TILES)))
+        else $error("second column starts beyond the beat");
+      assert (!(segments == 2'd3 && start_2 >= 4'(TILES)))
+        else $error("third column starts beyond the beat");
     end
   end
 
