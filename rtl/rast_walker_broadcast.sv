@@ -125,11 +125,17 @@ module rast_walker_broadcast
     plan_slot_select     <= issue_slot_select;
     plan_partial_select  <= issue_partial_select;
     plan_column          <= issue_column;
-    plan_perp            <= issue_perp;
-    plan_axial           <= issue_axial;
-    plan_row             <= issue_row;
     plan_unit_major      <= issue_unit_major;
     plan_unit_minor      <= issue_unit_minor;
+  end
+
+  // Element by element, because Icarus cannot assign an unpacked input port whole
+  for (genvar position = 0; position < WINDOW; position++) begin : g_plan_base
+    always_ff @(posedge plan_clk) begin
+      plan_perp[position]  <= issue_perp[position];
+      plan_axial[position] <= issue_axial[position];
+      plan_row[position]   <= issue_row[position];
+    end
   end
 
   // ==========================================================================
