@@ -20,6 +20,9 @@
     "rtl/rast_rsqrt_seed.sv",
     "rtl/rast_setup.sv",
     "rtl/rast_setup_delay.sv",
+    "rtl/rast_setup_reciprocal.sv",
+    "rtl/rast_setup_reciprocal_seed.sv",
+    "rtl/rast_setup_squares.sv",
     "rtl/rast_sideband.sv",
     "rtl/rast_sram_1p_64x256.sv",
     "rtl/rast_sram_1r1w_128x64.sv",
@@ -92,7 +95,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/settings/rast.tcl",
+    "config": "flow/settings/rast/synth.tcl",
     "sdc": [
       "constraints/rast.func.sdc",
       "constraints/rast.shift.sdc"

@@ -37,6 +37,9 @@
       "rtl/rast_rsqrt_seed.sv",
       "rtl/rast_setup.sv",
       "rtl/rast_setup_delay.sv",
+      "rtl/rast_setup_reciprocal.sv",
+      "rtl/rast_setup_reciprocal_seed.sv",
+      "rtl/rast_setup_squares.sv",
       "rtl/rast_sideband.sv",
       "rtl/rast_sram_1p_64x256.sv",
       "rtl/rast_sram_1r1w_128x64.sv",
@@ -77,7 +80,7 @@
   "macros": [],
   "platform": "asap7",
   "flow": {
-    "config": "flow/settings/rast_tile.tcl",
+    "config": "flow/settings/rast_tile/synth.tcl",
     "sdc": [
       "constraints/rast_tile.func.sdc",
       "constraints/rast_tile.shift.sdc"

@@ -198,15 +198,28 @@ centre row). The band is at most 17 rows.
 3.6 Slope and centre-row estimate
 ---------------------------------
 
-The centre row of the first column is first estimated from the slope. With
-(y1', t') = rsqrt(DM^2) (a second rsqrt unit)::
+The centre row of the first column is first estimated from the slope. DMn is
+DM shifted left until its leading one is bit 24, and Dmn is |Dm| shifted by
+the same amount (both 0 for a zero-length line). The reciprocal of DMn comes
+from a 128-entry table and one tangent step::
 
-    slope   = sgn(Dm) * floor(|Dm| * y1' * 4 / 2^t')     (s1.26, Dm / DM)
-    X       = 512 * col_first                            (units of 2^-8)
-    Yc      = m0 * 2^26 + (X - M0) * slope               (units of 2^-34)
-    row_est = floor(Yc / 2^35)
+    i       = DMn[23:17]
+    v       = floor((DMn mod 2^17 - 2^16) / 2^7)
+    r       = A[i] - floor(v * B[i] / 2^8)                (u0.18 of 2^24 / DMn)
 
-For a zero-length line, slope = 0.
+Entry i covers DMn / 2^24 in [1 + i/128, 1 + (i+1)/128). With
+c = 1 + (i + 0.5)/128 it holds ``A = round(2^18 / c)`` and
+``B = round(2^9 / c^2)``, rounded half away from zero. Then::
+
+    slope   = floor(floor(Dmn / 2^9) * r / 2^15)          (u1.18, |Dm| / DM)
+    X       = 512 * col_first
+    along   = X - M0 when Dm >= 0, M0 - X otherwise
+    offset  = floor(floor(along / 2^8) * slope / 2^10)    (units of 2^-8)
+    row_est = floor((m0 + offset) / 512)
+
+|X - M0| is at most 2^23 for every line, so row_est lies within two rows of
+the record's row. The estimate only chooses the starting row, so it needs far
+less precision than the record itself.
 
 3.7 Start values
 ----------------
@@ -227,8 +240,9 @@ case that holds::
 
 Here 2 unit_major means 2 * unit_major in the same units (a shift). After the
 third step, -2 unit_major < perp <= 0 holds for every line that the input
-format allows (checked by the model tests on 60,000 extreme lines, of which
-none needed more than one step). The result is ``row_centre``, ``perp`` and
+format allows (checked by the model tests on 60,000 extreme lines). The RTL
+applies up to two steps either way from the estimate above, which the setup
+unit bench checks on 100,000 extreme lines. The result is ``row_centre``, ``perp`` and
 ``axial`` of the line record. An implementation may start one row off the
 estimate, as long as its steps reach the same row.
 

@@ -10,6 +10,7 @@ module rast_rsqrt (
   input  logic        result_clk,
 
   input  logic [27:0] mantissa,
+  output logic [27:0] seed_mantissa,
   output logic [24:0] y1
 );
 
@@ -29,7 +30,6 @@ module rast_rsqrt (
     .seed_b (seed_b)
   );
 
-  logic [27:0] seed_mantissa;
   logic [24:0] seed_a_q;
   logic [24:0] seed_b_q;
 

@@ -215,27 +215,22 @@ module rast_setup
   // Stage 2: major axis, direction and normalization
   // ==========================================================================
 
-  // Both axes are normalized while the compare runs, and the compare only
-  // selects. The major difference's leading one lands at bit 24, so the
-  // squares below are already normalized for the reciprocal square roots.
+  // The larger difference has the leading one of |dx| | |dy|, so both axes
+  // are normalized while the compare runs and the compare only selects. The
+  // major difference's leading one lands at bit 24, so the squares and the
+  // reciprocal below need no shift of their own.
   logic        swap;
   logic        exchange;
-  logic [4:0]  shift_x;
-  logic [4:0]  shift_y;
-  logic [24:0] x_by_x;
-  logic [24:0] y_by_x;
-  logic [24:0] x_by_y;
-  logic [24:0] y_by_y;
+  logic [4:0]  norm_shift;
+  logic [24:0] x_norm;
+  logic [24:0] y_norm;
 
   assign swap     = s1_abs_y > s1_abs_x;
   assign exchange = swap ? s1_y_negative : s1_x_negative;
 
-  assign shift_x = leading_zeros({1'b0, s1_abs_x});
-  assign shift_y = leading_zeros({1'b0, s1_abs_y});
-  assign x_by_x  = {1'b0, s1_abs_x} << shift_x;
-  assign y_by_x  = {1'b0, s1_abs_y} << shift_x;
-  assign x_by_y  = {1'b0, s1_abs_x} << shift_y;
-  assign y_by_y  = {1'b0, s1_abs_y} << shift_y;
+  assign norm_shift = leading_zeros({1'b0, s1_abs_x | s1_abs_y});
+  assign x_norm     = {1'b0, s1_abs_x} << norm_shift;
+  assign y_norm     = {1'b0, s1_abs_y} << norm_shift;
 
   logic [24:0]                s2_major_norm;
   logic [24:0]                s2_minor_norm;
@@ -249,9 +244,9 @@ module rast_setup
   logic [12:0]                s2_reach_major;
 
   always_ff @(posedge stage_clk[2]) begin
-    s2_major_norm     <= swap ? y_by_y : x_by_x;
-    s2_minor_norm     <= swap ? x_by_y : y_by_x;
-    s2_norm_shift     <= swap ? shift_y : shift_x;
+    s2_major_norm     <= swap ? y_norm : x_norm;
+    s2_minor_norm     <= swap ? x_norm : y_norm;
+    s2_norm_shift     <= norm_shift;
     s2_zero           <= (s1_abs_x == '0) && (s1_abs_y == '0);
     s2_swap           <= swap;
     s2_minor_negative <= (swap ? s1_x_negative : s1_y_negative) ^ exchange;
@@ -261,7 +256,7 @@ module rast_setup
     s2_reach_major    <= s1_reach_major;
   end
 
-  logic [24:0]  s8_minor_norm;
+  logic [24:0]  s6_minor_norm;
   logic [24:0]  s9_minor_norm;
   logic [24:0]  s9_major_norm;
   logic [4:0]   s11_norm_shift;
@@ -274,15 +269,15 @@ module rast_setup
     .q         (s9_major_norm)
   );
 
-  rast_setup_delay #(.WIDTH(25), .STAGES(6)) u_minor_norm_delay (
-    .stage_clk (stage_clk[8:3]),
+  rast_setup_delay #(.WIDTH(25), .STAGES(4)) u_minor_norm_delay (
+    .stage_clk (stage_clk[6:3]),
     .d         (s2_minor_norm),
-    .q         (s8_minor_norm)
+    .q         (s6_minor_norm)
   );
 
-  rast_setup_delay #(.WIDTH(25), .STAGES(1)) u_minor_norm_late_delay (
-    .stage_clk (stage_clk[9:9]),
-    .d         (s8_minor_norm),
+  rast_setup_delay #(.WIDTH(25), .STAGES(3)) u_minor_norm_late_delay (
+    .stage_clk (stage_clk[9:7]),
+    .d         (s6_minor_norm),
     .q         (s9_minor_norm)
   );
 
@@ -305,36 +300,27 @@ module rast_setup
   );
 
   // ==========================================================================
-  // Stage 3: square trees and walk range
+  // Stage 3: square tree, reciprocal seed and walk range
   // ==========================================================================
 
-  logic [49:0] major_square;
-  logic [49:0] minor_square;
+  logic [50:0] length_square;
 
-  rast_booth_mul #(
-    .A_W       (25),
-    .B_W       (25),
-    .A_SIGNED  (0),
-    .B_SIGNED  (0),
-    .PIPELINED (1)
-  ) u_major_square_mul (
-    .clk     (stage_clk[3]),
-    .a       (s2_major_norm),
-    .b       (s2_major_norm),
-    .product (major_square)
+  rast_setup_squares #(.WIDTH(25)) u_squares (
+    .clk (stage_clk[3]),
+    .a   (s2_major_norm),
+    .b   (s2_minor_norm),
+    .sum (length_square)
   );
 
-  rast_booth_mul #(
-    .A_W       (25),
-    .B_W       (25),
-    .A_SIGNED  (0),
-    .B_SIGNED  (0),
-    .PIPELINED (1)
-  ) u_minor_square_mul (
-    .clk     (stage_clk[3]),
-    .a       (s2_minor_norm),
-    .b       (s2_minor_norm),
-    .product (minor_square)
+  logic [17:0] s6_reciprocal;
+
+  rast_setup_reciprocal u_reciprocal (
+    .seed_clk    (stage_clk[3]),
+    .tree_clk    (stage_clk[4]),
+    .product_clk (stage_clk[5]),
+    .result_clk  (stage_clk[6]),
+    .divisor     (s2_major_norm),
+    .reciprocal  (s6_reciprocal)
   );
 
   logic signed [COORD_W:0] range_low;
@@ -345,10 +331,9 @@ module rast_setup
   assign range_high = {s2_major1[COORD_W-1], s2_major1} + {12'd0, s2_reach_major};
   assign minor_low  = s2_minor0[8:0];
 
-  // When m0 is not row aligned, the start row is rounded up instead of
-  // taken from the estimate, so it lies at most one row above it. The low
-  // bits of across = 512 row - m0 are then fixed per line and across needs
-  // no adder after the slope product. The corrections end on the same record.
+  // With row_base = ceil(m0 / 512), across = 512 row - m0 has the low bits
+  // (-m0) mod 512 in every row. The row offset then needs one subtraction to
+  // give both the estimated row and across.
   logic signed [15:0]         s3_col_lo;
   logic signed [15:0]         s3_col_hi;
   logic signed [COORD_W-1:0]  s3_major0;
@@ -365,8 +350,8 @@ module rast_setup
 
   logic                s4_minor_negative;
   logic                s11_minor_negative;
-  logic signed [15:0]  s12_row_base;
-  logic [8:0]          s12_across_low;
+  logic signed [15:0]  s10_row_base;
+  logic [8:0]          s10_across_low;
 
   rast_setup_delay #(.WIDTH(1), .STAGES(2)) u_minor_negative_delay (
     .stage_clk (stage_clk[4:3]),
@@ -380,14 +365,14 @@ module rast_setup
     .q         (s11_minor_negative)
   );
 
-  rast_setup_delay #(.WIDTH(25), .STAGES(9)) u_across_delay (
-    .stage_clk (stage_clk[12:4]),
+  rast_setup_delay #(.WIDTH(25), .STAGES(7)) u_across_delay (
+    .stage_clk (stage_clk[10:4]),
     .d         ({s3_row_base, s3_across_low}),
-    .q         ({s12_row_base, s12_across_low})
+    .q         ({s10_row_base, s10_across_low})
   );
 
   // ==========================================================================
-  // Stage 4: squares and walk range clamp
+  // Stage 4: squared length and walk range clamp
   // ==========================================================================
 
   logic [14:0]         col_first;
@@ -396,20 +381,18 @@ module rast_setup
   assign col_first = s3_col_lo[15] ? 15'd0 : s3_col_lo[14:0];
   assign col_last  = (s3_col_hi > 16'sd4095) ? 16'sd4095 : s3_col_hi;
 
-  logic [49:0]                s4_major_square;
-  logic [49:0]                s4_minor_square;
+  logic [50:22]               s4_length_square;
   logic [14:0]                s4_col_first;
   logic [STAMP_COORD_W-1:0]   s4_col_last;
   logic                       s4_empty;
   logic signed [COORD_W-1:0]  s4_major0;
 
   always_ff @(posedge stage_clk[4]) begin
-    s4_major_square <= major_square;
-    s4_minor_square <= minor_square;
-    s4_col_first    <= col_first;
-    s4_col_last     <= col_last[STAMP_COORD_W-1:0];
-    s4_empty        <= $signed({1'b0, col_first}) > col_last;
-    s4_major0       <= s3_major0;
+    s4_length_square <= length_square[50:22];
+    s4_col_first     <= col_first;
+    s4_col_last      <= col_last[STAMP_COORD_W-1:0];
+    s4_empty         <= $signed({1'b0, col_first}) > col_last;
+    s4_major0        <= s3_major0;
   end
 
   logic [STAMP_COORD_W-1:0]  s17_col_first;
@@ -423,91 +406,81 @@ module rast_setup
   );
 
   // ==========================================================================
-  // Stage 5: squared length, slope seed and along
+  // Stage 5: length mantissa and along
   // ==========================================================================
 
-  logic [50:0]              length_square;
+  // L2 shifted left by 48 - 2q lies below 2^51. Bit 50 set means t = q + 1.
+  logic                     t_step;
+  logic [27:0]              mantissa;
   logic signed [COORD_W:0]  origin;
   logic signed [COORD_W:0]  along;
   logic signed [COORD_W:0]  along_reverse;
 
-  assign length_square = {1'b0, s4_major_square} + {1'b0, s4_minor_square};
+  assign t_step        = s4_length_square[50];
+  assign mantissa      = t_step ? {1'b0, s4_length_square[50:24]} : s4_length_square[49:22];
   assign origin        = {1'b0, s4_col_first, 9'd0};
   assign along         = origin - {s4_major0[COORD_W-1], s4_major0};
   assign along_reverse = {s4_major0[COORD_W-1], s4_major0} - origin;
 
-  logic [50:22]             s5_length_square;
+  // The row product takes along with the sign of the slope and without its
+  // eight low bits.
+  logic [27:0]              s5_mantissa;
+  logic                     s5_t_step;
   logic signed [COORD_W:0]  s5_along;
-  logic signed [COORD_W:0]  s5_along_slope;
+  logic signed [16:0]       s5_along_slope;
 
   always_ff @(posedge stage_clk[5]) begin
-    s5_length_square <= length_square[50:22];
-    s5_along         <= along;
-    s5_along_slope   <= s4_minor_negative ? along_reverse : along;
+    s5_mantissa    <= mantissa;
+    s5_t_step      <= t_step;
+    s5_along       <= along;
+    s5_along_slope <= s4_minor_negative ? along_reverse[COORD_W:8] : along[COORD_W:8];
   end
 
-  // Mantissa of DM^2 is a fixed slice, because DM is normalized to bit 24
-  logic [24:0] s8_slope_y1;
+  logic signed [16:0]       s8_along_slope;
+  logic signed [COORD_W:0]  s11_along;
 
-  rast_rsqrt u_slope_rsqrt (
-    .seed_clk    (stage_clk[5]),
-    .tree_clk    (stage_clk[6]),
-    .product_clk (stage_clk[7]),
-    .result_clk  (stage_clk[8]),
-    .mantissa    (s4_major_square[49:22]),
-    .y1          (s8_slope_y1)
-  );
-
-  logic signed [COORD_W:0]  s10_along_slope;
-  logic signed [COORD_W:0]  s12_along;
-
-  rast_setup_delay #(.WIDTH(COORD_W + 1), .STAGES(5)) u_along_slope_delay (
-    .stage_clk (stage_clk[10:6]),
+  rast_setup_delay #(.WIDTH(17), .STAGES(3)) u_along_slope_delay (
+    .stage_clk (stage_clk[8:6]),
     .d         (s5_along_slope),
-    .q         (s10_along_slope)
+    .q         (s8_along_slope)
   );
 
-  rast_setup_delay #(.WIDTH(COORD_W + 1), .STAGES(7)) u_along_delay (
-    .stage_clk (stage_clk[12:6]),
+  rast_setup_delay #(.WIDTH(COORD_W + 1), .STAGES(6)) u_along_delay (
+    .stage_clk (stage_clk[11:6]),
     .d         (s5_along),
-    .q         (s12_along)
+    .q         (s11_along)
   );
 
   // ==========================================================================
-  // Stage 6: length mantissa and seed
+  // Stage 6: length seed
   // ==========================================================================
 
-  // L2 shifted left by 48 - 2q lies below 2^51. Bit 50 set means t = q + 1.
-  logic        t_step;
-  logic [27:0] mantissa;
-
-  assign t_step   = s5_length_square[50];
-  assign mantissa = t_step ? {1'b0, s5_length_square[50:24]} : s5_length_square[49:22];
-
+  logic [27:0] s6_mantissa;
   logic [24:0] s9_y1;
 
   rast_rsqrt u_length_rsqrt (
-    .seed_clk    (stage_clk[6]),
-    .tree_clk    (stage_clk[7]),
-    .product_clk (stage_clk[8]),
-    .result_clk  (stage_clk[9]),
-    .mantissa    (mantissa),
-    .y1          (s9_y1)
+    .seed_clk      (stage_clk[6]),
+    .tree_clk      (stage_clk[7]),
+    .product_clk   (stage_clk[8]),
+    .result_clk    (stage_clk[9]),
+    .mantissa      (s5_mantissa),
+    .seed_mantissa (s6_mantissa),
+    .y1            (s9_y1)
   );
 
   logic [27:0]  s9_mantissa;
   logic         s10_t_step;
   logic         s11_t_step;
 
-  rast_setup_delay #(.WIDTH(28), .STAGES(4)) u_mantissa_delay (
-    .stage_clk (stage_clk[9:6]),
-    .d         (mantissa),
+  rast_setup_delay #(.WIDTH(28), .STAGES(3)) u_mantissa_delay (
+    .stage_clk (stage_clk[9:7]),
+    .d         (s6_mantissa),
     .q         (s9_mantissa)
   );
 
   rast_setup_delay #(.WIDTH(1), .STAGES(5)) u_t_step_delay (
     .stage_clk (stage_clk[10:6]),
-    .d         (t_step),
+    .d         (s5_t_step),
     .q         (s10_t_step)
   );
 
@@ -518,26 +491,53 @@ module rast_setup
   );
 
   // ==========================================================================
-  // Stage 9: slope tree
+  // Stage 7: slope tree
   // ==========================================================================
 
-  logic [49:0] slope_product;
+  // Slope |Dm| / DM as u1.18 from the reciprocal and the minor difference
+  // without its nine low bits
+  logic [33:0] slope_product;
 
   rast_booth_mul #(
-    .A_W       (25),
-    .B_W       (25),
+    .A_W       (18),
+    .B_W       (16),
     .A_SIGNED  (0),
     .B_SIGNED  (0),
     .PIPELINED (1)
   ) u_slope_mul (
-    .clk     (stage_clk[9]),
-    .a       (s8_minor_norm),
-    .b       (s8_slope_y1),
+    .clk     (stage_clk[7]),
+    .a       (s6_reciprocal),
+    .b       (s6_minor_norm[24:9]),
     .product (slope_product)
   );
 
+  logic [18:0] s8_slope;
+
+  always_ff @(posedge stage_clk[8]) begin
+    s8_slope <= slope_product[33:15];
+  end
+
   // ==========================================================================
-  // Stage 10: unit vector and length trees, slope
+  // Stage 9: row tree
+  // ==========================================================================
+
+  logic [35:0] row_product;
+
+  rast_booth_mul #(
+    .A_W       (19),
+    .B_W       (17),
+    .A_SIGNED  (0),
+    .B_SIGNED  (1),
+    .PIPELINED (1)
+  ) u_row_mul (
+    .clk     (stage_clk[9]),
+    .a       (s8_slope),
+    .b       (s8_along_slope),
+    .product (row_product)
+  );
+
+  // ==========================================================================
+  // Stage 10: unit vector and length trees, row offset
   // ==========================================================================
 
   logic [49:0] major_product;
@@ -583,23 +583,108 @@ module rast_setup
     .product (length_product)
   );
 
-  logic [UNIT_W-1:0] s10_slope;
+  // Row offset in units of 2^-8 pixel. Its magnitude stays below 2^24.
+  logic signed [24:0] s10_offset;
 
   always_ff @(posedge stage_clk[10]) begin
-    s10_slope <= slope_product[49:22];
+    s10_offset <= row_product[34:10];
   end
 
   // ==========================================================================
-  // Stage 11: unit vector, row tree
+  // Stage 11: unit vector, across rows
   // ==========================================================================
 
-  logic [UNIT_W-1:0] unit_major;
-  logic [UNIT_W-1:0] unit_minor_magnitude;
+  logic [UNIT_W-1:0]   unit_major;
+  logic [UNIT_W-1:0]   unit_minor_magnitude;
+  logic signed [25:0]  offset_from_base;
 
   assign unit_major           = s10_t_step ? {1'b0, major_product[49:23]} : major_product[49:22];
   assign unit_minor_magnitude = s10_t_step ? {1'b0, minor_product[49:23]} : minor_product[49:22];
+  assign offset_from_base     = 26'(s10_offset) - 26'(s10_across_low);
 
-  logic [52:0] row_product;
+  // The length shift is at least 23, so the low 23 product bits never reach
+  // the length.
+  logic [UNIT_W-1:0]   s11_unit_major;
+  logic [UNIT_W-1:0]   s11_unit_minor_magnitude;
+  logic [52:23]        s11_length_product;
+  logic signed [15:0]  s11_across_rows;
+  logic signed [15:0]  s11_row_base;
+  logic [8:0]          s11_across_low;
+
+  always_ff @(posedge stage_clk[11]) begin
+    s11_unit_major           <= unit_major;
+    s11_unit_minor_magnitude <= unit_minor_magnitude;
+    s11_length_product       <= length_product[52:23];
+    s11_across_rows          <= offset_from_base[24:9];
+    s11_row_base             <= s10_row_base;
+    s11_across_low           <= s10_across_low;
+  end
+
+  // ==========================================================================
+  // Stage 12: start operands, signed unit vector and length
+  // ==========================================================================
+
+  // The start values use three products. With a = across, b = along,
+  // c = unit_major and d = unit_minor:
+  //   perp  = ac - bd = c (a + b) - b (c + d)
+  //   axial = bc + ad = c (a + b) - a (c - d)
+  // Both c + d and c - d are at least zero because |d| <= c.
+  logic [UNIT_W-1:0]   major_or_one;
+  logic [UNIT_W-1:0]   minor_flip;
+  logic [UNIT_W-1:0]   minor_keep;
+  logic [4:0]          length_shift;
+  logic [29:0]         length_shifted;
+  logic signed [24:0]  across;
+
+  assign major_or_one   = s11_zero ? 28'd67108864 : s11_unit_major;
+  assign minor_flip     = s11_unit_minor_magnitude ^ {UNIT_W{s11_minor_negative}};
+  assign minor_keep     = s11_unit_minor_magnitude ^ {UNIT_W{!s11_minor_negative}};
+  assign length_shift   = 5'd1 + s11_norm_shift - {4'd0, s11_t_step};
+  assign length_shifted = s11_length_product >> length_shift;
+  assign across         = {s11_across_rows, s11_across_low};
+
+  logic signed [UNIT_W-1:0]  s12_unit_major;
+  logic signed [UNIT_W-1:0]  s12_unit_minor;
+  logic [UNIT_W-1:0]         s12_major_plus_minor;
+  logic [UNIT_W-1:0]         s12_major_minus_minor;
+  logic [LENGTH_W-1:0]       s12_length;
+  logic signed [24:0]        s12_across;
+  logic signed [COORD_W:0]   s12_along;
+  logic signed [25:0]        s12_across_along;
+  logic signed [ROW_W-1:0]   s12_row_start;
+
+  always_ff @(posedge stage_clk[12]) begin
+    s12_unit_major        <= major_or_one;
+    s12_unit_minor        <= minor_flip + UNIT_W'(s11_minor_negative);
+    s12_major_plus_minor  <= major_or_one + minor_flip + UNIT_W'(s11_minor_negative);
+    s12_major_minus_minor <= major_or_one + minor_keep + UNIT_W'(!s11_minor_negative);
+    s12_length            <= s11_zero ? '0 : length_shifted[LENGTH_W-1:0];
+    s12_across            <= across;
+    s12_along             <= s11_along;
+    s12_across_along      <= 26'(across) + 26'(s11_along);
+    s12_row_start         <= ROW_W'(s11_row_base) + ROW_W'(s11_across_rows);
+  end
+
+  // ==========================================================================
+  // Stage 13: start value trees and band
+  // ==========================================================================
+
+  logic [52:0] common_product;
+  logic [52:0] perp_product;
+  logic [52:0] axial_product;
+
+  rast_booth_mul #(
+    .A_W       (UNIT_W - 1),
+    .B_W       (26),
+    .A_SIGNED  (0),
+    .B_SIGNED  (1),
+    .PIPELINED (1)
+  ) u_common_mul (
+    .clk     (stage_clk[13]),
+    .a       (s12_unit_major[UNIT_W-2:0]),
+    .b       (s12_across_along),
+    .product (common_product)
+  );
 
   rast_booth_mul #(
     .A_W       (UNIT_W),
@@ -607,110 +692,24 @@ module rast_setup
     .A_SIGNED  (0),
     .B_SIGNED  (1),
     .PIPELINED (1)
-  ) u_row_mul (
-    .clk     (stage_clk[11]),
-    .a       (s10_slope),
-    .b       (s10_along_slope),
-    .product (row_product)
-  );
-
-  logic [UNIT_W-1:0]  s11_unit_major;
-  logic [UNIT_W-1:0]  s11_unit_minor_magnitude;
-  logic [52:0]        s11_length_product;
-
-  always_ff @(posedge stage_clk[11]) begin
-    s11_unit_major           <= unit_major;
-    s11_unit_minor_magnitude <= unit_minor_magnitude;
-    s11_length_product       <= length_product;
-  end
-
-  // ==========================================================================
-  // Stage 12: row offset, signed unit vector and length
-  // ==========================================================================
-
-  logic [5:0]   length_shift;
-  logic [52:0]  length_shifted;
-
-  assign length_shift   = 6'd24 + {1'b0, s11_norm_shift} - {5'd0, s11_t_step};
-  assign length_shifted = s11_length_product >> length_shift;
-
-  // Only the rows of the slope offset are kept. Its magnitude stays below
-  // 2^24, so bits 51:35 hold them with their sign.
-  logic signed [16:0]        s12_offset_rows;
-  logic signed [UNIT_W-1:0]  s12_unit_major;
-  logic signed [UNIT_W-1:0]  s12_unit_minor;
-  logic [LENGTH_W-1:0]       s12_length;
-
-  always_ff @(posedge stage_clk[12]) begin
-    s12_offset_rows <= row_product[51:35];
-    s12_unit_major  <= s11_zero ? 28'd67108864 : s11_unit_major;
-    s12_unit_minor  <= s11_minor_negative ? -s11_unit_minor_magnitude : s11_unit_minor_magnitude;
-    s12_length      <= s11_zero ? '0 : length_shifted[LENGTH_W-1:0];
-  end
-
-  // ==========================================================================
-  // Stage 13: start value trees and band
-  // ==========================================================================
-
-  logic signed [25:0] across;
-
-  assign across = {s12_offset_rows, s12_across_low};
-
-  logic [53:0] perp_major_product;
-  logic [52:0] perp_minor_product;
-  logic [52:0] axial_major_product;
-  logic [53:0] axial_minor_product;
-
-  rast_booth_mul #(
-    .A_W       (UNIT_W),
-    .B_W       (26),
-    .A_SIGNED  (1),
-    .B_SIGNED  (1),
-    .PIPELINED (1)
-  ) u_perp_major_mul (
+  ) u_perp_mul (
     .clk     (stage_clk[13]),
-    .a       (s12_unit_major),
-    .b       (across),
-    .product (perp_major_product)
-  );
-
-  rast_booth_mul #(
-    .A_W       (UNIT_W),
-    .B_W       (COORD_W + 1),
-    .A_SIGNED  (1),
-    .B_SIGNED  (1),
-    .PIPELINED (1)
-  ) u_perp_minor_mul (
-    .clk     (stage_clk[13]),
-    .a       (s12_unit_minor),
+    .a       (s12_major_plus_minor),
     .b       (s12_along),
-    .product (perp_minor_product)
+    .product (perp_product)
   );
 
   rast_booth_mul #(
     .A_W       (UNIT_W),
-    .B_W       (COORD_W + 1),
-    .A_SIGNED  (1),
+    .B_W       (25),
+    .A_SIGNED  (0),
     .B_SIGNED  (1),
     .PIPELINED (1)
-  ) u_axial_major_mul (
+  ) u_axial_mul (
     .clk     (stage_clk[13]),
-    .a       (s12_unit_major),
-    .b       (s12_along),
-    .product (axial_major_product)
-  );
-
-  rast_booth_mul #(
-    .A_W       (UNIT_W),
-    .B_W       (26),
-    .A_SIGNED  (1),
-    .B_SIGNED  (1),
-    .PIPELINED (1)
-  ) u_axial_minor_mul (
-    .clk     (stage_clk[13]),
-    .a       (s12_unit_minor),
-    .b       (across),
-    .product (axial_minor_product)
+    .a       (s12_major_minus_minor),
+    .b       (s12_across),
+    .product (axial_product)
   );
 
   logic [12:0]  band_reach;
@@ -719,20 +718,10 @@ module rast_setup
   assign band_reach = {1'b0, s12_half_width} + 13'd1024;
   assign band_sum   = 19'(band_reach * band_reciprocal(s12_unit_major)) + 19'd24575;
 
-  logic signed [ROW_W-1:0]   s13_row_start;
-  logic signed [UNIT_W-1:0]  s13_unit_major;
-  logic signed [UNIT_W-1:0]  s13_unit_minor;
-  logic signed [30:0]        s13_six_major;
-  logic signed [30:0]        s13_six_minor;
-  logic [BAND_W-1:0]         s13_band;
+  logic [BAND_W-1:0] s13_band;
 
   always_ff @(posedge stage_clk[13]) begin
-    s13_row_start  <= ROW_W'(s12_row_base) + ROW_W'(s12_offset_rows);
-    s13_unit_major <= s12_unit_major;
-    s13_unit_minor <= s12_unit_minor;
-    s13_six_major  <= (31'(s12_unit_major) <<< 2) + (31'(s12_unit_major) <<< 1);
-    s13_six_minor  <= (31'(s12_unit_minor) <<< 2) + (31'(s12_unit_minor) <<< 1);
-    s13_band       <= band_sum[17:13];
+    s13_band <= band_sum[17:13];
   end
 
   logic [LENGTH_W-1:0]       s17_length;
@@ -740,8 +729,6 @@ module rast_setup
   logic signed [ROW_W-1:0]   s16_row_start;
   logic signed [UNIT_W-1:0]  s15_unit_major;
   logic signed [UNIT_W-1:0]  s15_unit_minor;
-  logic signed [30:0]        s15_six_major;
-  logic signed [30:0]        s15_six_minor;
 
   rast_setup_delay #(.WIDTH(LENGTH_W), .STAGES(5)) u_length_delay (
     .stage_clk (stage_clk[17:13]),
@@ -755,51 +742,49 @@ module rast_setup
     .q         (s17_band)
   );
 
-  rast_setup_delay #(.WIDTH(ROW_W), .STAGES(3)) u_row_start_delay (
-    .stage_clk (stage_clk[16:14]),
-    .d         (s13_row_start),
+  rast_setup_delay #(.WIDTH(ROW_W), .STAGES(4)) u_row_start_delay (
+    .stage_clk (stage_clk[16:13]),
+    .d         (s12_row_start),
     .q         (s16_row_start)
   );
 
-  rast_setup_delay #(.WIDTH(2 * UNIT_W + 62), .STAGES(2)) u_unit_delay (
-    .stage_clk (stage_clk[15:14]),
-    .d         ({s13_unit_major, s13_unit_minor, s13_six_major, s13_six_minor}),
-    .q         ({s15_unit_major, s15_unit_minor, s15_six_major, s15_six_minor})
+  rast_setup_delay #(.WIDTH(2 * UNIT_W), .STAGES(3)) u_unit_delay (
+    .stage_clk (stage_clk[15:13]),
+    .d         ({s12_unit_major, s12_unit_minor}),
+    .q         ({s15_unit_major, s15_unit_minor})
   );
 
   // ==========================================================================
   // Stage 14: start value products
   // ==========================================================================
 
-  // perp needs only its low 44 bits because it stays within 2^35 before the
-  // corrections, and axial fits 53 bits.
-  logic [43:0] s14_perp_major;
-  logic [43:0] s14_perp_minor;
-  logic [52:0] s14_axial_major;
-  logic [52:0] s14_axial_minor;
+  // perp needs only its low 39 bits because it stays within 2^30 at the
+  // estimated row, and axial fits 53 bits.
+  logic [52:0] s14_common;
+  logic [38:0] s14_perp;
+  logic [52:0] s14_axial;
 
   always_ff @(posedge stage_clk[14]) begin
-    s14_perp_major  <= perp_major_product[43:0];
-    s14_perp_minor  <= perp_minor_product[43:0];
-    s14_axial_major <= axial_major_product;
-    s14_axial_minor <= axial_minor_product[52:0];
+    s14_common <= common_product;
+    s14_perp   <= perp_product[38:0];
+    s14_axial  <= axial_product;
   end
 
   // ==========================================================================
   // Stage 15: start values, profile read
   // ==========================================================================
 
-  logic [43:0] perp_sum;
+  logic [38:0] perp_sum;
   logic [52:0] axial_sum;
 
-  assign perp_sum  = s14_perp_major - s14_perp_minor;
-  assign axial_sum = s14_axial_major + s14_axial_minor;
+  assign perp_sum  = s14_common[38:0] - s14_perp;
+  assign axial_sum = s14_common - s14_axial;
 
-  logic signed [35:0]              s15_perp;
+  logic signed [30:0]              s15_perp;
   logic signed [WALK_AXIAL_W-1:0]  s15_axial;
 
   always_ff @(posedge stage_clk[15]) begin
-    s15_perp  <= perp_sum[43:8];
+    s15_perp  <= perp_sum[38:8];
     s15_axial <= axial_sum[52:8];
   end
 
@@ -807,95 +792,67 @@ module rast_setup
   assign prof_rd_addr = s15_profile;
 
   // ==========================================================================
-  // Stage 16: correction candidates
+  // Stage 16: correction steps
   // ==========================================================================
 
-  // The three correction steps never change direction. A start above zero
-  // only walks down and one at or below -2 unit_major only walks up, so the
-  // sign of perp picks the direction and one, two and three steps are added
-  // in parallel.
-  logic                            walk_down;
-  logic [35:0]                     perp_flip;
-  logic [WALK_AXIAL_W-1:0]         axial_flip;
-  logic signed [35:0]              two_major;
-  logic signed [35:0]              four_major;
-  logic signed [35:0]              six_major;
-  logic signed [WALK_AXIAL_W-1:0]  two_minor;
-  logic signed [WALK_AXIAL_W-1:0]  four_minor;
-  logic signed [WALK_AXIAL_W-1:0]  six_minor;
+  // The estimated row lies within two rows of the record's row, so four
+  // tests of perp + 2 k unit_major <= 0, k = -1 to 2, choose the step. Each
+  // test is the sign of perp + 2 k unit_major - 1, with the -1 folded into a
+  // carry-save row for k > 0.
+  logic signed [31:0]  perp_wide;
+  logic signed [31:0]  two_major;
+  logic signed [31:0]  four_major;
+  logic [31:0]         below_sum;
+  logic [31:0]         above_sum;
+  logic [31:0]         second_above_sum;
+  logic [3:0]          at_most_zero;
 
-  assign walk_down  = !s15_perp[35];
-  assign perp_flip  = {36{walk_down}};
-  assign axial_flip = {WALK_AXIAL_W{walk_down}};
-  assign two_major  = 36'(s15_unit_major) <<< 1;
-  assign four_major = 36'(s15_unit_major) <<< 2;
-  assign six_major  = 36'(s15_six_major);
-  assign two_minor  = WALK_AXIAL_W'(s15_unit_minor) <<< 1;
-  assign four_minor = WALK_AXIAL_W'(s15_unit_minor) <<< 2;
-  assign six_minor  = WALK_AXIAL_W'(s15_six_minor);
+  assign perp_wide        = 32'(s15_perp);
+  assign two_major        = 32'(s15_unit_major) <<< 1;
+  assign four_major       = 32'(s15_unit_major) <<< 2;
+  assign below_sum        = perp_wide + ~two_major;
+  assign above_sum        = ~(perp_wide ^ two_major) + ((perp_wide | two_major) << 1);
+  assign second_above_sum = ~(perp_wide ^ four_major) + ((perp_wide | four_major) << 1);
+  assign at_most_zero[0]  = below_sum[31];
+  assign at_most_zero[1]  = s15_perp[30] || (s15_perp == '0);
+  assign at_most_zero[2]  = above_sum[31];
+  assign at_most_zero[3]  = second_above_sum[31];
 
-  logic                            s16_walk_down;
-  logic signed [35:0]              s16_perp [4];
-  logic signed [WALK_AXIAL_W-1:0]  s16_axial [4];
+  logic                            s16_step_up;
+  logic                            s16_step_down;
+  logic                            s16_step_double;
+  logic signed [30:0]              s16_perp;
+  logic signed [WALK_AXIAL_W-1:0]  s16_axial;
   logic signed [UNIT_W-1:0]        s16_unit_major;
   logic signed [UNIT_W-1:0]        s16_unit_minor;
 
   always_ff @(posedge stage_clk[16]) begin
-    s16_walk_down  <= walk_down;
-    s16_perp[0]    <= s15_perp;
-    s16_perp[1]    <= s15_perp + (two_major ^ perp_flip) + 36'(walk_down);
-    s16_perp[2]    <= s15_perp + (four_major ^ perp_flip) + 36'(walk_down);
-    s16_perp[3]    <= s15_perp + (six_major ^ perp_flip) + 36'(walk_down);
-    s16_axial[0]   <= s15_axial;
-    s16_axial[1]   <= s15_axial + (two_minor ^ axial_flip) + WALK_AXIAL_W'(walk_down);
-    s16_axial[2]   <= s15_axial + (four_minor ^ axial_flip) + WALK_AXIAL_W'(walk_down);
-    s16_axial[3]   <= s15_axial + (six_minor ^ axial_flip) + WALK_AXIAL_W'(walk_down);
-    s16_unit_major <= s15_unit_major;
-    s16_unit_minor <= s15_unit_minor;
+    s16_step_up     <= at_most_zero[2];
+    s16_step_down   <= !at_most_zero[1];
+    s16_step_double <= at_most_zero[3] || !at_most_zero[0];
+    s16_perp        <= s15_perp;
+    s16_axial       <= s15_axial;
+    s16_unit_major  <= s15_unit_major;
+    s16_unit_minor  <= s15_unit_minor;
   end
 
   // ==========================================================================
-  // Stage 17: correction choice, profile capture
+  // Stage 17: corrected start, profile capture
   // ==========================================================================
 
-  logic [3:0]  at_most_zero;
-  logic [1:0]  steps;
+  logic                            step;
+  logic signed [30:0]              perp_multiple;
+  logic signed [WALK_AXIAL_W-1:0]  axial_multiple;
+  logic signed [30:0]              perp_step;
+  logic signed [WALK_AXIAL_W-1:0]  axial_step;
+  logic signed [2:0]               row_step;
 
-  for (genvar step = 0; step < 4; step++) begin : g_at_most_zero
-    assign at_most_zero[step] = s16_perp[step][35] || (s16_perp[step] == '0);
-  end
-
-  always_comb begin
-    if (s16_walk_down) begin
-      if (!at_most_zero[0]) begin
-        if (at_most_zero[1]) begin
-          steps = 2'd1;
-        end else if (at_most_zero[2]) begin
-          steps = 2'd2;
-        end else begin
-          steps = 2'd3;
-        end
-      end else begin
-        steps = 2'd0;
-      end
-    end else begin
-      if (at_most_zero[1]) begin
-        if (!at_most_zero[2]) begin
-          steps = 2'd1;
-        end else if (!at_most_zero[3]) begin
-          steps = 2'd2;
-        end else begin
-          steps = 2'd3;
-        end
-      end else begin
-        steps = 2'd0;
-      end
-    end
-  end
-
-  logic signed [ROW_W-1:0] row_step;
-
-  assign row_step = s16_walk_down ? -ROW_W'(steps) : ROW_W'(steps);
+  assign step           = s16_step_up || s16_step_down;
+  assign perp_multiple  = s16_step_double ? 31'(s16_unit_major) <<< 2 : 31'(s16_unit_major) <<< 1;
+  assign axial_multiple = s16_step_double ? WALK_AXIAL_W'(s16_unit_minor) <<< 2 : WALK_AXIAL_W'(s16_unit_minor) <<< 1;
+  assign perp_step      = step ? perp_multiple ^ {31{s16_step_down}} : '0;
+  assign axial_step     = step ? axial_multiple ^ {WALK_AXIAL_W{s16_step_down}} : '0;
+  assign row_step       = step ? {s16_step_down, s16_step_double ^ s16_step_down, !s16_step_double} : '0;
 
   // Profile hold register. The row is kept here in the clock after its read,
   // so a commit can write the macro while setup waits on prof_rd_block.
@@ -921,6 +878,7 @@ module rast_setup
     profile_hold <= prof_rd_data;
   end
 
+  logic signed [30:0]              perp_corrected;
   logic signed [ROW_W-1:0]         s17_row_centre;
   logic signed [WALK_PERP_W-1:0]   s17_perp;
   logic signed [WALK_AXIAL_W-1:0]  s17_axial;
@@ -928,10 +886,12 @@ module rast_setup
   logic signed [UNIT_W-1:0]        s17_unit_minor;
   logic [PROFILE_BITS-1:0]         s17_profile;
 
+  assign perp_corrected = s16_perp + perp_step + 31'(s16_step_down);
+
   always_ff @(posedge stage_clk[17]) begin
-    s17_row_centre <= s16_row_start + row_step;
-    s17_perp       <= s16_perp[steps][WALK_PERP_W-1:0];
-    s17_axial      <= s16_axial[steps];
+    s17_row_centre <= s16_row_start + ROW_W'(row_step);
+    s17_perp       <= WALK_PERP_W'(perp_corrected);
+    s17_axial      <= s16_axial + axial_step + WALK_AXIAL_W'(s16_step_down);
     s17_unit_major <= s16_unit_major;
     s17_unit_minor <= s16_unit_minor;
     s17_profile    <= prof_capture_pending ? prof_rd_data : profile_hold;
@@ -969,7 +929,7 @@ module rast_setup
       assert (!(prof_rd_en && prof_rd_block))
         else $error("profile read issued while blocked");
       assert (!valid[STAGES] || (s17_perp <= 0 && s17_perp > -(WALK_PERP_W'(s17_unit_major) <<< 1)))
-        else $error("start perp outside (-2 unit_major, 0] after corrections");
+        else $error("start perp outside (-2 unit_major, 0] after the correction");
     end
   end
 

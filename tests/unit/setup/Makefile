@@ -7,6 +7,7 @@ ROOT    := $(abspath ../../..)
 BUILD   ?= $(ROOT)/build/setup_unit
 LINES   ?= 20000
 SEED    ?= 1
+EXTREME ?= 100000
 
 RTL     := $(ROOT)/rtl/rast_pkg.sv \
            $(ROOT)/rtl/rast_clock_gate.sv \
@@ -23,9 +24,15 @@ VECTORS := $(BUILD)/prims_$(SEED).hex $(BUILD)/profiles_$(SEED).hex $(BUILD)/rec
 PLUSARGS = +prims=$(BUILD)/prims_$(SEED).hex +profiles=$(BUILD)/profiles_$(SEED).hex \
            +records=$(BUILD)/records_$(SEED).hex +lines=$(LINES) +verilator+seed+$(SEED) +verilator+quiet
 
-.PHONY: test seeds rsqrt setup full_rate clean
+EXTREME_VECTORS := $(BUILD)/prims_extreme_$(SEED).hex $(BUILD)/profiles_extreme_$(SEED).hex \
+                   $(BUILD)/records_extreme_$(SEED).hex
+EXTREME_PLUSARGS = +prims=$(BUILD)/prims_extreme_$(SEED).hex +profiles=$(BUILD)/profiles_extreme_$(SEED).hex \
+                   +records=$(BUILD)/records_extreme_$(SEED).hex +lines=$(EXTREME) \
+                   +verilator+seed+$(SEED) +verilator+quiet
 
-test: seeds rsqrt setup full_rate
+.PHONY: test seeds estimate rsqrt setup full_rate extremes clean
+
+test: seeds estimate rsqrt setup full_rate extremes
 
 # ============================================================================
 # Seed table
@@ -33,6 +40,13 @@ test: seeds rsqrt setup full_rate
 
 seeds:
 	python3 check_seed_table.py
+
+# ============================================================================
+# Row estimate bound
+# ============================================================================
+
+estimate:
+	python3 check_row_estimate.py
 
 # ============================================================================
 # Reciprocal square root
@@ -68,6 +82,24 @@ $(BUILD)/prims_$(SEED).hex $(BUILD)/profiles_$(SEED).hex &: setup_vectors.py $(R
 
 $(BUILD)/records_$(SEED).hex: $(BUILD)/prims_$(SEED).hex $(BUILD)/profiles_$(SEED).hex $(ROOT)/model/rast_model.py
 	cd $(ROOT) && python3 -m model.rast_model records $(BUILD)/prims_$(SEED).hex $(BUILD)/profiles_$(SEED).hex -o $@
+
+# ============================================================================
+# Extreme lines
+# ============================================================================
+
+extremes: $(BUILD)/setup/Vsetup_tb $(EXTREME_VECTORS)
+	$(BUILD)/setup/Vsetup_tb $(EXTREME_PLUSARGS) | tee $(BUILD)/setup_extreme_$(SEED).log
+	grep -v '^- ' $(BUILD)/setup_extreme_$(SEED).log | tail -n 1 | grep -q '^PASS'
+
+$(BUILD)/prims_extreme_$(SEED).hex $(BUILD)/profiles_extreme_$(SEED).hex &: setup_vectors.py $(ROOT)/model/rast_model.py
+	mkdir -p $(BUILD)
+	python3 setup_vectors.py $(BUILD)/prims_extreme_$(SEED).hex $(BUILD)/profiles_extreme_$(SEED).hex \
+	  --lines $(EXTREME) --seed $(SEED) --extreme
+
+$(BUILD)/records_extreme_$(SEED).hex: $(BUILD)/prims_extreme_$(SEED).hex $(BUILD)/profiles_extreme_$(SEED).hex \
+                                      $(ROOT)/model/rast_model.py
+	cd $(ROOT) && python3 -m model.rast_model records $(BUILD)/prims_extreme_$(SEED).hex \
+	  $(BUILD)/profiles_extreme_$(SEED).hex -o $@
 
 $(BUILD)/setup/Vsetup_tb: $(RTL) setup_tb.sv
 	mkdir -p $(BUILD)

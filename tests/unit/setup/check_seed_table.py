@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # check_seed_table.py
-# Seed ROM against the model and its generator
+# Seed ROMs against the model and their generator
 # ============================================================================
 
 import re
@@ -15,6 +15,7 @@ sys.path.insert(0, str(ROOT))
 from model.rast_model import seed_table  # noqa: E402
 
 ROM = ROOT / "rtl" / "rast_rsqrt_seed.sv"
+RECIPROCAL_ROM = ROOT / "rtl" / "rast_setup_reciprocal_seed.sv"
 GENERATOR = ROOT / "scripts" / "gen_rsqrt_seed.py"
 ENTRY = re.compile(r"7'd(\d+):\s+seed = \{25'd(\d+)\s*, 25'd(\d+)\s*\};")
 
@@ -30,10 +31,11 @@ def main():
         if entries.get(index) != (a, b):
             errors.append(f"entry {index}: ROM {entries.get(index)}, model {(a, b)}")
 
-    generated = subprocess.run([sys.executable, str(GENERATOR), "-o", "-"],
-                               check=True, capture_output=True, text=True).stdout
-    if generated != text:
-        errors.append("rtl/rast_rsqrt_seed.sv differs from the generator output")
+    for table, rom in (("rsqrt", ROM), ("reciprocal", RECIPROCAL_ROM)):
+        generated = subprocess.run([sys.executable, str(GENERATOR), "--table", table, "-o", "-"],
+                                   check=True, capture_output=True, text=True).stdout
+        if generated != rom.read_text(encoding="ascii"):
+            errors.append(f"rtl/{rom.name} differs from the generator output")
 
     for error in errors[:10]:
         print("ERROR:", error)

@@ -13,12 +13,13 @@ module rsqrt_tb;
   logic [24:0] y1;
 
   rast_rsqrt u_rsqrt (
-    .seed_clk    (clk),
-    .tree_clk    (clk),
-    .product_clk (clk),
-    .result_clk  (clk),
-    .mantissa    (mantissa),
-    .y1          (y1)
+    .seed_clk      (clk),
+    .tree_clk      (clk),
+    .product_clk   (clk),
+    .result_clk    (clk),
+    .mantissa      (mantissa),
+    .seed_mantissa (),
+    .y1            (y1)
   );
 
   initial begin

@@ -6,7 +6,9 @@
 """Write PRIMS and PROFILES files in the reference model's text format.
 
 The expected line records come from the model's own command line
-(python3 -m model.rast_model records PRIMS PROFILES).
+(python3 -m model.rast_model records PRIMS PROFILES). With --extreme the
+primitives are lines at the limits of the row estimate instead: the largest
+reciprocal errors at the longest reach, and the model tests' extreme lines.
 """
 
 import argparse
@@ -16,7 +18,9 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[3]
 sys.path.insert(0, str(ROOT))
+sys.path.insert(0, str(ROOT / "tests" / "model"))
 
+import conftest  # noqa: E402
 from model.rast_model import (  # noqa: E402
     COORD_W, HALF_WIDTH_W, LINE_ID_W, PROFILE_BITS, PROFILES, Prim)
 
@@ -122,6 +126,55 @@ def primitives(rng, count):
 
 
 # ============================================================================
+# Extreme primitives
+# ============================================================================
+
+
+def estimate_lines():
+    """Lines from the far negative edge of the major axis, so |X - M0| is 2^23.
+
+    The major differences normalize to the ends and the centre of every
+    reciprocal seed interval, where the tangent step is least accurate, with
+    slopes of 1/2 and near 1 of both signs.
+    """
+    lines = []
+    for index in range(128):
+        low = (1 << 24) + (index << 17)
+        for divisor in (low, low + (1 << 16), low + (1 << 17) - 2):
+            dmajor = divisor >> 1
+            for dminor in (dmajor, dmajor - 1, -dmajor, 1 - dmajor, dmajor // 2):
+                for offset in (0, 1, 255, 256, 511):
+                    major0 = COORD_MIN
+                    minor0 = COORD_MIN + offset if dminor >= 0 else COORD_MAX - offset
+                    major1 = major0 + dmajor
+                    minor1 = minor0 + dminor
+                    if not COORD_MIN <= minor1 <= COORD_MAX:
+                        continue
+                    for swap in (False, True):
+                        if swap:
+                            ends = (minor0, major0, minor1, major1)
+                        else:
+                            ends = (major0, minor0, major1, minor1)
+                        lines.append(ends)
+                        lines.append(ends[2:] + ends[:2])
+    return lines
+
+
+def extreme_primitives(rng, count):
+    result = []
+    for number, ends in enumerate(estimate_lines()):
+        half_width = (0, HALF_MAX)[number % 2]
+        result.append(Prim(*ends, half_width, rng.randrange(PROFILES), number % (1 << LINE_ID_W)))
+    makers = (conftest.crossing_line, conftest.half_inside_line, conftest.random_line,
+              conftest.cad_line)
+    number = 0
+    while len(result) < count:
+        result.append(makers[number % len(makers)](rng, number % (1 << LINE_ID_W)))
+        number += 1
+    return result[:count]
+
+
+# ============================================================================
 # Files
 # ============================================================================
 
@@ -132,11 +185,14 @@ def main():
     parser.add_argument("profiles")
     parser.add_argument("--lines", type=int, default=20000)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--extreme", action="store_true",
+                        help="lines at the limits of the row estimate")
     args = parser.parse_args()
 
     rng = random.Random(args.seed)
+    make = extreme_primitives if args.extreme else primitives
     with open(args.prims, "w", encoding="ascii") as handle:
-        for prim in primitives(rng, args.lines):
+        for prim in make(rng, args.lines):
             handle.write(format(prim.pack(), "032x") + "\n")
     with open(args.profiles, "w", encoding="ascii") as handle:
         for _ in range(PROFILES):
