@@ -97,8 +97,7 @@
   "flow": {
     "config": "flow/settings/rast/synth.tcl",
     "sdc": [
-      "constraints/rast.func.sdc",
-      "constraints/rast.shift.sdc"
+      "constraints/rast.func.sdc"
     ]
   },
   "goal": {

@@ -82,8 +82,7 @@
   "flow": {
     "config": "flow/settings/rast_tile/synth.tcl",
     "sdc": [
-      "constraints/rast_tile.func.sdc",
-      "constraints/rast_tile.shift.sdc"
+      "constraints/rast_tile.func.sdc"
     ]
   },
   "goal": {

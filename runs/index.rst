@@ -1,0 +1,23 @@
+==================
+Helenor-RAST Runs
+==================
+
+1. Run Table
+============
+
+Every run that decided something is listed below, with the stage it reached.
+Timing is at the SS corner (0.63 V, 100 C) with 5% OCV and the clock
+uncertainty of the limits. Placement runs use ideal clocks.
+
+=====  ===========  ===================  ==========  ========  ==========  ========  =====  ===========
+Run    Level        Stage reached        WNS (ps)    TNS (ps)  Hold (ps)   Overflow  DRC    Area (um2)
+=====  ===========  ===================  ==========  ========  ==========  ========  =====  ===========
+r0     both         synthesis            n/a         n/a       n/a         n/a       n/a    4,367 (tile)
+r1     rast_tile    detailed placement   -6.2        -57.6     not run     not run   n/a    4,597
+=====  ===========  ===================  ==========  ========  ==========  ========  =====  ===========
+
+2. Records
+==========
+
+* ``r0_first_synthesis.rst``: cell counts at the first synthesis of each unit.
+* ``r1_tile_first_place.rst``: the first placed tile.
