@@ -32,7 +32,7 @@ set_timing_derate -late  -net_delay  1.05
 set sram_cells [get_lib_cells {*/fakeregfile_128x64 */fakeram7_64x256}]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late  -cell_delay 1.10 $sram_cells
-set_timing_derate -early -cell_check 0.90 $sram_cells
+set_timing_derate -early -cell_check 1.10 $sram_cells
 set_timing_derate -late  -cell_check 1.10 $sram_cells
 
 # ============================================================================
@@ -78,8 +78,14 @@ set_input_delay {*}$outside -max 300 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan, chains 0 to 39 on clk
-set clk_scan_in   [get_ports -regexp {scan_en|scan_in\[([0-9]|[1-3][0-9])\]}]
-set clk_scan_out  [get_ports -regexp {scan_out\[([0-9]|[1-3][0-9])\]}]
+set clk_scan_in   {scan_en}
+set clk_scan_out  {}
+for {set chain 0} {$chain < 40} {incr chain} {
+  lappend clk_scan_in  "scan_in\[$chain\]"
+  lappend clk_scan_out "scan_out\[$chain\]"
+}
+set clk_scan_in   [get_ports $clk_scan_in]
+set clk_scan_out  [get_ports $clk_scan_out]
 set aclk_scan_in  [get_ports {scan_in[40]}]
 set aclk_scan_out [get_ports {scan_out[40]}]
 set_input_delay {*}$outside -max [expr {0.30 * $clk_period}] $clk_scan_in
@@ -102,7 +108,7 @@ set_output_delay {*}$outside -max 820 $axi_outputs
 set_output_delay {*}$outside -min 0 $axi_outputs
 
 # AXI4-Lite reset, which also gates the AXI4-Lite ready and valid outputs
-set_input_delay {*}$outside -max 450 [get_ports aresetn]
+set_input_delay {*}$outside -max 700 [get_ports aresetn]
 set_input_delay {*}$outside -min 0 [get_ports aresetn]
 
 # Scan, chain 40 on aclk

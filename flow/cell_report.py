@@ -8,7 +8,7 @@ import re
 import sys
 
 FLAVOURS = {"L": "LVT", "SL": "SLVT", "R": "RVT"}
-LINE = re.compile(r"^\s*(\d+)\s+(\d[\d.eE+-]*)\s+(\S+)\s*$")
+LINE = re.compile(r"^\s*(\d+)\s+(\d[\d.eE+-]*|-)\s+(\S+)\s*$")
 
 
 def read_cells(path):
@@ -27,7 +27,8 @@ def read_cells(path):
         match = LINE.match(line)
         if not match:
             continue
-        count, area, master = int(match.group(1)), float(match.group(2)), match.group(3)
+        count, master = int(match.group(1)), match.group(3)
+        area = 0.0 if match.group(2) == "-" else float(match.group(2))
         if "_ASAP7_75t_" in master or master.startswith("fake") or master == "rast_tile":
             old = cells.get(master, (0, 0.0))
             cells[master] = (old[0] + count, old[1] + area)

@@ -13,13 +13,17 @@ set_thread_count $::env(THREADS)
 suppress_message STA 1212
 suppress_message ORD 2011
 
+# Every stage times at the slow corner. The tile's views are written one
+# corner a session, so that corner can be chosen.
+set view_corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "SS"}]
+
 # The top sees each tile through the views of the tile's own run
 set tile_lef     build/rast_tile/rast_tile.lef
-set tile_liberty build/rast_tile/rast_tile_ss.lib
+set tile_liberty build/rast_tile/rast_tile_[string tolower $view_corner].lib
 
 proc read_timing_views {} {
-  global design sram_libs tile_liberty
-  foreach file [kit_liberty SS] {
+  global design sram_libs tile_liberty view_corner
+  foreach file [kit_liberty $view_corner] {
     read_liberty $file
   }
   if {$design eq "rast"} {

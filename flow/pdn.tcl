@@ -36,8 +36,9 @@ if {$design eq "rast"} {
   source flow/rast_pdn.tcl
 }
 
+# Cells are not placed yet, so only fixed instances are held to the grid here
 pdngen
-check_power_grid -net VDD
-check_power_grid -net VSS
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
 
 write_checkpoint pdn

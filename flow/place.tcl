@@ -13,7 +13,7 @@ set_dont_use $dont_use_cells
 
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 0 -skip_last_gasp
+repair_timing -setup -setup_margin 0 -repair_tns $repair_tns_pct -skip_last_gasp
 
 # ============================================================================
 # Detailed placement
@@ -22,6 +22,8 @@ repair_timing -setup -setup_margin 0 -skip_last_gasp
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+check_power_grid -net VDD
+check_power_grid -net VSS
 estimate_parasitics -placement
 
 write_checkpoint placed

@@ -44,7 +44,7 @@ synth -run fine:check -noabc {*}$synth_args
 opt -purge
 
 # Flops take the names of the registers that they drive
-rename -wire -suffix _reg t:$_*DFF*
+yosys rename -wire -suffix _reg {t:$_*DFF*}
 
 # ============================================================================
 # Technology mapping
@@ -80,6 +80,22 @@ insbuf -buf $buffer_cell A Y
 # ============================================================================
 # Checks, reports and netlist
 # ============================================================================
+
+# A black box keeps the parameters of its RTL, which the netlist readers of
+# OpenROAD and OpenSTA reject on a cell, so they are dropped from every copy
+foreach module $synth_blackboxes {
+  tee -q -o $out/blackbox.il dump t:$module
+  set handle [open $out/blackbox.il]
+  set dump [read $handle]
+  close $handle
+  set names {}
+  foreach {line name} [regexp -all -inline -line {^\s*parameter \\(\S+)} $dump] {
+    lappend names $name
+  }
+  foreach name [lsort -unique $names] {
+    setparam -unset $name t:$module
+  }
+}
 
 check -assert -mapped
 set stat_args {}

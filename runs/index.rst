@@ -13,7 +13,8 @@ uncertainty of the limits. Placement runs use ideal clocks.
 Run    Level        Stage reached        WNS (ps)    TNS (ps)  Hold (ps)   Overflow  DRC    Area (um2)
 =====  ===========  ===================  ==========  ========  ==========  ========  =====  ===========
 r0     both         synthesis            n/a         n/a       n/a         n/a       n/a    4,367 (tile)
-r1     rast_tile    detailed placement   -6.2        -57.6     not run     not run   n/a    4,597
+r1     rast_tile    detailed placement   -5.0        -89.4     not run     not run   n/a    4,630
+r2     rast         detailed placement   -121.2      -339,198  not run     not run   n/a    13,170
 =====  ===========  ===================  ==========  ========  ==========  ========  =====  ===========
 
 2. Records
@@ -21,3 +22,4 @@ r1     rast_tile    detailed placement   -6.2        -57.6     not run     not r
 
 * ``r0_first_synthesis.rst``: cell counts at the first synthesis of each unit.
 * ``r1_tile_first_place.rst``: the first placed tile.
+* ``r2_top_first_place.rst``: the first placed top.

@@ -6,24 +6,25 @@ Run r1: First Placed Sample Tile
 =========
 
 The tile was taken from synthesis through detailed placement with the
-project's own flow (``make tile-place``, eight threads). Scan flops (SDFHx1
-and SDFHx2) and the seven stage clock gates are in; the chains are not yet
-stitched. The figures below are from the flow's reports in
+project's own flow (``make tile-place``, eight threads). Scan flops and the
+seven stage clock gates are in, and the four chains (567 or 568 flops) are
+stitched by location. An earlier pass of the same RTL, before stitching,
+read -6.2 ps and -57.6 ps. The figures below are from the flow's reports in
 ``build/rast_tile`` of this run.
 
 ==========================  ===============
 Figure                      Value
 ==========================  ===============
-Outline                     57.456 x 143.640 um
-Cells after synthesis       36,174
-Cells placed                36,514 (1,574 taps)
+Outline                     58.104 x 142.560 um
+Cells after synthesis       36,065
+Cells placed                36,788 (1,562 physical)
 Flops                       2,269
-Cell area placed            4,596.8 um2
+Cell area placed            4,629.6 um2
 Design utilization          59%
-SLVT share                  0.3%
-WNS at SS, ideal clocks     -6.2 ps
-TNS                         -57.6 ps
-Failing endpoints           28
+SLVT share                  0.9%
+WNS at SS, ideal clocks     -5.0 ps
+TNS                         -89.4 ps
+Failing endpoints           39
 ==========================  ===============
 
 The placed tile is shown in ``tile_placed_r1.png`` (pins on the south edge
@@ -33,7 +34,7 @@ and the lowest part of the side edges).
 ========
 
 The worst paths end in the index stage (stage 3), whose four three-input sums
-and clamps per sample are the deepest logic of the tile. At -6.2 ps the tile
+and clamps per sample are the deepest logic of the tile. At -5.0 ps the tile
 is well inside the target of about 5% of the period, so no RTL change
 follows from this run. Clock tree, routing and hold repair were not run.
 

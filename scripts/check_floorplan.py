@@ -4,18 +4,23 @@
 # Placed design against floorplan and scan targets
 # ============================================================================
 #
-# Run under OpenROAD's Python:
-#   openroad -python scripts/check_floorplan.py LEVEL DATABASE [SETTINGS]
+# Usage: check_floorplan.py LEVEL [DATABASE [SETTINGS]]
 #
+# DATABASE defaults to the newer of the level's placed and global checkpoints.
 # SETTINGS, if given, is read after the level's own settings and replaces
 # any value that it sets.
 
 import glob
+import os
 import re
 import sys
 import tomllib
 
-import odb
+try:
+    import odb
+except ImportError:
+    # The database API comes with OpenROAD's own Python
+    os.execvp("openroad", ["openroad", "-exit", "-no_init", "-no_splash", "-python", *sys.argv])
 
 UPRIGHT = {"R0", "MX", "MY", "R180"}
 PINS_WEST = {"R0", "MX"}
@@ -96,10 +101,15 @@ def check_placement(check, block, settings, level):
     cell_area = 0
     unplaced = 0
     intruders = []
+    cells = 0
+    slvt = 0
     for inst in block.getInsts():
         master = inst.getMaster()
         if master.isBlock():
             continue
+        if not master.getName().startswith(("TAPCELL", "FILLER", "DECAP")):
+            cells += 1
+            slvt += master.getName().endswith("_SL")
         if not inst.isPlaced():
             unplaced += 1
             continue
@@ -118,6 +128,10 @@ def check_placement(check, block, settings, level):
     limit = float(settings["utilization_max"])
     print(f"utilization {utilization:.3f} of the free core (limit {limit:.2f})")
     check.expect(utilization <= limit, f"utilization {utilization:.3f} is above {limit:.2f}")
+    share = 100.0 * slvt / max(1, cells)
+    cap = float(settings["slvt_cap_pct"])
+    print(f"SLVT {share:.1f}% of {cells} cells (cap {cap:.0f}%)")
+    check.expect(share <= cap, f"SLVT cells are {share:.1f}% of the cells, above {cap:.0f}%")
 
 
 # ============================================================================
@@ -281,9 +295,17 @@ def check_scan(check, block, settings):
 # ============================================================================
 
 def main(argv):
-    if len(argv) not in (3, 4):
-        sys.exit("usage: check_floorplan.py LEVEL DATABASE [SETTINGS]")
-    level, database = argv[1], argv[2]
+    if len(argv) not in (2, 3, 4):
+        sys.exit("usage: check_floorplan.py LEVEL [DATABASE [SETTINGS]]")
+    level = argv[1]
+    if len(argv) > 2:
+        database = argv[2]
+    else:
+        found = [path for path in (f"build/{level}/placed.odb", f"build/{level}/global.odb") if os.path.exists(path)]
+        if not found:
+            sys.exit(f"check_floorplan: no placed database of {level}")
+        database = max(found, key=os.path.getmtime)
+    print(f"check_floorplan {level}: {database}")
     settings = {}
     for path in sorted(glob.glob(f"flow/settings/{level}/*.tcl")):
         settings.update(read_settings(path))

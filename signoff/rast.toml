@@ -52,3 +52,56 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the top's own chains are stitched by location after placement"
+
+# ============================================================================
+# Port budgets beyond the locked ones
+# ============================================================================
+
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name      = "prim_ready"
+modes     = ["func"]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name     = "rst_n"
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name     = "aresetn"
+input_ns = [0.0, 0.7]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.27]
+output_ns = [0.0, 0.27]
+
+# Functional budgets apply unchanged in the shift mode
+[[timing.port]]
+name      = "prim_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.36]
+output_ns = [0.0, 0.36]
+
+[[timing.port]]
+name      = "cov_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name      = "axi_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.82]
+output_ns = [0.0, 0.82]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]

@@ -6,8 +6,8 @@
 # Outline
 set die_aspect             2.4
 set core_margin            2.16
-set strip_height_min       52.0
-set strip_utilization_max  0.55
+set strip_height_min       56.0
+set strip_utilization_max  0.50
 set tile_row_gap           10.0
 set tile_channel           6.0
 

@@ -1,0 +1,179 @@
+# ============================================================================
+# Makefile
+# Helenor-RAST build and physical-design flow
+# ============================================================================
+
+FLOW_HOME ?= /opt/orfs/flow
+THREADS   ?= 8
+BUILD     ?= build
+
+export FLOW_HOME THREADS
+
+OPENROAD = openroad -exit -no_init -no_splash -threads $(THREADS)
+YOSYS    = yosys -q
+
+.PHONY: all FORCE
+all: tile-place top-place
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stage depends on a stamp of its sources, which is rewritten only when
+# their names or contents change, so a fresh checkout rebuilds nothing
+define stamp
+	@mkdir -p $(dir $@)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Each level reads the RTL list of its sign-off design file, with the
+# synthesis clock gate in place of the behavioural one
+design_files = $(filter-out rtl/rast_clock_gate.sv,$(shell python3 -c \
+  'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))
+
+LOAD = flow/kit.tcl flow/load.tcl
+
+# ============================================================================
+# Sample tile
+# ============================================================================
+
+TILE     = $(BUILD)/rast_tile
+TILE_RTL = $(call design_files,designs/rast_tile.json)
+TILE_SET = flow/settings/rast_tile
+TILE_RUN = DESIGN=rast_tile OUT=$(TILE)
+
+.PHONY: tile-synth tile-floorplan tile-pdn tile-global tile-place tile-abstract tile-check
+tile-synth:     $(TILE)/synth.v
+tile-floorplan: $(TILE)/floorplan.odb
+tile-pdn:       $(TILE)/pdn.odb
+tile-global:    $(TILE)/global.odb
+tile-place:     $(TILE)/placed.odb
+tile-abstract:  $(TILE)/rast_tile.lef
+
+$(TILE)/synth.stamp: $(TILE_RTL) designs/rast_tile.json flow/synth.tcl flow/synth_clock_gate.sv \
+                     flow/kit.tcl $(TILE_SET)/synth.tcl FORCE
+	$(stamp)
+$(TILE)/synth.v: $(TILE)/synth.stamp
+	$(TILE_RUN) RTL_FILES="$(TILE_RTL)" $(YOSYS) -l $(TILE)/synth.log -c flow/synth.tcl
+	python3 flow/cell_report.py $(TILE)/synth_stat.txt "rast_tile after synthesis" > $(TILE)/synth_cells.txt
+
+$(TILE)/outline.stamp: flow/outline.py flow/cell_report.py $(TILE_SET)/floorplan.tcl \
+                       flow/settings/rast/floorplan.tcl FORCE
+	$(stamp)
+$(TILE)/outline.tcl: $(TILE)/synth.v $(TILE)/outline.stamp
+	python3 flow/outline.py rast_tile $(BUILD)
+
+$(TILE)/floorplan.stamp: flow/floorplan.tcl $(LOAD) $(TILE_SET)/floorplan.tcl \
+                         constraints/rast_tile.func.sdc FORCE
+	$(stamp)
+$(TILE)/floorplan.odb: $(TILE)/synth.v $(TILE)/outline.tcl $(TILE)/floorplan.stamp
+	$(TILE_RUN) $(OPENROAD) -log $(TILE)/floorplan.log flow/floorplan.tcl
+
+$(TILE)/pdn.stamp: flow/pdn.tcl $(LOAD) $(TILE_SET)/pdn.tcl FORCE
+	$(stamp)
+$(TILE)/pdn.odb: $(TILE)/floorplan.odb $(TILE)/pdn.stamp
+	$(TILE_RUN) $(OPENROAD) -log $(TILE)/pdn.log flow/pdn.tcl
+
+$(TILE)/global.stamp: flow/global_place.tcl flow/rast_tile_pins.tcl $(LOAD) $(TILE_SET)/place.tcl FORCE
+	$(stamp)
+$(TILE)/global.odb: $(TILE)/pdn.odb $(TILE)/global.stamp
+	$(TILE_RUN) $(OPENROAD) -log $(TILE)/global_place.log flow/global_place.tcl
+
+$(TILE)/placed.stamp: flow/place.tcl flow/reports.tcl flow/cell_report.py $(LOAD) $(TILE_SET)/place.tcl FORCE
+	$(stamp)
+$(TILE)/placed.odb: $(TILE)/global.odb $(TILE)/placed.stamp
+	$(TILE_RUN) $(OPENROAD) -log $(TILE)/place.log flow/place.tcl
+
+# First estimate of the views that the top reads
+$(TILE)/abstract.stamp: flow/abstract.tcl $(LOAD) FORCE
+	$(stamp)
+$(TILE)/rast_tile.lef: $(TILE)/placed.odb $(TILE)/abstract.stamp
+	$(TILE_RUN) VIEW_CORNER=SS $(OPENROAD) -log $(TILE)/abstract_ss.log flow/abstract.tcl
+	$(TILE_RUN) VIEW_CORNER=TT $(OPENROAD) -log $(TILE)/abstract_tt.log flow/abstract.tcl
+	$(TILE_RUN) VIEW_CORNER=FF $(OPENROAD) -log $(TILE)/abstract_ff.log flow/abstract.tcl
+
+# ============================================================================
+# Top
+# ============================================================================
+
+TOP      = $(BUILD)/rast
+TOP_RTL  = $(call design_files,design.json)
+TOP_SET  = flow/settings/rast
+TOP_RUN  = DESIGN=rast OUT=$(TOP)
+
+.PHONY: top-synth top-floorplan top-pdn top-global top-place top-check
+top-synth:     $(TOP)/synth.v
+top-floorplan: $(TOP)/floorplan.odb
+top-pdn:       $(TOP)/pdn.odb
+top-global:    $(TOP)/global.odb
+top-place:     $(TOP)/placed.odb
+
+$(TOP)/synth.stamp: $(TOP_RTL) design.json flow/synth.tcl flow/synth_clock_gate.sv \
+                    flow/kit.tcl $(TOP_SET)/synth.tcl FORCE
+	$(stamp)
+$(TOP)/synth.v: $(TOP)/synth.stamp
+	$(TOP_RUN) RTL_FILES="$(TOP_RTL)" $(YOSYS) -l $(TOP)/synth.log -c flow/synth.tcl
+	python3 flow/cell_report.py $(TOP)/synth_stat.txt "rast after synthesis" > $(TOP)/synth_cells.txt
+
+$(TOP)/outline.stamp: flow/outline.py flow/cell_report.py $(TOP_SET)/floorplan.tcl FORCE
+	$(stamp)
+$(TOP)/outline.tcl: $(TOP)/synth.v $(TILE)/outline.tcl $(TOP)/outline.stamp
+	python3 flow/outline.py rast $(BUILD)
+
+$(TOP)/floorplan.stamp: flow/floorplan.tcl flow/rast_macros.tcl flow/rast_pins.tcl flow/rast.pins \
+                        $(LOAD) $(TOP_SET)/floorplan.tcl constraints/rast.func.sdc FORCE
+	$(stamp)
+$(TOP)/floorplan.odb: $(TOP)/synth.v $(TOP)/outline.tcl $(TILE)/rast_tile.lef $(TOP)/floorplan.stamp
+	$(TOP_RUN) $(OPENROAD) -log $(TOP)/floorplan.log flow/floorplan.tcl
+
+$(TOP)/pdn.stamp: flow/pdn.tcl flow/rast_pdn.tcl $(LOAD) $(TOP_SET)/pdn.tcl FORCE
+	$(stamp)
+$(TOP)/pdn.odb: $(TOP)/floorplan.odb $(TOP)/pdn.stamp
+	$(TOP_RUN) $(OPENROAD) -log $(TOP)/pdn.log flow/pdn.tcl
+
+$(TOP)/global.stamp: flow/global_place.tcl $(LOAD) $(TOP_SET)/place.tcl FORCE
+	$(stamp)
+$(TOP)/global.odb: $(TOP)/pdn.odb $(TOP)/global.stamp
+	$(TOP_RUN) $(OPENROAD) -log $(TOP)/global_place.log flow/global_place.tcl
+
+$(TOP)/placed.stamp: flow/place.tcl flow/reports.tcl flow/cell_report.py $(LOAD) $(TOP_SET)/place.tcl FORCE
+	$(stamp)
+$(TOP)/placed.odb: $(TOP)/global.odb $(TOP)/placed.stamp
+	$(TOP_RUN) $(OPENROAD) -log $(TOP)/place.log flow/place.tcl
+
+# The pin order file is committed and rebuilt only on request
+.PHONY: top-pins
+top-pins: $(TOP)/synth.v
+	python3 flow/make_pins.py $(TOP)/synth.v > flow/rast.pins
+
+# ============================================================================
+# Floorplan checks
+# ============================================================================
+
+CHECK = python3 scripts/check_floorplan.py
+
+tile-check: $(TILE)/placed.odb
+	$(CHECK) rast_tile $(TILE)/placed.odb
+
+top-check: $(TOP)/placed.odb
+	$(CHECK) rast $(TOP)/placed.odb
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# Landing checks, the tile flow through global placement among them
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
+# ============================================================================
+# Housekeeping
+# ============================================================================
+
+.PHONY: clean-tile clean-top
+clean-tile:
+	rm -rf $(TILE)
+clean-top:
+	rm -rf $(TOP)

@@ -1,0 +1,323 @@
+================================
+Helenor-RAST Physical-Design Flow
+================================
+
+1. Flow
+=======
+
+Both levels are built by the same Yosys and OpenROAD scripts, one script a
+stage, driven by the top-level ``Makefile``. The sample tile ``rast_tile`` is
+built first. Its placed database gives the abstract views (LEF and a Liberty
+timing model) through which the top ``rast`` sees all eight copies.
+
+Every stage reads the checkpoint of the stage before it and writes its own.
+The stages are listed in the following table.
+
+===========  ========================  ================  =======================
+Stage        Script                    Checkpoint        Target
+===========  ========================  ================  =======================
+Synthesis    ``flow/synth.tcl``        ``synth.v``       ``tile-synth``
+Outline      ``flow/outline.py``       ``outline.tcl``   (with the floorplan)
+Floorplan    ``flow/floorplan.tcl``    ``floorplan.odb`` ``tile-floorplan``
+Power grid   ``flow/pdn.tcl``          ``pdn.odb``       ``tile-pdn``
+Global       ``flow/global_place.tcl`` ``global.odb``    ``tile-global``
+Placement    ``flow/place.tcl``        ``placed.odb``    ``tile-place``
+Abstract     ``flow/abstract.tcl``     ``rast_tile.lef`` ``tile-abstract``
+===========  ========================  ================  =======================
+
+The top has the same targets with the prefix ``top-``. Outputs go to
+``build/rast_tile/`` and ``build/rast/``. Each stage depends on a stamp that
+holds the MD5 sums of its scripts, settings, constraints and sources, and the
+stamp is rewritten only when one of them changes in name or content. A fresh
+checkout therefore rebuilds nothing, and a change restarts the flow at the
+first stage that reads the changed file. The RTL list of each level is read
+from its sign-off design file (``designs/rast_tile.json`` and
+``design.json``).
+
+Settings are kept by stage in ``flow/settings/LEVEL/`` (``synth.tcl``,
+``floorplan.tcl``, ``pdn.tcl`` and ``place.tcl``), so that a placement setting
+restarts placement alone. Kit views are referenced where they lie, under
+``$FLOW_HOME/platforms/asap7``, by ``flow/kit.tcl``. Tool runs use 8 threads
+(``THREADS``).
+
+CI (``make ci``) builds the tile through global placement (``make
+tile-global``), holds it to the floorplan and scan targets with
+``scripts/check_floorplan.py`` and runs ``signoff run --early`` on the same
+database. Note that ``make -n`` lists every stage, because it does not run the
+stamp recipes that decide.
+
+2. Constraints
+==============
+
+2.1 Clocks
+----------
+
+There is one SDC for each level and mode in ``constraints/``. Times are in ps
+and capacitances in fF. The clocks are given in the following table.
+
+=====  =======  ==========  ===========  ==========  =========
+Clock  Level    ``func``    ``shift``    Setup unc.  Hold unc.
+=====  =======  ==========  ===========  ==========  =========
+clk    both     909.09 ps   10,000 ps    27 ps       8 ps
+aclk   top      1818.18 ps  10,000 ps    55 ps       8 ps
+=====  =======  ==========  ===========  ==========  =========
+
+Both clocks are created on their ports and timed together. The first rising
+edge of ``aclk`` is at 0 ps, so its rising edges fall on every other ``clk``
+edge and paths between the two are ordinary single-cycle paths. No false path
+or clock group is set.
+
+Every mode carries a 5% derate, early and late, on cells and nets. The SRAM
+macros have a typical view only and carry 10% on their delays and checks.
+
+``scan_en`` is held by case analysis in sign-off (0 in ``func``, 1 in
+``shift``). The flow sets the Tcl variable ``scan_en_free`` before it reads the
+``func`` SDC, which then leaves ``scan_en`` open so that the shift paths get
+hold repair.
+
+2.2 Top port budgets
+--------------------
+
+Budgets count from the mean clock arrival at the port registers
+(``at_mean_arrival`` of ``/opt/signoff/sdc.tcl``). Every input is driven by
+``BUFx2_ASAP7_75t_L`` and every output carries 4 fF. The minimum delay of
+every budget is 0. The budgets of the top are given in the following table.
+
+=====================  =====  =========  =============================
+Ports                  Clock  Budget     Source
+=====================  =====  =========  =============================
+``prim_`` inputs       clk    360 ps in  requirement
+``prim_ready``         clk    360 ps out proposed, as the ``prim_`` inputs
+``cov_`` outputs       clk    450 ps out requirement
+``cov_ready``          clk    450 ps in  requirement
+``rst_n``              clk    300 ps in  proposed, see below
+``axi_`` ports         aclk   820 ps     requirement
+``aresetn``            aclk   700 ps in  specification
+``scan_in``, ``scan_out``  own  30% of the period  proposed
+=====================  =====  =========  =============================
+
+``rst_n`` gates ``cov_valid`` and ``prim_ready`` on its way to their pins, so
+its budget and theirs must leave room for that gate within one period. With
+300 ps in and 450 ps out, 909 - 27 - 300 - 450 = 132 ps remain for the path
+from ``rst_n`` to ``cov_valid``, about 34 um of wire and one gate at the south
+centre. ``aresetn`` leaves 1818 - 55 - 700 - 820 = 243 ps for the same gate in
+front of the AXI4-Lite ready and valid outputs.
+
+The scan ports are timed in both modes. In ``shift`` the budget is 3,000 ps.
+In ``func`` it is 273 ps against ``clk`` (chains 0 to 39 and ``scan_en``) and
+545 ps against ``aclk`` (chain 40), which matters only to the flow, where
+``scan_en`` is open.
+
+2.3 Tile port budgets
+---------------------
+
+No tile budget is locked. The budgets are derived from the top-level routes.
+The broadcast register, the walker and the stall copies sit at the centre of
+the south strip. The farthest tile pin lies about 255 um east or west of the
+centre and 40 um above the strip's middle, so the worst route is about 295 um
+of buffered wire on M6 and M7.
+
+With the M6 values of the kit's RC table (11.9 ohm/um, 0.18 fF/um) and
+``BUFx4`` repeaters at the slow corner, the optimum repeater spacing is about
+45 um and the delay about 0.7 ps/um. The route then takes about 205 ps, and
+with the launching register (about 50 ps), the broadcast fan-out to eight
+tiles (about 40 ps) and the 5% derate, about 310 ps, or 34% of the period.
+The tile budgets are given in the following table.
+
+=====================  =========  ==========  ==================================
+Ports                  Budget     In ps       Inside the tile
+=====================  =========  ==========  ==================================
+``op_*``, ``st_*``     60% in     545         pin buffer to input register
+``rst_n``              60% in     545         pin buffer to reset register
+``stall``              55% in     500         pin to the stage clock-gate enables
+``px_*``               60% out    545         output register to pin
+``scan_en``, ``scan_in``  30% in  273         pin to scan enables and inputs
+``scan_out``           30% out    273         last chain register to pin
+=====================  =========  ==========  ==================================
+
+The top then has 545 ps for a route estimated at 310 ps, and the tile keeps
+909 - 545 - 27 = 337 ps for its pin-to-register paths, which need about 60 ps.
+The stall budget is 45 ps shorter because it ends at the clock-gate enable,
+whose clock arrives earlier than the flops' by the delay of the gated subtree.
+In ``shift`` the functional ports keep these values in ps. Inputs are driven
+by ``BUFx2_ASAP7_75t_L`` and outputs carry 4 fF, as at the top.
+
+3. Synthesis
+============
+
+Each level is read by ``read_slang`` and synthesized by Yosys. The booth
+multipliers (``rast_booth_mul``) keep their own hierarchy and every other
+module is flattened. The stock adder map is not used, ``synth -booth`` maps
+multiplications, and carries use a Kogge-Stone tree. ABC maps with the
+delay-oriented ORFS script to LVT cells only. SLVT cells are added later by
+the placement's timing repair, on the paths that need them, which keeps the
+SLVT share far under the 35% cap.
+
+Flops are mapped to ``DFFHQNx1`` from the LVT sequential library, with
+``DFFHQx4`` barred because it has no scan twin. The floorplan stage rebuilds
+each ``DFFHQNx*`` as the ``SDFHx*`` of the same drive, whose ``SE`` pin is
+tied to ``scan_en``. Every ``rast_clock_gate`` is read from
+``flow/synth_clock_gate.sv`` in place of its behavioural latch and becomes one
+``ICGx1_ASAP7_75t_L`` (``CLK``, ``ENA``, ``SE``, ``GCLK``). Flops are renamed
+after the registers that they drive, so that path reports name RTL signals.
+
+At the top, ``rast_tile`` is a black box. The SRAM macros are black boxes
+through their Liberty views, and the behavioural models in ``rtl/models/`` are
+never read.
+
+4. Floorplan
+============
+
+4.1 Tile outline
+----------------
+
+The tile outline is derived by ``flow/outline.py`` from the synthesized cell
+area, with every flop taken at the area of its scan twin, at the starting
+utilization of 58%. The core is 1.08 um (four rows) inside the outline. The
+tile's width w follows from the die's 2.4:1 aspect ratio. With the top margin
+m = 2.16 um, the tile margin t = 1.08 um, the channel c = 6 um, the strip s
+and the gap g = 10 um, the die is 2m + 8(w + 2t) + 7c wide and
+2m + s + g + h + 2t tall, and the core area wh is fixed, which gives a
+quadratic in w. The width is rounded up to four sites and the height to whole
+rows.
+
+The derivation at the first synthesis is given in the following table.
+
+==================================  ==================
+Item                                Value
+==================================  ==================
+Synthesized cell area               4,386.7 um2
+Flops                               2,269
+Cell area with scan flops           4,552.1 um2
+Core area at 58%                    7,848.5 um2
+Core outline                        55.944 x 140.400 um
+Tile outline                        58.104 x 142.560 um
+==================================  ==================
+
+4.2 Die and south strip
+-----------------------
+
+The die is the tile row plus the strip, at 2.4:1 with the long edge south.
+The strip height is a setting (56 um), chosen from the top's first synthesis
+so that the top's own cells fill at most 50% of the strip and gap outside the
+macros and their 2 um halos. The outline script stops the flow if the strip
+falls below that height or above that share. The derivation is given in the
+following table.
+
+==================================  ==================
+Item                                Value
+==================================  ==================
+Die width                           511.164 um
+Die height                          213.030 um
+South strip height                  56.150 um
+Top cell area with scan flops       12,774.5 um2
+Macro area with halos               6,539.7 um2
+Free area of strip and gap          26,988.1 um2
+Strip utilization                   0.473
+==================================  ==================
+
+The strip needs at least 52 um, because the profile macro is 46.8 um tall.
+The regfile macros (33.6 um) leave about 22 um above them for the horizontal
+buses under the tile row.
+
+4.3 Macros
+----------
+
+``flow/rast_macros.tcl`` places every macro by a query on its master and
+instance name. The tiles stand in instance order from west to east, 6 um
+apart, with their south edges 10 um above the strip. Every SRAM stands upright
+(R0) on the strip's south edge, so that its pins on the west edge face a
+channel of logic, and is never turned by 90 degrees. The coverage FIFO banks
+are spread evenly over 6% to 44% of the core width, bank 0 westmost, under
+the coverage pins. The profile store sits at the east edge, under tile 7. The
+two primitive FIFO banks stand west of it, with a 16 um channel in front of
+the profile store's 521 pins and 10 um in front of each bank. Macros block M1
+to M4, so over them the top routes on M5 to M7. Rows are cut 2 um around
+every macro and tile.
+
+4.4 Pins
+--------
+
+The tile's pins sit on its south edge (M5) and in the lowest 12 um of its
+side edges (M4), with ``clk`` at the middle of the south edge. Their order
+within that region is left to the pin placer after a first placement.
+
+The top's pin order is ``flow/rast.pins``, generated by
+``flow/make_pins.py`` from the ports of the synthesized netlist
+(``make top-pins``). South pins run west to east on M5 and west pins south to
+north on M6. Each group is spread evenly over its own span, as given in the
+following table.
+
+=========  ======  =====================================  ==============
+Group      Edge    Ports                                  Span
+=========  ======  =====================================  ==============
+cov        south   ``cov_*``, 473 pins                    6% to 44%
+clock      south   ``clk``, ``rst_n``                     49.5% to 50.5%
+prim       south   ``prim_*``, 130 pins                   70% to 80%
+axi        west    ``aclk``, ``aresetn``, ``axi_*``       3% to 30%
+scan       west    ``scan_en``, ``scan_in``, ``scan_out`` 36% to 96%
+=========  ======  =====================================  ==============
+
+5. Power Grid
+=============
+
+Both levels have M1 and M2 rails on every row, M5 straps (0.12 um, 2.16 um
+pitch) and M6 straps (0.288 um, 4.32 um pitch). The tile's supply pins are its
+M6 straps. The top adds M7 straps (0.544 um, 10.8 um pitch) and a mesh of M8
+and M9 straps (1.6 um, 25 um pitch). M7 meets the strip's M6 straps and the M6
+pins of every tile, and the M5 straps meet the SRAMs' M4 supply pins. The
+M6-to-M7 and M8-to-M9 via arrays use a cut pitch of 0.078 um and 0.114 um to
+meet the kit's cut spacing.
+
+6. Placement and Scan
+=====================
+
+A first global placement ignores the pins. The tile's pins are then placed,
+and the scan chains of each clock are stitched by location: the scan flops
+are cut into one vertical slice a chain, and each slice is taken in a snake of
+1.35 um bands. Chains never mix clocks, and ``SI`` of each flop is driven by
+``QN`` of the one before it, so data is inverted at every stage. The chains
+are given in the following table.
+
+=====  =======  ==========  =============================
+Level  Clock    Chains      Ports
+=====  =======  ==========  =============================
+tile   clk      4           ``scan_in[3:0]``, ``scan_out[3:0]``
+top    clk      8           ``scan_in[39:32]``, ``scan_out[39:32]``
+top    aclk     1           ``scan_in[40]``, ``scan_out[40]``
+=====  =======  ==========  =============================
+
+Ports are then buffered and the design is placed again, timing-driven. The
+placement stage repairs slew, capacitance and fanout, repairs setup, and
+legalizes. Clocks are still ideal at this point.
+
+7. Checks
+=========
+
+``scripts/check_floorplan.py`` runs on the newest placed database of a level
+(it starts itself again under OpenROAD's Python) and holds it and the flow's settings to the floorplan and scan
+targets, as listed in the following table. It exits with 1 on any failure.
+
+==================  =========================================================
+Item                Rule
+==================  =========================================================
+Settings            top routing and supply layers as in the level's limits
+Utilization         cells over the core outside macro halos, at most the
+                    setting ``utilization_max``
+Vt mix              SLVT cells at most 35% of the cells
+Keep-outs           no cell within the halo of a macro
+Macros              never turned, SRAM pins facing west, SRAMs in the strip
+Pins                tile pins south or low on the sides, top pins on the edge
+                    and in the order of ``flow/rast.pins``
+Layers              no pin above the top routing layer, supply pins on their
+                    layer
+Scan                every flop a scan flop on one chain, at most 2,000 flops
+                    a chain, one clock a chain
+==================  =========================================================
+
+``tests/cases/check_floorplan/rast_tile_wrong_layers.tcl`` sets wrong layers
+and a wrong starting utilization. Given as the third argument, it makes the
+check fail::
+
+    python3 scripts/check_floorplan.py rast_tile build/rast_tile/placed.odb \
+      tests/cases/check_floorplan/rast_tile_wrong_layers.tcl
