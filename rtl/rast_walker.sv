@@ -49,8 +49,6 @@ module rast_walker
   logic signed [WALK_PERP_W-1:0]      load_perp;
   logic signed [WALK_AXIAL_W-1:0]     load_axial;
   logic [BAND_W-1:0]                  load_band;
-  logic                               load_move_below;
-  logic                               load_move_above;
   logic signed [UNIT_W-1:0]           load_unit_major;
   logic signed [UNIT_W-1:0]           load_unit_minor;
 
@@ -86,8 +84,6 @@ module rast_walker
     .load_perp       (load_perp),
     .load_axial      (load_axial),
     .load_band       (load_band),
-    .load_move_below (load_move_below),
-    .load_move_above (load_move_above),
     .load_unit_major (load_unit_major),
     .load_unit_minor (load_unit_minor),
     .beat_select     (beat_select),
@@ -131,8 +127,6 @@ module rast_walker
     .load_perp       (load_perp),
     .load_axial      (load_axial),
     .load_band       (load_band),
-    .load_move_below (load_move_below),
-    .load_move_above (load_move_above),
     .load_unit_major (load_unit_major),
     .load_unit_minor (load_unit_minor),
     .pop_count       (pop_count),

@@ -48,12 +48,9 @@ module rast_walker_broadcast
   output logic                                    beat_last
 );
 
-  localparam int DROP_W      = UNIT_FRAC - DIST_FRAC;
-  localparam int LOW_W       = 31;
-  localparam int HIGH_W      = WALK_AXIAL_W - LOW_W;
-  localparam int STEP_W      = LOW_W + 3;
-  localparam int STEP_HIGH_W = STEP_W - DROP_W;
-  localparam int PERP_HIGH_W = WALK_PERP_W - DROP_W;
+  localparam int DROP_W = UNIT_FRAC - DIST_FRAC;
+  localparam int LOW_W  = 31;
+  localparam int HIGH_W = WALK_AXIAL_W - LOW_W;
 
   // ==========================================================================
   // Stage clocks
@@ -61,13 +58,10 @@ module rast_walker_broadcast
 
   logic control_clk;
   logic plan_clk;
-  logic slot_clk;
   logic beat_clk;
   logic operand_clk;
   logic plan_valid;
   logic plan_load_operands;
-  logic slot_valid;
-  logic slot_load_operands;
 
   rast_clock_gate u_control_gate (
     .clk         (clk),
@@ -83,16 +77,9 @@ module rast_walker_broadcast
     .gated_clk   (plan_clk)
   );
 
-  rast_clock_gate u_slot_gate (
-    .clk         (clk),
-    .enable      (!stall && plan_valid),
-    .test_enable (scan_en),
-    .gated_clk   (slot_clk)
-  );
-
   rast_clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (!stall && slot_valid),
+    .enable      (!stall && plan_valid),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
   );
@@ -101,7 +88,7 @@ module rast_walker_broadcast
   // sample them on every clock.
   rast_clock_gate u_operand_gate (
     .clk         (clk),
-    .enable      (!stall && slot_valid && slot_load_operands),
+    .enable      (!stall && plan_valid && plan_load_operands),
     .test_enable (scan_en),
     .gated_clk   (operand_clk)
   );
@@ -155,11 +142,13 @@ module rast_walker_broadcast
   // Line values
   // ==========================================================================
 
+  logic                            swap;
   logic signed [WALK_AXIAL_W-1:0]  step_major;
   logic signed [WALK_AXIAL_W-1:0]  step_minor;
   logic [STAMP_COORD_W-1:0]        column [WINDOW];
 
   // unit_major is never negative, so its step is zero-extended
+  assign swap       = head_swap;
   assign step_major = WALK_AXIAL_W'({plan_unit_major[UNIT_W-2:0], 1'b0});
   assign step_minor = WALK_AXIAL_W'(plan_unit_minor) <<< 1;
 
@@ -190,118 +179,60 @@ module rast_walker_broadcast
   endfunction
 
   // ==========================================================================
-  // Slot register
+  // Slot values
   // ==========================================================================
 
-  // Slot k lies k rows beyond the base of its column. The low 16 bits of a
-  // sum are dropped in the stamp distances, so this stage selects the bases
-  // and keeps only the carry out of those bits. The broadcast stage then adds
-  // the remaining high bits. The row steps of a beat stay below 2^31 in
-  // magnitude, so their high bits are a sign-extended 18-bit field.
-  logic                                 slot_last;
-  logic                                 slot_first;
-  logic [TILES-1:0]                     slot_mask;
-  logic [TILES-1:0]                     slot_perp_carry;
-  logic [TILES-1:0]                     slot_axial_carry;
-  logic [TILES-1:0][PERP_HIGH_W-1:0]    slot_perp_base;
-  logic [TILES-1:0][ST_AXIAL_W-1:0]     slot_axial_base;
-  logic [TILES-1:0][STEP_HIGH_W-1:0]    slot_perp_step;
-  logic [TILES-1:0][STEP_HIGH_W-1:0]    slot_axial_step;
-  logic [TILES-1:0][STAMP_COORD_W-1:0]  slot_row;
-  logic [TILES-1:0][STAMP_COORD_W-1:0]  slot_column;
-
-  always_ff @(posedge control_clk) begin
-    if (!rst_n) begin
-      slot_valid <= 1'b0;
-    end else begin
-      slot_valid <= plan_valid;
-    end
-  end
-
-  always_ff @(posedge slot_clk) begin
-    slot_last          <= plan_last;
-    slot_first         <= plan_first;
-    slot_load_operands <= plan_load_operands;
-    slot_mask          <= plan_mask;
-  end
+  // Slot k lies k rows beyond the base of its column. The row steps of a beat
+  // stay below 2^31, so the axial sum adds them into the low 31 bits and
+  // passes only a carry of -1, 0 or +1 to the high bits. The perp bases of a
+  // swapped line stay one unit low, so inverting the floor gives exactly the
+  // floor of the negated distance.
+  logic [TILES-1:0][ST_PERP_W-1:0]  slot_perp;
+  logic [TILES-1:0][ST_AXIAL_W-1:0] slot_axial;
+  logic [TILES-1:0][ORIGIN_W-1:0]   slot_origin;
 
   for (genvar slot = 0; slot < TILES; slot++) begin : g_slot
     logic signed [WALK_PERP_W-1:0]  base_perp;
     logic signed [WALK_AXIAL_W-1:0] base_axial;
     logic [STAMP_COORD_W-1:0]       base_row;
-    logic [STAMP_COORD_W-1:0]       base_column;
-    logic signed [STEP_W-1:0]       perp_step;
-    logic signed [STEP_W-1:0]       axial_step;
-    logic [DROP_W:0]                perp_low;
-    logic [DROP_W:0]                axial_low;
+    logic [STAMP_COORD_W-1:0]       slot_column;
+    logic [STAMP_COORD_W-1:0]       row;
+    logic signed [WALK_PERP_W-1:0]  perp_sum;
+    logic signed [LOW_W+2:0]        axial_low;
+    logic [HIGH_W-1:0]              axial_high;
 
     always_comb begin
       base_perp   = '0;
       base_axial  = '0;
       base_row    = '0;
-      base_column = '0;
+      slot_column = '0;
 
       for (int position = 0; position < WINDOW; position++) begin
         if (plan_slot_select[slot][position]) begin
           base_perp   = base_perp | plan_perp[position];
           base_axial  = base_axial | plan_axial[position];
           base_row    = base_row | plan_row[position];
-          base_column = base_column | column[position];
+          slot_column = slot_column | column[position];
         end
       end
     end
 
-    assign perp_step  = STEP_W'(rows_ahead(slot, step_major));
-    assign axial_step = STEP_W'(rows_ahead(slot, step_minor));
-    assign perp_low   = (DROP_W + 1)'(base_perp[DROP_W-1:0]) + (DROP_W + 1)'(perp_step[DROP_W-1:0]);
-    assign axial_low  = (DROP_W + 1)'(base_axial[DROP_W-1:0]) + (DROP_W + 1)'(axial_step[DROP_W-1:0]);
+    assign perp_sum   = base_perp + WALK_PERP_W'(rows_ahead(slot, step_major));
+    assign axial_low  = (LOW_W + 3)'(base_axial[LOW_W-1:0])
+                      + (LOW_W + 3)'(rows_ahead(slot, step_minor));
+    assign axial_high = base_axial[WALK_AXIAL_W-1:LOW_W] + HIGH_W'($signed(axial_low[LOW_W+2:LOW_W]));
+    assign row        = base_row + STAMP_COORD_W'(slot);
 
-    always_ff @(posedge slot_clk) begin
-      slot_perp_carry[slot]  <= perp_low[DROP_W];
-      slot_axial_carry[slot] <= axial_low[DROP_W];
-      slot_perp_base[slot]   <= base_perp[WALK_PERP_W-1:DROP_W];
-      slot_axial_base[slot]  <= base_axial[WALK_AXIAL_W-1:DROP_W];
-      slot_perp_step[slot]   <= perp_step[STEP_W-1:DROP_W];
-      slot_axial_step[slot]  <= axial_step[STEP_W-1:DROP_W];
-      slot_row[slot]         <= base_row + STAMP_COORD_W'(slot);
-      slot_column[slot]      <= base_column;
-    end
-  end
-
-  // ==========================================================================
-  // Slot values
-  // ==========================================================================
-
-  // The perp bases of a swapped line stay one unit low, so inverting the
-  // floor gives exactly the floor of the negated distance.
-  logic                             swap;
-  logic [TILES-1:0][ST_PERP_W-1:0]  stamp_perp;
-  logic [TILES-1:0][ST_AXIAL_W-1:0] stamp_axial;
-  logic [TILES-1:0][ORIGIN_W-1:0]   stamp_origin;
-
-  assign swap = head_swap;
-
-  // The carry enters below the lowest bit of both operands, so that each
-  // sum is a single adder with a carry in
-  for (genvar slot = 0; slot < TILES; slot++) begin : g_stamp
-    logic [PERP_HIGH_W:0]  perp_sum;
-    logic [ST_AXIAL_W:0]   axial_sum;
-
-    assign perp_sum  = {slot_perp_base[slot], slot_perp_carry[slot]}
-                     + {PERP_HIGH_W'($signed(slot_perp_step[slot])), slot_perp_carry[slot]};
-    assign axial_sum = {slot_axial_base[slot], slot_axial_carry[slot]}
-                     + {ST_AXIAL_W'($signed(slot_axial_step[slot])), slot_axial_carry[slot]};
-
-    assign stamp_perp[slot]  = ST_PERP_W'($signed(perp_sum[PERP_HIGH_W:1])) ^ {ST_PERP_W{swap}};
-    assign stamp_axial[slot] = axial_sum[ST_AXIAL_W:1];
+    assign slot_perp[slot]  = ST_PERP_W'($signed(perp_sum[WALK_PERP_W-1:DROP_W])) ^ {ST_PERP_W{swap}};
+    assign slot_axial[slot] = {axial_high, axial_low[LOW_W-1:DROP_W]};
 
     always_comb begin
-      if (!slot_mask[slot]) begin
-        stamp_origin[slot] = '0;
+      if (!plan_mask[slot]) begin
+        slot_origin[slot] = '0;
       end else if (swap) begin
-        stamp_origin[slot] = {slot_column[slot], slot_row[slot]};
+        slot_origin[slot] = {slot_column, row};
       end else begin
-        stamp_origin[slot] = {slot_row[slot], slot_column[slot]};
+        slot_origin[slot] = {row, slot_column};
       end
     end
   end
@@ -339,9 +270,8 @@ module rast_walker_broadcast
                                + HIGH_W'($signed(continue_axial_low[LOW_W+2:LOW_W])),
                                continue_axial_low[LOW_W-1:0]};
 
-  // The line queue head follows the slot stage, which reads it
-  assign operands_taken = slot_valid && slot_first;
-  assign release_line   = slot_valid && slot_last;
+  assign operands_taken = plan_valid && plan_first;
+  assign release_line   = plan_valid && plan_last;
 
   // ==========================================================================
   // Broadcast register
@@ -354,17 +284,17 @@ module rast_walker_broadcast
       beat_mask  <= '0;
       st_valid   <= '0;
     end else begin
-      beat_valid <= slot_valid;
-      beat_last  <= slot_valid && slot_last;
-      beat_mask  <= slot_valid ? slot_mask : '0;
-      st_valid   <= slot_valid ? slot_mask : '0;
+      beat_valid <= plan_valid;
+      beat_last  <= plan_valid && plan_last;
+      beat_mask  <= plan_valid ? plan_mask : '0;
+      st_valid   <= plan_valid ? plan_mask : '0;
     end
   end
 
   always_ff @(posedge beat_clk) begin
-    st_perp      <= stamp_perp;
-    st_axial     <= stamp_axial;
-    beat_origin  <= stamp_origin;
+    st_perp      <= slot_perp;
+    st_axial     <= slot_axial;
+    beat_origin  <= slot_origin;
     beat_line_id <= head_line_id;
   end
 

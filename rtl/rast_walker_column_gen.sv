@@ -24,8 +24,6 @@ module rast_walker_column_gen
   input  logic signed [WALK_PERP_W-1:0]     load_perp,
   input  logic signed [WALK_AXIAL_W-1:0]    load_axial,
   input  logic [BAND_W-1:0]                 load_band,
-  input  logic                              load_move_below,
-  input  logic                              load_move_above,
   input  logic signed [UNIT_W-1:0]          load_unit_major,
   input  logic signed [UNIT_W-1:0]          load_unit_minor,
   input  logic [1:0]                        pop_count,
@@ -44,7 +42,6 @@ module rast_walker_column_gen
   localparam int PAIR_W         = UNIT_W + 2;
   localparam int CLIP_W         = ROW_W + 2;
   localparam int LOOP_W         = UNIT_W + 2;
-  localparam int AHEAD_W        = LOOP_W + 1;
   localparam int OFFSET_W       = 6;
   localparam int LOW_W          = 32;
   localparam int HIGH_W         = WALK_AXIAL_W - LOW_W;
@@ -102,10 +99,6 @@ module rast_walker_column_gen
   logic signed [STEP_W-1:0]        step_minor;
   logic signed [PAIR_W-1:0]        step_sum;
   logic signed [PAIR_W-1:0]        step_difference;
-  logic signed [AHEAD_W-1:0]       step_major_plus_two_minor;
-  logic signed [AHEAD_W-1:0]       step_major_minus_two_minor;
-  logic                            move_below;
-  logic                            move_above;
 
   logic [STEP_W-2:0]               next_step_major;
   logic signed [STEP_W-1:0]        next_step_minor;
@@ -113,12 +106,8 @@ module rast_walker_column_gen
   logic signed [LOOP_W-1:0]        perp_row_below;
   logic signed [LOOP_W-1:0]        perp_row_above;
   logic signed [WALK_AXIAL_W-1:0]  walk_axial;
-  logic signed [AHEAD_W-1:0]       ahead_same;
-  logic signed [AHEAD_W-1:0]       ahead_below;
-  logic signed [AHEAD_W-1:0]       ahead_above;
-  logic signed [AHEAD_W-1:0]       ahead_two_above;
-  logic                            next_move_below;
-  logic                            next_move_above;
+  logic                            move_below;
+  logic                            move_above;
 
   assign next_step_major = {load_unit_major[UNIT_W-2:0], 1'b0};
   assign next_step_minor = {load_unit_minor, 1'b0};
@@ -138,27 +127,9 @@ module rast_walker_column_gen
   assign walk_axial = walk_axial_base + WALK_AXIAL_W'(walk_axial_step);
 
   // The walk keeps perp one unit low, so both correction tests are sign
-  // tests (perp > 0 and perp + 2 unit_major <= 0) with no zero detect. The
-  // tests for the column after next are made from this column's perp for
-  // each of the three moves, so the row decision is a register and never
-  // waits for a carry chain.
-  assign ahead_same      = AHEAD_W'(walk_perp) - (AHEAD_W'(step_minor) <<< 1);
-  assign ahead_below     = AHEAD_W'(walk_perp) - step_major_plus_two_minor;
-  assign ahead_above     = AHEAD_W'(walk_perp) + step_major_minus_two_minor;
-  assign ahead_two_above = AHEAD_W'(walk_perp) + (AHEAD_W'(step_difference) <<< 1);
-
-  always_comb begin
-    if (move_below) begin
-      next_move_below = !ahead_below[AHEAD_W-1];
-      next_move_above = ahead_below[AHEAD_W-1] && ahead_same[AHEAD_W-1];
-    end else if (move_above) begin
-      next_move_below = !ahead_above[AHEAD_W-1];
-      next_move_above = ahead_above[AHEAD_W-1] && ahead_two_above[AHEAD_W-1];
-    end else begin
-      next_move_below = !ahead_same[AHEAD_W-1];
-      next_move_above = ahead_same[AHEAD_W-1] && ahead_above[AHEAD_W-1];
-    end
-  end
+  // tests (perp > 0 and perp + 2 unit_major <= 0) with no zero detect.
+  assign move_below = !perp_same_row[LOOP_W-1];
+  assign move_above = !move_below && perp_row_above[LOOP_W-1];
 
   always_ff @(posedge control_clk) begin
     if (!rst_n) begin
@@ -186,16 +157,10 @@ module rast_walker_column_gen
       step_minor       <= next_step_minor;
       step_sum         <= PAIR_W'(next_step_major) + PAIR_W'(next_step_minor);
       step_difference  <= PAIR_W'(next_step_major) - PAIR_W'(next_step_minor);
-      step_major_plus_two_minor  <= AHEAD_W'(next_step_major) + (AHEAD_W'(next_step_minor) <<< 1);
-      step_major_minus_two_minor <= AHEAD_W'(next_step_major) - (AHEAD_W'(next_step_minor) <<< 1);
-      move_below       <= load_move_below;
-      move_above       <= load_move_above;
     end else begin
       walk_column     <= walk_column + 1'b1;
       walk_last       <= walk_column + 1'b1 == walk_column_last;
       walk_axial_base <= walk_axial;
-      move_below      <= next_move_below;
-      move_above      <= next_move_above;
 
       if (move_below) begin
         walk_row        <= walk_row - 1'b1;

@@ -29,8 +29,6 @@ module rast_walker_line_queue
   output logic signed [WALK_PERP_W-1:0]     load_perp,
   output logic signed [WALK_AXIAL_W-1:0]    load_axial,
   output logic [BAND_W-1:0]                 load_band,
-  output logic                              load_move_below,
-  output logic                              load_move_above,
   output logic signed [UNIT_W-1:0]          load_unit_major,
   output logic signed [UNIT_W-1:0]          load_unit_minor,
 
@@ -150,20 +148,6 @@ module rast_walker_line_queue
   logic signed [WALK_PERP_W-1:0]     walk_perp [WALK_DEPTH];
   logic signed [WALK_AXIAL_W-1:0]    walk_axial [WALK_DEPTH];
   logic [BAND_W-1:0]                 walk_band [WALK_DEPTH];
-  logic                              walk_move_below [WALK_DEPTH];
-  logic                              walk_move_above [WALK_DEPTH];
-
-  // Row moves from the first column to the second, from the walk's perp
-  // (one unit low) less one or plus the other row step. The column
-  // generator then never has to find its first move at load.
-  localparam int FIRST_W = WALK_PERP_W + 2;
-
-  logic signed [FIRST_W-1:0]         first_same_row;
-  logic signed [FIRST_W-1:0]         first_row_above;
-
-  assign first_same_row  = FIRST_W'(in_line.perp) - FIRST_W'(1) - (FIRST_W'(in_line.unit_minor) <<< 1);
-  assign first_row_above = FIRST_W'(in_line.perp) - FIRST_W'(1) - (FIRST_W'(in_line.unit_minor) <<< 1)
-                         + (FIRST_W'(in_line.unit_major) <<< 1);
 
   for (genvar entry = 0; entry < WALK_DEPTH; entry++) begin : g_walk
     logic                            entry_clk;
@@ -174,8 +158,6 @@ module rast_walker_line_queue
     logic signed [WALK_PERP_W-1:0]   perp;
     logic signed [WALK_AXIAL_W-1:0]  axial;
     logic [BAND_W-1:0]               band;
-    logic                            move_below;
-    logic                            move_above;
 
     rast_clock_gate u_gate (
       .clk         (clk),
@@ -192,8 +174,6 @@ module rast_walker_line_queue
       perp       <= in_line.perp;
       axial      <= in_line.axial;
       band       <= in_line.band;
-      move_below <= !first_same_row[FIRST_W-1];
-      move_above <= first_same_row[FIRST_W-1] && first_row_above[FIRST_W-1];
     end
 
     assign walk_empty[entry]      = empty;
@@ -203,8 +183,6 @@ module rast_walker_line_queue
     assign walk_perp[entry]       = perp;
     assign walk_axial[entry]      = axial;
     assign walk_band[entry]       = band;
-    assign walk_move_below[entry] = move_below;
-    assign walk_move_above[entry] = move_above;
   end
 
   // ==========================================================================
@@ -271,7 +249,7 @@ module rast_walker_line_queue
   // Views
   // ==========================================================================
 
-  // Lines leave in order, so the line of the beat in the slot stage is
+  // Lines leave in order, so the line of the beat in the broadcast stage is
   // always the oldest one in the queue.
   always_comb begin
     load_empty      = '0;
@@ -281,8 +259,6 @@ module rast_walker_line_queue
     load_perp       = '0;
     load_axial      = '0;
     load_band       = '0;
-    load_move_below = '0;
-    load_move_above = '0;
 
     for (int entry = 0; entry < WALK_DEPTH; entry++) begin
       if (walk_load_select[entry]) begin
@@ -293,8 +269,6 @@ module rast_walker_line_queue
         load_perp       = load_perp | walk_perp[entry];
         load_axial      = load_axial | walk_axial[entry];
         load_band       = load_band | walk_band[entry];
-        load_move_below = load_move_below | walk_move_below[entry];
-        load_move_above = load_move_above | walk_move_above[entry];
       end
     end
   end

@@ -7,7 +7,7 @@ Helenor-RAST Runs
 
 Every run that decided something is listed below, with the stage it reached.
 Timing is at the SS corner (0.63 V, 100 C) with 5% OCV and the clock
-uncertainty of the limits. Placement runs use ideal clocks.
+uncertainty of the limits. Placement runs use ideal clocks. n/r marks a figure that was not recorded.
 
 =====  ===========  ===================  ==========  ========  ==========  ========  =====  ===========
 Run    Level        Stage reached        WNS (ps)    TNS (ps)  Hold (ps)   Overflow  DRC    Area (um2)
@@ -15,6 +15,7 @@ Run    Level        Stage reached        WNS (ps)    TNS (ps)  Hold (ps)   Overf
 r0     both         synthesis            n/a         n/a       n/a         n/a       n/a    4,367 (tile)
 r1     rast_tile    detailed placement   -5.0        -89.4     not run     not run   n/a    4,630
 r2     rast         detailed placement   -121.2      -339,198  not run     not run   n/a    13,170
+r3     rast         detailed placement   -163.6      -595,499  not run     not run   n/a    n/r
 =====  ===========  ===================  ==========  ========  ==========  ========  =====  ===========
 
 2. Records
@@ -23,3 +24,5 @@ r2     rast         detailed placement   -121.2      -339,198  not run     not r
 * ``r0_first_synthesis.rst``: cell counts at the first synthesis of each unit.
 * ``r1_tile_first_place.rst``: the first placed tile.
 * ``r2_top_first_place.rst``: the first placed top.
+* ``r3_top_walker_stage.rst``: a walker pipeline change that made placed
+  timing worse and was reverted.
