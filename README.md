@@ -40,7 +40,9 @@ Each figure names the run that made it (records in `runs/`).
   `rast:size`). Line setup and the walker were cut by about a quarter each and
   are still the bulk. `PIXELS_PER_STAMP` stays at 4; 2 was not built.
 - Placed timing of the top misses by 121 ps in the walker's broadcast stage,
-  its column generator and one setup stage (run r2). The RTL fix is open.
+  its column generator and one setup stage (run r2). A first walker pipeline
+  change placed worse (-163.6 ps, run r3) and was reverted; the fix is open.
+  Paths from the free `scan_en` input of the flow's constraints also miss.
 - Clock trees, routing, GDS, the tile's final views and the whole `signoff`
   runs have not been run at either level. The tile's timing views are
   estimates from its placed database.
