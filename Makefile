@@ -42,6 +42,8 @@ TILE     = $(BUILD)/rast_tile
 TILE_RTL = $(call design_files,designs/rast_tile.json)
 TILE_SET = flow/settings/rast_tile
 TILE_RUN = DESIGN=rast_tile OUT=$(TILE)
+TILE_VIEWS = $(TILE)/rast_tile.lef $(TILE)/rast_tile_ss.lib $(TILE)/rast_tile_tt.lib \
+             $(TILE)/rast_tile_ff.lib
 
 .PHONY: tile-synth tile-floorplan tile-pdn tile-global tile-place tile-abstract tile-check
 tile-synth:     $(TILE)/synth.v
@@ -49,7 +51,7 @@ tile-floorplan: $(TILE)/floorplan.odb
 tile-pdn:       $(TILE)/pdn.odb
 tile-global:    $(TILE)/global.odb
 tile-place:     $(TILE)/placed.odb
-tile-abstract:  $(TILE)/rast_tile.lef
+tile-abstract:  $(TILE_VIEWS)
 
 $(TILE)/synth.stamp: $(TILE_RTL) designs/rast_tile.json flow/synth.tcl flow/synth_clock_gate.sv \
                      flow/kit.tcl $(TILE_SET)/synth.tcl FORCE
@@ -85,10 +87,11 @@ $(TILE)/placed.stamp: flow/place.tcl flow/reports.tcl flow/cell_report.py $(LOAD
 $(TILE)/placed.odb: $(TILE)/global.odb $(TILE)/placed.stamp
 	$(TILE_RUN) $(OPENROAD) -log $(TILE)/place.log flow/place.tcl
 
-# First estimate of the views that the top reads
+# First estimate of the views that the top reads, one corner a session. The
+# slow-corner session also writes the LEF.
 $(TILE)/abstract.stamp: flow/abstract.tcl $(LOAD) FORCE
 	$(stamp)
-$(TILE)/rast_tile.lef: $(TILE)/placed.odb $(TILE)/abstract.stamp
+$(TILE_VIEWS) &: $(TILE)/placed.odb $(TILE)/abstract.stamp
 	$(TILE_RUN) VIEW_CORNER=SS $(OPENROAD) -log $(TILE)/abstract_ss.log flow/abstract.tcl
 	$(TILE_RUN) VIEW_CORNER=TT $(OPENROAD) -log $(TILE)/abstract_tt.log flow/abstract.tcl
 	$(TILE_RUN) VIEW_CORNER=FF $(OPENROAD) -log $(TILE)/abstract_ff.log flow/abstract.tcl
@@ -124,7 +127,7 @@ $(TOP)/outline.tcl: $(TOP)/synth.v $(TILE)/outline.tcl $(TOP)/outline.stamp
 $(TOP)/floorplan.stamp: flow/floorplan.tcl flow/rast_macros.tcl flow/rast_pins.tcl flow/rast.pins \
                         $(LOAD) $(TOP_SET)/floorplan.tcl constraints/rast.func.sdc FORCE
 	$(stamp)
-$(TOP)/floorplan.odb: $(TOP)/synth.v $(TOP)/outline.tcl $(TILE)/rast_tile.lef $(TOP)/floorplan.stamp
+$(TOP)/floorplan.odb: $(TOP)/synth.v $(TOP)/outline.tcl $(TILE_VIEWS) $(TOP)/floorplan.stamp
 	$(TOP_RUN) $(OPENROAD) -log $(TOP)/floorplan.log flow/floorplan.tcl
 
 $(TOP)/pdn.stamp: flow/pdn.tcl flow/rast_pdn.tcl $(LOAD) $(TOP_SET)/pdn.tcl FORCE

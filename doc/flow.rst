@@ -1,29 +1,33 @@
-================================
+=================================
 Helenor-RAST Physical-Design Flow
-================================
+=================================
 
 1. Flow
 =======
 
 Both levels are built by the same Yosys and OpenROAD scripts, one script a
 stage, driven by the top-level ``Makefile``. The sample tile ``rast_tile`` is
-built first. Its placed database gives the abstract views (LEF and a Liberty
-timing model) through which the top ``rast`` sees all eight copies.
+built first. Its placed database gives the abstract views through which the
+top ``rast`` sees all eight copies: a LEF and a Liberty timing model at each
+of the SS, TT and FF corners, each written in a session of its own. Until the
+tile is routed, these views rest on ideal clocks and placement parasitics and
+are marked as estimates in their first line, so every top figure that uses
+them is an estimate too.
 
 Every stage reads the checkpoint of the stage before it and writes its own.
 The stages are listed in the following table.
 
-===========  ========================  ================  =======================
-Stage        Script                    Checkpoint        Target
-===========  ========================  ================  =======================
-Synthesis    ``flow/synth.tcl``        ``synth.v``       ``tile-synth``
-Outline      ``flow/outline.py``       ``outline.tcl``   (with the floorplan)
-Floorplan    ``flow/floorplan.tcl``    ``floorplan.odb`` ``tile-floorplan``
-Power grid   ``flow/pdn.tcl``          ``pdn.odb``       ``tile-pdn``
-Global       ``flow/global_place.tcl`` ``global.odb``    ``tile-global``
-Placement    ``flow/place.tcl``        ``placed.odb``    ``tile-place``
-Abstract     ``flow/abstract.tcl``     ``rast_tile.lef`` ``tile-abstract``
-===========  ========================  ================  =======================
+==========  =========================  =================  ====================
+Stage       Script                     Checkpoint         Target
+==========  =========================  =================  ====================
+Synthesis   ``flow/synth.tcl``         ``synth.v``        ``tile-synth``
+Outline     ``flow/outline.py``        ``outline.tcl``    (with the floorplan)
+Floorplan   ``flow/floorplan.tcl``     ``floorplan.odb``  ``tile-floorplan``
+Power grid  ``flow/pdn.tcl``           ``pdn.odb``        ``tile-pdn``
+Global      ``flow/global_place.tcl``  ``global.odb``     ``tile-global``
+Placement   ``flow/place.tcl``         ``placed.odb``     ``tile-place``
+Abstract    ``flow/abstract.tcl``      LEF and Liberty    ``tile-abstract``
+==========  =========================  =================  ====================
 
 The top has the same targets with the prefix ``top-``. Outputs go to
 ``build/rast_tile/`` and ``build/rast/``. Each stage depends on a stamp that
@@ -83,18 +87,19 @@ Budgets count from the mean clock arrival at the port registers
 ``BUFx2_ASAP7_75t_L`` and every output carries 4 fF. The minimum delay of
 every budget is 0. The budgets of the top are given in the following table.
 
-=====================  =====  =========  =============================
-Ports                  Clock  Budget     Source
-=====================  =====  =========  =============================
-``prim_`` inputs       clk    360 ps in  requirement
-``prim_ready``         clk    360 ps out proposed, as the ``prim_`` inputs
-``cov_`` outputs       clk    450 ps out requirement
-``cov_ready``          clk    450 ps in  requirement
-``rst_n``              clk    300 ps in  proposed, see below
-``axi_`` ports         aclk   820 ps     requirement
-``aresetn``            aclk   700 ps in  specification
-``scan_in``, ``scan_out``  own  30% of the period  proposed
-=====================  =====  =========  =============================
+========================  =========  =====================  =================================
+Ports                     Clock      Budget                 Source
+========================  =========  =====================  =================================
+``prim_`` inputs          clk        360 ps in              requirement
+``prim_ready``            clk        360 ps out             proposed, as the ``prim_`` inputs
+``cov_`` outputs          clk        450 ps out             requirement
+``cov_ready``             clk        450 ps in              requirement
+``rst_n``                 clk        300 ps in              proposed, see below
+``axi_`` ports            aclk       820 ps in and out      requirement
+``aresetn``               aclk       700 ps in              specification
+``scan_en``, ``scan_in``  own chain  30% of the period in   proposed
+``scan_out``              own chain  30% of the period out  proposed
+========================  =========  =====================  =================================
 
 ``rst_n`` gates ``cov_valid`` and ``prim_ready`` on its way to their pins, so
 its budget and theirs must leave room for that gate within one period. With
@@ -124,16 +129,16 @@ with the launching register (about 50 ps), the broadcast fan-out to eight
 tiles (about 40 ps) and the 5% derate, about 310 ps, or 34% of the period.
 The tile budgets are given in the following table.
 
-=====================  =========  ==========  ==================================
-Ports                  Budget     In ps       Inside the tile
-=====================  =========  ==========  ==================================
-``op_*``, ``st_*``     60% in     545         pin buffer to input register
-``rst_n``              60% in     545         pin buffer to reset register
-``stall``              55% in     500         pin to the stage clock-gate enables
-``px_*``               60% out    545         output register to pin
-``scan_en``, ``scan_in``  30% in  273         pin to scan enables and inputs
-``scan_out``           30% out    273         last chain register to pin
-=====================  =========  ==========  ==================================
+========================  =======  =====  ===================================
+Ports                     Budget   In ps  Inside the tile
+========================  =======  =====  ===================================
+``op_*``, ``st_*``        60% in   545    pin buffer to input register
+``rst_n``                 60% in   545    pin buffer to reset register
+``stall``                 55% in   500    pin to the stage clock-gate enables
+``px_*``                  60% out  545    output register to pin
+``scan_en``, ``scan_in``  30% in   273    pin to scan enables and inputs
+``scan_out``              30% out  273    last chain register to pin
+========================  =======  =====  ===================================
 
 The top then has 545 ps for a route estimated at 310 ps, and the tile keeps
 909 - 545 - 27 = 337 ps for its pin-to-register paths, which need about 60 ps.
@@ -248,15 +253,15 @@ The top's pin order is ``flow/rast.pins``, generated by
 north on M6. Each group is spread evenly over its own span, as given in the
 following table.
 
-=========  ======  =====================================  ==============
-Group      Edge    Ports                                  Span
-=========  ======  =====================================  ==============
-cov        south   ``cov_*``, 473 pins                    6% to 44%
-clock      south   ``clk``, ``rst_n``                     49.5% to 50.5%
-prim       south   ``prim_*``, 130 pins                   70% to 80%
-axi        west    ``aclk``, ``aresetn``, ``axi_*``       3% to 30%
-scan       west    ``scan_en``, ``scan_in``, ``scan_out`` 36% to 96%
-=========  ======  =====================================  ==============
+=====  =====  ======================================  ==============
+Group  Edge   Ports                                   Span
+=====  =====  ======================================  ==============
+cov    south  ``cov_*``, 473 pins                     6% to 44%
+clock  south  ``clk``, ``rst_n``                      49.5% to 50.5%
+prim   south  ``prim_*``, 130 pins                    70% to 80%
+axi    west   ``aclk``, ``aresetn``, ``axi_*``        3% to 30%
+scan   west   ``scan_en``, ``scan_in``, ``scan_out``  36% to 96%
+=====  =====  ======================================  ==============
 
 5. Power Grid
 =============

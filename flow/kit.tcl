@@ -49,14 +49,6 @@ set tap_cell     TAPCELL_ASAP7_75t_$flop_suffix
 set tie_hi_cell  TIEHIx1_ASAP7_75t_$flop_suffix
 set tie_lo_cell  TIELOx1_ASAP7_75t_$flop_suffix
 set buffer_cell  BUFx2_ASAP7_75t_$flop_suffix
-set fill_cells   {}
-foreach vt $vt_flavours {
-  set suffix [dict get $vt_suffix $vt]
-  lappend fill_cells \
-    DECAPx10_ASAP7_75t_$suffix DECAPx6_ASAP7_75t_$suffix DECAPx4_ASAP7_75t_$suffix \
-    DECAPx2_ASAP7_75t_$suffix DECAPx1_ASAP7_75t_$suffix \
-    FILLER_ASAP7_75t_$suffix FILLERxp5_ASAP7_75t_$suffix
-}
 
 # ============================================================================
 # SRAM macros

@@ -3,12 +3,6 @@
 # check_floorplan.py
 # Placed design against floorplan and scan targets
 # ============================================================================
-#
-# Usage: check_floorplan.py LEVEL [DATABASE [SETTINGS]]
-#
-# DATABASE defaults to the newer of the level's placed and global checkpoints.
-# SETTINGS, if given, is read after the level's own settings and replaces
-# any value that it sets.
 
 import glob
 import os
@@ -296,7 +290,9 @@ def check_scan(check, block, settings):
 
 def main(argv):
     if len(argv) not in (2, 3, 4):
-        sys.exit("usage: check_floorplan.py LEVEL [DATABASE [SETTINGS]]")
+        sys.exit("usage: check_floorplan.py LEVEL [DATABASE [SETTINGS]]\n"
+                 "DATABASE defaults to the newer of the placed and global checkpoints, and\n"
+                 "SETTINGS, read last, replaces the values that it sets")
     level = argv[1]
     if len(argv) > 2:
         database = argv[2]

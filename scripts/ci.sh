@@ -52,6 +52,8 @@ step tile_function    signoff run signoff/rast_tile.toml --only lock,design -j 2
 step tile_global      make tile-global THREADS=6
 step tile_early       signoff run signoff/rast_tile.toml --early build/rast_tile/global.odb -j 6 --out build/signoff/ci_tile_early
 step tile_floorplan   python3 scripts/check_floorplan.py rast_tile build/rast_tile/global.odb
+# The same check must fail on settings with the wrong routing layers
+step tile_floorplan_bad  sh -c '! python3 scripts/check_floorplan.py rast_tile build/rast_tile/global.odb tests/cases/check_floorplan/rast_tile_wrong_layers.tcl'
 step tile_views      make tile-abstract THREADS=6
 step top_synth        make top-synth THREADS=6
 step top_early        signoff run signoff/rast.toml --early build/rast/synth.v -j 6 --out build/signoff/ci_top_early
