@@ -39,11 +39,9 @@ set_timing_derate -late  -cell_check 1.10 $sram_cells
 # Test mode
 # ============================================================================
 
-# Scan enable is held low in functional sign-off. The flow sets scan_en_free
-# and leaves it open, so that the shift paths get hold repair.
-if {![info exists ::scan_en_free]} {
-  set_case_analysis 0 [get_ports scan_en]
-}
+# Scan enable is held low in this mode. The flow repairs hold on the shift
+# paths in a pass of its own under the shift constraints.
+set_case_analysis 0 [get_ports scan_en]
 
 # ============================================================================
 # Port drivers and loads

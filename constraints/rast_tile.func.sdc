@@ -26,11 +26,9 @@ set_timing_derate -late  -net_delay  1.05
 # Test mode
 # ============================================================================
 
-# Scan enable is held low in functional sign-off. The flow sets scan_en_free
-# and leaves it open, so that the shift paths get hold repair.
-if {![info exists ::scan_en_free]} {
-  set_case_analysis 0 [get_ports scan_en]
-}
+# Scan enable is held low in this mode. The flow repairs hold on the shift
+# paths in a pass of its own under the shift constraints.
+set_case_analysis 0 [get_ports scan_en]
 
 # ============================================================================
 # Port drivers and loads

@@ -74,10 +74,11 @@ or clock group is set.
 Every mode carries a 5% derate, early and late, on cells and nets. The SRAM
 macros have a typical view only and carry 10% on their delays and checks.
 
-``scan_en`` is held by case analysis in sign-off (0 in ``func``, 1 in
-``shift``). The flow sets the Tcl variable ``scan_en_free`` before it reads the
-``func`` SDC, which then leaves ``scan_en`` open so that the shift paths get
-hold repair.
+``scan_en`` is held by case analysis (0 in ``func``, 1 in ``shift``), in the
+flow as in sign-off. Setup is repaired under the ``func`` constraints alone,
+so the 10 ns shift paths never compete with the core paths. Hold is repaired
+in two passes, one under each mode's constraints, so that the scan paths get
+hold repair without a free ``scan_en`` being timed at 1.1 GHz.
 
 2.2 Top port budgets
 --------------------

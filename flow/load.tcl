@@ -34,10 +34,9 @@ proc read_timing_views {} {
   }
 }
 
-proc read_constraints {} {
+proc read_constraints {{mode func}} {
   global design platform_dir min_routing_layer max_routing_layer
-  set ::scan_en_free 1
-  read_sdc constraints/$design.func.sdc
+  read_sdc constraints/$design.$mode.sdc
   source $platform_dir/setRC.tcl
   set_routing_layers -signal $min_routing_layer-$max_routing_layer
   set_routing_layers -clock $min_routing_layer-$max_routing_layer
