@@ -46,6 +46,9 @@ def scan_area(stat_path, cell_lef):
     area = 0.0
     flops = 0
     for master, (count, cell_area) in cells.items():
+        # The floorplan stage removes synthesis buffers before placement
+        if master.startswith("BUF"):
+            continue
         if cell_report.kind(master) in ("logic", "flops", "clock gates"):
             area += cell_area
         if cell_report.kind(master) == "flops":
