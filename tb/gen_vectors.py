@@ -308,6 +308,25 @@ def run_clipped():
     profiles = (7, 8, 11)
     for index, (x0, y0, x1, y1, half_width) in enumerate(cases):
         run.line(x0, y0, x1, y1, half_width, profiles[index % 3])
+
+    # Arithmetic edges, found by search and kept as fixed coordinates. The
+    # first two lines put the negative-side distance of sample 15 in tile 2
+    # within 2^-16 pixel below an index step. The next three leave the
+    # length square within 2^18 units of its truncation at bit 22, and the
+    # last three enter from over 13,000 pixels away, where a reciprocal bit
+    # error moves the row estimate beyond the two correction steps.
+    arithmetic = [
+        (6052.9140625, 1498.15234375, 6724.328125, 1060.76171875, 3.0, 11),
+        (3540.39453125, 3349.01953125, 4092.1796875, 4482.79296875, 1.5, 11),
+        (-17546.046875, -13491.7578125, 499.4296875, 354.0546875, 0.5, 11),
+        (-19908.125, 12271.73046875, 104.2265625, 4158.6796875, 1.0, 8),
+        (5685.18359375, -18672.2265625, 470.69140625, 652.88671875, 0.5, 8),
+        (-23709.296875, -17239.26171875, 395.75, 2983.109375, 1.0, 8),
+        (13818.33203125, -20085.55859375, 1757.16015625, 161.25, 1.0, 8),
+        (19447.97265625, -19751.79296875, 4537.66015625, 211.66796875, 1.0, 8),
+    ]
+    for x0, y0, x1, y1, half_width, profile in arithmetic:
+        run.line(x0, y0, x1, y1, half_width, profile)
     return run
 
 
