@@ -247,6 +247,7 @@ module rast_tb;
   string         test_name;
   int            seed;
   int            max_cycles;
+  int            workload_gap;
   int            errors;
   bit            stop_now;
   bit            armed;
@@ -302,6 +303,8 @@ module rast_tb;
   realtime       first_word_time;
   realtime       last_word_time;
   int            quiet_edges;
+  bit            check_bubbles;
+  int            bubble_edges;
 
   // Port history
   logic          prev_rst_n;
@@ -545,6 +548,12 @@ module rast_tb;
         check_word(now, cov_word);
         quiet_edges = 0;
       end else if (acc_head != acc_tail && cov_ready) begin
+        if (check_bubbles && first_word_edge >= 0) begin
+          if (bubble_edges == 0)
+            fail($sformatf("no coverage word with cov_ready high and %0d lines outstanding",
+                           acc_tail - acc_head));
+          bubble_edges++;
+        end
         quiet_edges++;
         if (quiet_edges == STALL_LIMIT) begin
           fail($sformatf("no coverage word for %0d cycles with %0d lines outstanding",
@@ -1177,11 +1186,18 @@ module rast_tb;
   // Runs
   // ==========================================================================
 
+  // The walker issues a beat every clock and the coverage FIFO is read every
+  // clock, so lines inside the viewport sent back to back leave one word per
+  // clock from the first word to the last.
   task automatic run_workload();
-    ready_mode = READY_HIGH;
-    gap_max    = 0;
+    ready_mode    = READY_HIGH;
+    gap_max       = workload_gap;
+    check_bubbles = 1'b1;
     send_group(group_last());
     wait_drained(40000);
+    check_bubbles = 1'b0;
+    if (bubble_edges > 0)
+      fail($sformatf("%0d clocks without a word between the first and the last", bubble_edges));
   endtask
 
   task automatic run_backpressure();
@@ -1822,6 +1838,8 @@ module rast_tb;
     first_word_time = 0;
     last_word_time  = 0;
     quiet_edges     = 0;
+    check_bubbles   = 1'b0;
+    bubble_edges    = 0;
     prev_rst_n      = 1'b0;
     prev_aresetn    = 1'b0;
     prev_cov_hold   = 1'b0;
@@ -1926,6 +1944,8 @@ module rast_tb;
       seed = 1;
     if (!$value$plusargs("max_cycles=%d", max_cycles))
       max_cycles = 25000;
+    if (!$value$plusargs("workload_gap=%d", workload_gap))
+      workload_gap = 0;
     init_state();
 
     rst_n       = 1'b0;
