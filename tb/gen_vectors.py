@@ -304,6 +304,8 @@ def run_clipped():
         (6000, 6000, 6040, 6040, 0.5),
         (6040, 6000, 6000, 6040, 0.5),
         (6300.3, 6400.7, 6250.1, 6330.9, 1.25),
+        # length square on reciprocal square root seed entry 107
+        (7000, 1000, 7029, 1004, 1.0),
     ]
     profiles = (7, 8, 11)
     for index, (x0, y0, x1, y1, half_width) in enumerate(cases):
