@@ -12,12 +12,14 @@ Stimulus and expected coverage words are generated offline by
 ``tb/gen_vectors.py`` and read with ``$readmemh`` from ``tests/cases/bench``.
 The bench writes no file, uses no DPI and overrides no parameter.
 
-``clk`` takes its period from ``+period_ns``. ``aclk`` toggles on every rising
-edge of ``clk``, so it runs at twice the period and its rising edges coincide
-with every other rising ``clk`` edge. Both resets are driven synchronously,
-``rst_n`` for at least 8 ``clk`` cycles and ``aresetn`` for at least 4
-``aclk`` cycles. Inputs change on the falling edge of ``clk`` and outputs are
-sampled on the rising edge. ``scan_en`` and ``scan_in`` are held at 0.
+``clk`` takes its period from ``+period_ns``, and ``+workload_gap`` (default
+0) sets the largest random gap in clocks between the workload's primitives.
+``aclk`` toggles on every rising edge of ``clk``, so it runs at twice the
+period and its rising edges coincide with every other rising ``clk`` edge.
+Both resets are driven synchronously, ``rst_n`` for at least 8 ``clk`` cycles
+and ``aresetn`` for at least 4 ``aclk`` cycles. Inputs change on the falling
+edge of ``clk`` and outputs are sampled on the rising edge. ``scan_en`` and
+``scan_in`` are held at 0.
 
 A monitor follows every handshake at the ports. Each accepted primitive joins
 a queue together with the profile versions that it may use, and every
@@ -34,18 +36,18 @@ cycles while lines are outstanding and ``cov_ready`` is high.
 The generator writes four files for each run. Every file starts with a
 comment line that names the generator, and the files are committed with it.
 
-===================  ====  ====================================================
-File                 Bits  Entry
-===================  ====  ====================================================
-``RUN.lines.hex``    176   Primitive record, first word variant, first profile
-                           version, number of versions, group, present flag
-``RUN.variants.hex``  32   First word and word count of one line at one
-                           profile version
-``RUN.words.hex``    471   Coverage word as ``{cov_pixel, cov_origin,
-                           cov_mask, cov_line_id, cov_last}``
-``RUN.commits.hex``  288   Profile row, profile index, version, group,
-                           present flag
-===================  ====  ====================================================
+====================  ====  ===================================================
+File                  Bits  Entry
+====================  ====  ===================================================
+``RUN.lines.hex``     176   Primitive record, first word variant, first profile
+                            version, number of versions, group, present flag
+``RUN.variants.hex``   32   First word and word count of one line at one
+                            profile version
+``RUN.words.hex``     471   Coverage word as ``{cov_pixel, cov_origin,
+                            cov_mask, cov_line_id, cov_last}``
+``RUN.commits.hex``   288   Profile row, profile index, version, group,
+                            present flag
+====================  ====  ===================================================
 
 A profile version is the content of one profile after a given commit of the
 run. Lines are sent in groups, and the bench issues the commits of a group at
@@ -134,14 +136,18 @@ Run                  Stimulus and checks
 ``workload``         CAD lines inside the viewport, log-uniform lengths of 4 to
                      512 pixels, half-widths 0.5 to 8, every angle, six
                      falloff profiles, back to back with ``cov_ready`` high.
-                     Prints ``FIGURE stamps_per_clock``
+                     Fails on any clock without a word between the first
+                     word and the last (section 7.1). Prints
+                     ``FIGURE stamps_per_clock``
 ``backpressure``     Mixed lines with ``cov_ready`` low on a random 30% of
                      cycles. Prints ``FIGURE ready_low_pct``
 ``clipped``          Lines along and across each viewport edge and corner,
                      endpoints far off screen and at the format's extremes,
                      lines entirely off screen, zero length, half-width 0 and
                      maximum, (100, 1) to (400, 1) at half-width 0.5 and the
-                     same line at y = -3
+                     same line at y = -3, a line whose length square uses
+                     reciprocal square root seed entry 107, then eight lines
+                     at arithmetic edges (section 7.1)
 ``one_beat``         One-word lines back to back, with stamps near a corner or
                      off screen, six profiles and varied half-widths, with
                      ``cov_ready`` high and then low half of the time
@@ -188,3 +194,87 @@ and the times of those words as ``FIGURE workload_start_ns`` and
 ``FIGURE ready_low_pct``, the share of ``clk`` cycles with ``cov_ready`` low
 from the start of its traffic to its last word. Every run prints
 ``FIGURE cycles`` with the ``clk`` cycles it ran.
+
+7. Mutants
+==========
+
+7.1 Former Survivors
+--------------------
+
+Five mutants of the sign-off's draw survived the bench before the checks of
+this section were added. Their numbers below are those of the mutants report
+with the default seed. The following table gives the condition that makes
+each one visible at the ports and what now covers it.
+
+=====  ==============================  ==============================  ==============
+No.    Mutant                          Visible when                    Covered by
+=====  ==============================  ==============================  ==============
+6      ``rast_tile_add3``, tile 2,     The sum falls by 4 units of     ``clipped``,
+       sample 15, negative-side sum,   2^-18 pixel. A sample's         arithmetic
+       bit 2 of the carry-save sum     distance beyond the half-width  lines 1 and 2
+       stuck at 0                      must lie within 2^-16 pixel
+                                       below an eighth-pixel step,
+                                       with weights that differ on
+                                       either side
+12     ``rast_setup_squares``,         The length square moves by      ``clipped``,
+       ``a[12]`` inverted in the       2^18 units. It must cross bit   arithmetic
+       product ``a[5] & a[12]``        22, the lowest bit kept, so     lines 3 to 5
+                                       that the unit vector changes,
+                                       on a line long enough for that
+                                       to move a sample across an
+                                       index step
+23     ``rast_setup_reciprocal``,      The slope grows by up to 2^-9   ``clipped``,
+       result bit 8 stuck at 1         of itself where the bit is      arithmetic
+                                       clear. The row estimate must    lines 4 to 8
+                                       then be more than two rows
+                                       off, which needs a line that
+                                       enters the viewport from
+                                       thousands of pixels away
+26     ``rast_cov_fifo``,              Never (section 7.2)             Equivalent
+       ``read_enable_q`` stuck at 1
+       at the read enable of macro 6
+93     ``rast_walker_packer``,         The packer waits for a third    ``workload``,
+       ``count_01 >= 8`` stuck at 0    column that the beat does not   bubble check
+       in the ready term               reach. Words are right but a
+                                       line can start a clock late
+                                       (45 clocks over the run)
+=====  ==============================  ==============================  ==============
+
+The eight arithmetic lines of ``clipped`` were found by a search with the
+model and are kept in the generator as fixed coordinates. The search is not
+part of the repository. Each line was run alone against the mutants that it
+covers and fails them. Lines 4 and 5 fail both mutants 12 and 23. With these
+checks, mutant 26 is the only survivor of the draw.
+
+The bubble check of ``workload`` follows from sections 4.3 and 7.4 of the
+specification. The walker issues one beat per clock, the coverage FIFO is read
+in every clock in which it holds a word and ``cov_ready`` is high, and every
+line of the run has a stamp in every column, so no clock between the first
+word and the last is without a word. The test
+``tests/own_checks/test_bench_checks.py`` builds the bench and shows that the
+check fails when ``+workload_gap=400`` starves the walker, and passes with the
+lines back to back.
+
+7.2 Equivalent Mutant
+---------------------
+
+Mutant 26 holds the read enable of one coverage FIFO macro high. No input
+can make it visible. The macro's output changes only at an edge with the
+enable high. The output queue loads that output only at an edge where
+``read_valid`` is high, and ``read_valid`` is the enable of the edge before,
+delayed by one register. At that edge before, the design reads as well, so
+both read the same address, because the read address register does not depend
+on the enable, from the same words, because the write side does not depend on
+it either. Every word that the queue loads is therefore the same, and the
+extra reads of the mutant are never loaded. The sign-off's own proof does not
+finish on the full top, so the mutant stays in its report as a survivor. No
+formal check of this argument was run.
+
+8. Coverage
+===========
+
+All runs together reach every line and branch of the RTL except entries 1 to
+5 of the band reciprocal table in line setup. The table is indexed by bits
+24 to 21 of ``unit_major``. The major component of a unit vector is at least
+1/sqrt(2), and its rounding error is far below one table step, so no line
+selects an entry below 6.
