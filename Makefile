@@ -11,9 +11,17 @@ export FLOW_HOME THREADS
 
 OPENROAD = openroad -exit -no_init -no_splash -threads $(THREADS)
 YOSYS    = yosys -q
+KLAYOUT  = klayout -zz -r flow/stream.py -rd tech_file=$(PLATFORM)/KLayout/asap7.lyt
+
+# Kit views that the GDS stream reads
+PLATFORM  = $(FLOW_HOME)/platforms/asap7
+TECH_LEF  = $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+SRAM_LEFS = $(PLATFORM)/lef/fakeregfile_128x64.lef $(PLATFORM)/lef/fakeram7_64x256.lef
+CELL_GDS  = $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 
 .PHONY: all FORCE
-all: tile-place top-place
+all: tile top
 
 # ============================================================================
 # Content stamps
@@ -35,6 +43,42 @@ design_files = $(filter-out rtl/rast_clock_gate.sv,$(shell python3 -c \
 LOAD = flow/kit.tcl flow/load.tcl
 
 # ============================================================================
+# Stages after placement, the same at both levels
+# ============================================================================
+
+# $(call late_stages,PREFIX,DIR,SETTINGS,RUN,EXTRA): clock tree, shift-mode
+# hold, global and detailed routing, fill and extraction, GDS
+define late_stages
+$(2)/cts.stamp: flow/cts.tcl flow/reports.tcl $(LOAD) $(3)/cts.tcl constraints/$(1).func.sdc FORCE
+	$$(stamp)
+$(2)/cts_func.odb: $(2)/placed.odb $(2)/cts.stamp $(5)
+	$(4) $$(OPENROAD) -log $(2)/cts.log flow/cts.tcl
+
+$(2)/shift.stamp: flow/hold_shift.tcl $(LOAD) $(3)/cts.tcl constraints/$(1).shift.sdc FORCE
+	$$(stamp)
+$(2)/cts.odb: $(2)/cts_func.odb $(2)/shift.stamp
+	$(4) FROM=cts_func TO=cts $$(OPENROAD) -log $(2)/hold_shift.log flow/hold_shift.tcl
+
+$(2)/grt.stamp: flow/global_route.tcl flow/reports.tcl $(LOAD) $(3)/route.tcl FORCE
+	$$(stamp)
+$(2)/grt.odb: $(2)/cts.odb $(2)/grt.stamp
+	$(4) $$(OPENROAD) -log $(2)/global_route.log flow/global_route.tcl
+
+$(2)/route.stamp: flow/detail_route.tcl $(LOAD) $(3)/route.tcl FORCE
+	$$(stamp)
+$(2)/routed.odb: $(2)/grt.odb $(2)/route.stamp
+	$(4) $$(OPENROAD) -log $(2)/detail_route.log flow/detail_route.tcl
+
+$(2)/finish.stamp: flow/finish.tcl flow/reports.tcl $(LOAD) $(3)/route.tcl FORCE
+	$$(stamp)
+$(2)/final.odb $(2)/final.def $(2)/final.v $(2)/final.spef &: $(2)/routed.odb $(2)/finish.stamp
+	$(4) $$(OPENROAD) -log $(2)/finish.log flow/finish.tcl
+
+$(2)/stream.stamp: flow/stream.py FORCE
+	$$(stamp)
+endef
+
+# ============================================================================
 # Sample tile
 # ============================================================================
 
@@ -42,16 +86,27 @@ TILE     = $(BUILD)/rast_tile
 TILE_RTL = $(call design_files,designs/rast_tile.json)
 TILE_SET = flow/settings/rast_tile
 TILE_RUN = DESIGN=rast_tile OUT=$(TILE)
+ESTIMATE = $(TILE)/estimate
+TILE_ESTIMATES = $(ESTIMATE)/rast_tile.lef $(ESTIMATE)/rast_tile_ss.lib \
+                 $(ESTIMATE)/rast_tile_tt.lib $(ESTIMATE)/rast_tile_ff.lib
 TILE_VIEWS = $(TILE)/rast_tile.lef $(TILE)/rast_tile_ss.lib $(TILE)/rast_tile_tt.lib \
              $(TILE)/rast_tile_ff.lib
 
-.PHONY: tile-synth tile-floorplan tile-pdn tile-global tile-place tile-abstract tile-check
+.PHONY: tile-synth tile-floorplan tile-pdn tile-global tile-place tile-estimate tile-check
+.PHONY: tile-cts tile-grt tile-route tile-final tile-gds tile-views tile
 tile-synth:     $(TILE)/synth.v
 tile-floorplan: $(TILE)/floorplan.odb
 tile-pdn:       $(TILE)/pdn.odb
 tile-global:    $(TILE)/global.odb
 tile-place:     $(TILE)/placed.odb
-tile-abstract:  $(TILE_VIEWS)
+tile-estimate:  $(TILE_ESTIMATES)
+tile-cts:       $(TILE)/cts.odb
+tile-grt:       $(TILE)/grt.odb
+tile-route:     $(TILE)/routed.odb
+tile-final:     $(TILE)/final.odb
+tile-gds:       $(TILE)/final.gds
+tile-views:     $(TILE_VIEWS)
+tile:           tile-gds tile-views
 
 $(TILE)/synth.stamp: $(TILE_RTL) designs/rast_tile.json flow/synth.tcl flow/synth_clock_gate.sv \
                      flow/kit.tcl $(TILE_SET)/synth.tcl FORCE
@@ -77,7 +132,8 @@ $(TILE)/pdn.stamp: flow/pdn.tcl $(LOAD) $(TILE_SET)/pdn.tcl FORCE
 $(TILE)/pdn.odb: $(TILE)/floorplan.odb $(TILE)/pdn.stamp
 	$(TILE_RUN) $(OPENROAD) -log $(TILE)/pdn.log flow/pdn.tcl
 
-$(TILE)/global.stamp: flow/global_place.tcl flow/rast_tile_pins.tcl $(LOAD) $(TILE_SET)/place.tcl FORCE
+$(TILE)/global.stamp: flow/global_place.tcl flow/rast_tile_pins.tcl $(LOAD) $(TILE_SET)/floorplan.tcl \
+                      $(TILE_SET)/place.tcl FORCE
 	$(stamp)
 $(TILE)/global.odb: $(TILE)/pdn.odb $(TILE)/global.stamp
 	$(TILE_RUN) $(OPENROAD) -log $(TILE)/global_place.log flow/global_place.tcl
@@ -87,14 +143,30 @@ $(TILE)/placed.stamp: flow/place.tcl flow/reports.tcl flow/cell_report.py $(LOAD
 $(TILE)/placed.odb: $(TILE)/global.odb $(TILE)/placed.stamp
 	$(TILE_RUN) $(OPENROAD) -log $(TILE)/place.log flow/place.tcl
 
-# First estimate of the views that the top reads, one corner a session. The
-# slow-corner session also writes the LEF.
+# Estimated views of the placed tile, one corner a session, so that the top
+# can be placed while the tile is routed. The slow-corner session also writes
+# the LEF.
 $(TILE)/abstract.stamp: flow/abstract.tcl $(LOAD) FORCE
 	$(stamp)
-$(TILE_VIEWS) &: $(TILE)/placed.odb $(TILE)/abstract.stamp
-	$(TILE_RUN) VIEW_CORNER=SS $(OPENROAD) -log $(TILE)/abstract_ss.log flow/abstract.tcl
-	$(TILE_RUN) VIEW_CORNER=TT $(OPENROAD) -log $(TILE)/abstract_tt.log flow/abstract.tcl
-	$(TILE_RUN) VIEW_CORNER=FF $(OPENROAD) -log $(TILE)/abstract_ff.log flow/abstract.tcl
+$(TILE_ESTIMATES) &: $(TILE)/placed.odb $(TILE)/abstract.stamp
+	$(TILE_RUN) SOURCE=placed VIEW_DIR=$(ESTIMATE) VIEW_CORNER=SS $(OPENROAD) -log $(TILE)/estimate_ss.log flow/abstract.tcl
+	$(TILE_RUN) SOURCE=placed VIEW_DIR=$(ESTIMATE) VIEW_CORNER=TT $(OPENROAD) -log $(TILE)/estimate_tt.log flow/abstract.tcl
+	$(TILE_RUN) SOURCE=placed VIEW_DIR=$(ESTIMATE) VIEW_CORNER=FF $(OPENROAD) -log $(TILE)/estimate_ff.log flow/abstract.tcl
+
+$(eval $(call late_stages,rast_tile,$(TILE),$(TILE_SET),$(TILE_RUN)))
+
+$(TILE)/final.gds: $(TILE)/final.def $(TILE)/stream.stamp
+	$(KLAYOUT) -rd lefs="$(TECH_LEF) $(CELL_LEFS)" -rd def_file=$(TILE)/final.def \
+	  -rd gds_files="$(CELL_GDS)" -rd top=rast_tile -rd empty= -rd out=$@ \
+	  > $(TILE)/stream.log 2>&1 || (tail $(TILE)/stream.log; false)
+
+# Views of the routed tile, which the top's clock tree, routing and sign-off
+# read. The LEF must equal the estimate that the top was placed with.
+$(TILE_VIEWS) &: $(TILE)/final.odb $(TILE)/final.spef $(TILE)/abstract.stamp $(ESTIMATE)/rast_tile.lef
+	$(TILE_RUN) SOURCE=final VIEW_DIR=$(TILE) VIEW_CORNER=SS $(OPENROAD) -log $(TILE)/views_ss.log flow/abstract.tcl
+	$(TILE_RUN) SOURCE=final VIEW_DIR=$(TILE) VIEW_CORNER=TT $(OPENROAD) -log $(TILE)/views_tt.log flow/abstract.tcl
+	$(TILE_RUN) SOURCE=final VIEW_DIR=$(TILE) VIEW_CORNER=FF $(OPENROAD) -log $(TILE)/views_ff.log flow/abstract.tcl
+	cmp $(ESTIMATE)/rast_tile.lef $(TILE)/rast_tile.lef
 
 # ============================================================================
 # Top
@@ -103,14 +175,22 @@ $(TILE_VIEWS) &: $(TILE)/placed.odb $(TILE)/abstract.stamp
 TOP      = $(BUILD)/rast
 TOP_RTL  = $(call design_files,design.json)
 TOP_SET  = flow/settings/rast
-TOP_RUN  = DESIGN=rast OUT=$(TOP)
+TOP_RUN  = DESIGN=rast OUT=$(TOP) TILE_VIEWS=$(ESTIMATE)
+TOP_LATE = DESIGN=rast OUT=$(TOP) TILE_VIEWS=$(TILE)
 
 .PHONY: top-synth top-floorplan top-pdn top-global top-place top-check
+.PHONY: top-cts top-grt top-route top-final top-gds top
 top-synth:     $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-pdn:       $(TOP)/pdn.odb
 top-global:    $(TOP)/global.odb
 top-place:     $(TOP)/placed.odb
+top-cts:       $(TOP)/cts.odb
+top-grt:       $(TOP)/grt.odb
+top-route:     $(TOP)/routed.odb
+top-final:     $(TOP)/final.odb
+top-gds:       $(TOP)/final.gds
+top:           top-gds
 
 $(TOP)/synth.stamp: $(TOP_RTL) design.json flow/synth.tcl flow/synth_clock_gate.sv \
                     flow/kit.tcl $(TOP_SET)/synth.tcl FORCE
@@ -127,7 +207,7 @@ $(TOP)/outline.tcl: $(TOP)/synth.v $(TILE)/outline.tcl $(TOP)/outline.stamp
 $(TOP)/floorplan.stamp: flow/floorplan.tcl flow/rast_macros.tcl flow/rast_pins.tcl flow/rast.pins \
                         $(LOAD) $(TOP_SET)/floorplan.tcl constraints/rast.func.sdc FORCE
 	$(stamp)
-$(TOP)/floorplan.odb: $(TOP)/synth.v $(TOP)/outline.tcl $(TILE_VIEWS) $(TOP)/floorplan.stamp
+$(TOP)/floorplan.odb: $(TOP)/synth.v $(TOP)/outline.tcl $(TILE_ESTIMATES) $(TOP)/floorplan.stamp
 	$(TOP_RUN) $(OPENROAD) -log $(TOP)/floorplan.log flow/floorplan.tcl
 
 $(TOP)/pdn.stamp: flow/pdn.tcl flow/rast_pdn.tcl $(LOAD) $(TOP_SET)/pdn.tcl FORCE
@@ -144,6 +224,21 @@ $(TOP)/placed.stamp: flow/place.tcl flow/reports.tcl flow/cell_report.py $(LOAD)
 	$(stamp)
 $(TOP)/placed.odb: $(TOP)/global.odb $(TOP)/placed.stamp
 	$(TOP_RUN) $(OPENROAD) -log $(TOP)/place.log flow/place.tcl
+
+$(eval $(call late_stages,rast,$(TOP),$(TOP_SET),$(TOP_LATE),$(TILE_VIEWS)))
+
+$(TOP)/final.gds: $(TOP)/final.def $(TOP)/stream.stamp $(TILE)/final.gds
+	$(KLAYOUT) -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(TILE)/rast_tile.lef" \
+	  -rd def_file=$(TOP)/final.def -rd gds_files="$(CELL_GDS) $(TILE)/final.gds" \
+	  -rd top=rast -rd empty="fake.*" -rd out=$@ \
+	  > $(TOP)/stream.log 2>&1 || (tail $(TOP)/stream.log; false)
+
+
+# The bump feed points are committed and rebuilt only on request, since
+# sign-off reads them from signoff/
+.PHONY: top-bumps
+top-bumps: $(TOP)/pdn.odb
+	$(TOP_RUN) BUMPS=signoff/rast.bumps.toml $(OPENROAD) -log $(TOP)/bumps.log flow/bumps.tcl
 
 # The pin order file is committed and rebuilt only on request
 .PHONY: top-pins

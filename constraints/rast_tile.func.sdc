@@ -44,14 +44,16 @@ set_load 4.0 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Operands, stamps and reset from the south strip
+# Operands, stamps and reset from the south strip. Each leaves a register of
+# the top, so it changes no earlier than that register's clock-to-output.
+set earliest 25
 set data_inputs [get_ports {op_* st_* rst_n}]
 set_input_delay {*}$outside -max [expr {0.60 * $period}] $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
+set_input_delay {*}$outside -min $earliest $data_inputs
 
 # Stall ends at the stage clock-gate enables
 set_input_delay {*}$outside -max [expr {0.55 * $period}] [get_ports stall]
-set_input_delay {*}$outside -min 0 [get_ports stall]
+set_input_delay {*}$outside -min $earliest [get_ports stall]
 
 # Coverage results to the collector
 set_output_delay {*}$outside -max [expr {0.60 * $period}] [get_ports px_*]

@@ -52,8 +52,8 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # Functional ports keep their functional budgets in ps
 set data_inputs [get_ports {op_* st_* rst_n}]
 set_input_delay {*}$outside -max 545 $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
+set_input_delay {*}$outside -min 25 $data_inputs
 set_input_delay {*}$outside -max 500 [get_ports stall]
-set_input_delay {*}$outside -min 0 [get_ports stall]
+set_input_delay {*}$outside -min 25 [get_ports stall]
 set_output_delay {*}$outside -max 545 [get_ports px_*]
 set_output_delay {*}$outside -min 0 [get_ports px_*]

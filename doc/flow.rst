@@ -111,8 +111,7 @@ front of the AXI4-Lite ready and valid outputs.
 
 The scan ports are timed in both modes. In ``shift`` the budget is 3,000 ps.
 In ``func`` it is 273 ps against ``clk`` (chains 0 to 39 and ``scan_en``) and
-545 ps against ``aclk`` (chain 40), which matters only to the flow, where
-``scan_en`` is open.
+545 ps against ``aclk`` (chain 40).
 
 2.3 Tile port budgets
 ---------------------
@@ -140,6 +139,14 @@ Ports                     Budget   In ps  Inside the tile
 ``scan_en``, ``scan_in``  30% in   273    pin to scan enables and inputs
 ``scan_out``              30% out  273    last chain register to pin
 ========================  =======  =====  ===================================
+
+Every tile input leaves a register of the top (the broadcast register, the
+stall copies and the registered core reset), so none changes earlier than
+that register's clock-to-output. At FF this is at least 26.8 ps (``SDFHx1``
+at its smallest load), or 25 ps after the 5% early derate, which is the
+minimum delay of every tile input budget. The top's own hold checks hold it
+to that minimum, because the tile's Liberty views carry the hold arcs of
+its input registers.
 
 The top then has 545 ps for a route estimated at 310 ps, and the tile keeps
 909 - 545 - 27 = 337 ps for its pin-to-register paths, which need about 60 ps.

@@ -564,3 +564,25 @@ distance e(s) of 5.1 are within 1/64 pixel of exact arithmetic wherever the
 exact value lies within 64 pixels of zero. The model tests check this with
 endpoints at the format's extremes, 92,700 pixels apart, on lines that cross
 the viewport.
+
+11. Supply
+==========
+
+The core runs from one supply pair (``VDD``, ``VSS``) at 0.7 V nominal. It is
+fed through a bump array over the whole die, on a 50 um grid with ``VDD`` and
+``VSS`` alternating in a checkerboard, so that bumps of one rail are 70.7 um
+apart on the diagonal. Each bump is a 16 um pad over one pair of M9 straps of
+the top's mesh and joins the strap of its own rail along the pad's length.
+The bump columns stand over every other M9 strap pair, and the rows are
+centred on the die. The feed points that sign-off reads are generated from
+the top's power grid by ``flow/bumps.tcl`` (``make top-bumps``).
+
+The static drop allowed per rail is 3% of the supply, shared out between the
+levels because their drops add, as given in the following table.
+
+=========  ==============  ======================================
+Level      Share of drop   Fed at
+=========  ==============  ======================================
+top        2.0%            the bumps
+tile       1.0%            its M6 supply pins, from the top's M7
+=========  ==============  ======================================

@@ -5,25 +5,40 @@
 
 # One corner a session, because a model written with several corners loaded
 # takes the slow clock-to-output at every corner
+set source $::env(SOURCE)
+if {$source ne "placed"} {
+  set ::clock_tree_built 1
+}
 source flow/load.tcl
-load_checkpoint placed
-estimate_parasitics -placement
+load_checkpoint $source
+set views $::env(VIEW_DIR)
+file mkdir $views
+
+if {$source eq "placed"} {
+  estimate_parasitics -placement
+  set basis "ideal clock, placement parasitics"
+} else {
+  set_propagated_clock [all_clocks]
+  read_spef $out/$source.spef
+  set basis "propagated clock, extracted parasitics"
+}
 
 # The clock port's driving cell would be counted into every arc of the model
 set_drive 0 [get_ports clk]
 
+# Every layer up to M6 is blocked whole, so the abstract of the placed tile
+# and that of the routed tile are the same file
 set view [string tolower $view_corner]
 if {$view_corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $out/rast_tile.lef
+  write_abstract_lef -bloat_occupied_layers $views/rast_tile.lef
 }
-write_timing_model -library_name rast_tile_$view $out/rast_tile_$view.lib.tmp
+write_timing_model -library_name rast_tile_$view $views/rast_tile_$view.lib.tmp
 
-# The model rests on ideal clocks and placement parasitics
-set handle [open $out/rast_tile_$view.lib.tmp]
+set handle [open $views/rast_tile_$view.lib.tmp]
 set model [read $handle]
 close $handle
-set handle [open $out/rast_tile_$view.lib w]
-puts $handle "/* Estimate from the placed tile: ideal clock, placement parasitics, $view_corner corner */"
+set handle [open $views/rast_tile_$view.lib w]
+puts $handle "/* rast_tile at $view_corner from its $source database: $basis */"
 puts -nonewline $handle $model
 close $handle
-file delete $out/rast_tile_$view.lib.tmp
+file delete $views/rast_tile_$view.lib.tmp

@@ -13,24 +13,37 @@ set_thread_count $::env(THREADS)
 suppress_message STA 1212
 suppress_message ORD 2011
 
-# Every stage times at the slow corner. The tile's views are written one
-# corner a session, so that corner can be chosen.
+# Placement times at the slow corner alone. From the clock tree on, the
+# stages load the slow and fast corners together, so that hold is repaired at
+# the fast one. The tile's views are written one corner a session.
 set view_corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "SS"}]
 
-# The top sees each tile through the views of the tile's own run
-set tile_lef     build/rast_tile/rast_tile.lef
-set tile_liberty build/rast_tile/rast_tile_[string tolower $view_corner].lib
+# The top places against estimates from the placed tile, and builds its clock
+# tree and routes against the views of the routed tile
+set tile_views [expr {[info exists ::env(TILE_VIEWS)] ? $::env(TILE_VIEWS) : "build/rast_tile"}]
+set tile_lef   $tile_views/rast_tile.lef
 
-proc read_timing_views {} {
-  global design sram_libs tile_liberty view_corner
-  foreach file [kit_liberty $view_corner] {
-    read_liberty $file
+proc read_timing_views {{corners {}}} {
+  global design sram_libs tile_views view_corner
+  if {$corners eq {}} {
+    set corners [list $view_corner]
   }
-  if {$design eq "rast"} {
-    foreach file $sram_libs {
-      read_liberty $file
+  if {[llength $corners] > 1} {
+    define_corners {*}[string tolower $corners]
+  }
+  foreach corner $corners {
+    set name [string tolower $corner]
+    set files [kit_liberty $corner]
+    if {$design eq "rast"} {
+      lappend files {*}$sram_libs $tile_views/rast_tile_$name.lib
     }
-    read_liberty $tile_liberty
+    foreach file $files {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $name $file
+      } else {
+        read_liberty $file
+      }
+    }
   }
 }
 
@@ -42,11 +55,11 @@ proc read_constraints {{mode func}} {
   set_routing_layers -clock $min_routing_layer-$max_routing_layer
 }
 
-proc load_checkpoint {name} {
+proc load_checkpoint {name {corners {}} {mode func}} {
   global out
-  read_timing_views
+  read_timing_views $corners
   read_db $out/$name.odb
-  read_constraints
+  read_constraints $mode
 }
 
 proc write_checkpoint {name} {

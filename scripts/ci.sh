@@ -38,8 +38,11 @@ step own_check_tests  python3 -m pytest -q tests/own_checks
 # Function
 # ============================================================================
 
+# The top's checks read the views of the placed tile, since CI routes nothing
+estimates="-D tile_views=build/rast_tile/estimate"
+
 # The function checks run beside the flow steps below, on their own cores
-( signoff run signoff/rast.toml --only lock,design,bench,coverage,mutants -j 6 \
+( signoff run signoff/rast.toml --only lock,design,bench,coverage,mutants -j 6 $estimates \
     --out build/signoff/ci_top_function > "$log_dir/top_function_run.log" 2>&1
   echo $? > "$log_dir/top_function.status" ) &
 function_job=$!
@@ -54,9 +57,9 @@ step tile_early       signoff run signoff/rast_tile.toml --early build/rast_tile
 step tile_floorplan   python3 scripts/check_floorplan.py rast_tile build/rast_tile/global.odb
 # The same check must fail on settings with the wrong routing layers
 step tile_floorplan_bad  sh -c '! python3 scripts/check_floorplan.py rast_tile build/rast_tile/global.odb tests/cases/check_floorplan/rast_tile_wrong_layers.tcl'
-step tile_views      make tile-abstract THREADS=6
+step tile_views      make tile-estimate THREADS=6
 step top_synth        make top-synth THREADS=6
-step top_early        signoff run signoff/rast.toml --early build/rast/synth.v -j 6 --out build/signoff/ci_top_early
+step top_early        signoff run signoff/rast.toml --early build/rast/synth.v -j 6 $estimates --out build/signoff/ci_top_early
 
 wait "$function_job"
 step top_function  sh -c "tail -n 15 $log_dir/top_function_run.log; test \"\$(cat $log_dir/top_function.status)\" = 0"

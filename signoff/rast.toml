@@ -8,6 +8,11 @@ design   = "design.json"
 patience = 4
 related_clocks = [["clk", "aclk"]]
 
+# The routed tile's views. Checks that run before the tile is routed read the
+# estimates of the placed tile with -D tile_views=build/rast_tile/estimate.
+[vars]
+tile_views = "build/rast_tile"
+
 [files]
 synth = "build/rast/synth.v"
 odb   = "build/rast/final.odb"
@@ -39,9 +44,9 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 
 [[macro]]
 name = "rast_tile"
-lef  = "build/rast_tile/rast_tile.lef"
+lef  = "$tile_views/rast_tile.lef"
 gds  = "build/rast_tile/final.gds"
-lib  = { slow = "build/rast_tile/rast_tile_ss.lib", fast = "build/rast_tile/rast_tile_ff.lib", typical = "build/rast_tile/rast_tile_tt.lib" }
+lib  = { slow = "$tile_views/rast_tile_ss.lib", fast = "$tile_views/rast_tile_ff.lib", typical = "$tile_views/rast_tile_tt.lib" }
 
 # ============================================================================
 # Scan

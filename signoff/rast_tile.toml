@@ -39,7 +39,8 @@ reason = "scan chains are stitched by location after placement"
 # ============================================================================
 
 # The tile's budgets are its own, derived in the flow document from the top's
-# routes to the farthest tile pin.
+# routes to the farthest tile pin. Every input leaves a register of the top,
+# so none changes earlier than 25 ps after the clock.
 
 [[timing.port]]
 name    = "*"
@@ -48,19 +49,19 @@ load_ff = 4.0
 
 [[timing.port]]
 name     = "op_*"
-input_ns = [0.0, 0.545]
+input_ns = [0.025, 0.545]
 
 [[timing.port]]
 name     = "st_*"
-input_ns = [0.0, 0.545]
+input_ns = [0.025, 0.545]
 
 [[timing.port]]
 name     = "rst_n"
-input_ns = [0.0, 0.545]
+input_ns = [0.025, 0.545]
 
 [[timing.port]]
 name     = "stall"
-input_ns = [0.0, 0.5]
+input_ns = [0.025, 0.5]
 
 [[timing.port]]
 name      = "px_*"

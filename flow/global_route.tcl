@@ -1,0 +1,46 @@
+# ============================================================================
+# global_route.tcl
+# Global routing and repair against routed parasitics
+# ============================================================================
+
+set ::clock_tree_built 1
+source flow/load.tcl
+load_checkpoint cts {SS FF}
+set_dont_use $dont_use_cells
+set_propagated_clock [all_clocks]
+
+# ============================================================================
+# Global routing
+# ============================================================================
+
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_report_file $out/grt_congestion.rpt -verbose
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns $repair_tns_pct -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/grt_congestion_timing.rpt
+
+# ASAP7 states no antenna rules, so this finds nothing by construction
+check_antennas -report_file $out/grt_antennas.rpt
+
+estimate_parasitics -global_routing
+write_checkpoint grt
+set stage grt
+source flow/reports.tcl
+report_worst_slack -min -digits 1

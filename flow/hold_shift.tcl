@@ -1,0 +1,28 @@
+# ============================================================================
+# hold_shift.tcl
+# Hold repair under the shift constraints
+# ============================================================================
+
+# Scan enable is held by case analysis in both sign-off modes. Held at 1
+# here, it would stop every stage clock gate in OpenSTA and leave the flops
+# behind them untimed, so it is released and its own arcs are disabled: the
+# shift paths through the scan inputs are then timed for hold at every flop.
+set ::clock_tree_built 1
+source flow/load.tcl
+load_checkpoint $::env(FROM) {SS FF} shift
+set_dont_use $dont_use_cells
+unset_case_analysis [get_ports scan_en]
+set_disable_timing [get_ports scan_en]
+set_propagated_clock [all_clocks]
+
+if {$::env(FROM) eq "routed_func"} {
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+report_worst_slack -min -digits 1
+detailed_placement
+check_placement -verbose
+
+write_checkpoint $::env(TO)

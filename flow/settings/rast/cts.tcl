@@ -1,0 +1,13 @@
+# ============================================================================
+# cts.tcl
+# Top clock tree settings
+# ============================================================================
+
+set cts_wire_layer         M5
+set cts_max_slew           70
+set cts_root_buffer        BUFx12f_ASAP7_75t_L
+set cts_buffers            {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_cluster_size       16
+set cts_cluster_diameter   25
+set sram_clock_pin_names   {wclk rclk clk}
+set hold_margin            10
