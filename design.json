@@ -32,8 +32,7 @@
     "rtl/rast_walker_column_gen.sv",
     "rtl/rast_walker_column_queue.sv",
     "rtl/rast_walker_line_queue.sv",
-    "rtl/rast_walker_packer.sv",
-    "rtl/rast_walker_segment.sv"
+    "rtl/rast_walker_packer.sv"
   ],
   "inc": [],
   "clocks": [

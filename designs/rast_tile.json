@@ -50,7 +50,6 @@
       "rtl/rast_walker_column_queue.sv",
       "rtl/rast_walker_line_queue.sv",
       "rtl/rast_walker_packer.sv",
-      "rtl/rast_walker_segment.sv",
       "rtl/models/fakeregfile_128x64.sv",
       "rtl/models/fakeram7_64x256.sv",
       "tb/rast_tb.sv"

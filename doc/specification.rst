@@ -26,7 +26,7 @@ Primitive input           top    Input register on ``prim_``, FIFO write
 Primitive FIFO            top    128 lines of 128 bits in two 128x64 macros
 Line setup                top    Axis normalization, unit vector, start values
 Setup queue               top    Line records split by the stage that frees them
-Stamp walker              top    Column generator, packer, column bases, operand broadcast
+Stamp walker              top    Column generator, packer, operand broadcast
 Sample tile (x8)          tile   16 sample distances, 32 lookups, 16 products
 Sideband delay line       top    Origins, mask, line ID and last flag
 Collector                 top    Assembles the 471-bit coverage word

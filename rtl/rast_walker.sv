@@ -32,9 +32,8 @@ module rast_walker
   output logic                               beat_last
 );
 
-  localparam int COUNT_W      = 6;
-  localparam int WINDOW       = 3;
-  localparam int AXIAL_STEP_W = 34;
+  localparam int COUNT_W = 6;
+  localparam int WINDOW  = 3;
 
   // ==========================================================================
   // Setup queue
@@ -189,15 +188,17 @@ module rast_walker
   // Packer
   // ==========================================================================
 
+  logic signed [WALK_PERP_W-1:0]      continue_perp;
+  logic signed [WALK_AXIAL_W-1:0]     continue_axial;
+  logic [STAMP_COORD_W-1:0]           continue_row;
+
   logic                               issue;
   logic                               issue_last;
   logic [TILES-1:0]                   issue_mask;
   logic                               issue_first;
   logic                               issue_load_operands;
-  logic                               issue_continued;
   logic [TILES-1:0][WINDOW-1:0]       issue_slot_select;
   logic [WINDOW-1:0]                  issue_partial_select;
-  logic [2:0]                         issue_start [WINDOW];
   logic [STAMP_COORD_W-1:0]           issue_column;
   logic signed [WALK_PERP_W-1:0]      issue_perp [WINDOW];
   logic signed [WALK_AXIAL_W-1:0]     issue_axial [WINDOW];
@@ -224,15 +225,18 @@ module rast_walker
     .count_select          (count_select),
     .count_value           (count_value),
     .beat_select           (beat_select),
+    .beat_unit_major       (beat_unit_major),
+    .beat_unit_minor       (beat_unit_minor),
+    .continue_perp         (continue_perp),
+    .continue_axial        (continue_axial),
+    .continue_row          (continue_row),
     .issue                 (issue),
     .issue_last            (issue_last),
     .issue_mask            (issue_mask),
     .issue_first           (issue_first),
     .issue_load_operands   (issue_load_operands),
-    .issue_continued       (issue_continued),
     .issue_slot_select     (issue_slot_select),
     .issue_partial_select  (issue_partial_select),
-    .issue_start           (issue_start),
     .issue_column          (issue_column),
     .issue_perp            (issue_perp),
     .issue_axial           (issue_axial),
@@ -240,97 +244,46 @@ module rast_walker
   );
 
   // ==========================================================================
-  // Column bases
-  // ==========================================================================
-
-  logic                               segment_valid;
-  logic                               segment_last;
-  logic [TILES-1:0]                   segment_mask;
-  logic                               segment_first;
-  logic                               segment_load_operands;
-  logic [TILES-1:0][WINDOW-1:0]       segment_slot_select;
-  logic [STAMP_COORD_W-1:0]           segment_column;
-  logic signed [WALK_PERP_W-1:0]      segment_perp [WINDOW];
-  logic signed [WALK_AXIAL_W-1:0]     segment_axial [WINDOW];
-  logic [STAMP_COORD_W-1:0]           segment_row [WINDOW];
-  logic [WALK_PERP_W-1:0]             segment_perp_step [TILES];
-  logic signed [AXIAL_STEP_W-1:0]     segment_axial_step [TILES];
-
-  rast_walker_segment #(
-    .WINDOW (WINDOW),
-    .STEP_W (AXIAL_STEP_W)
-  ) u_segment (
-    .clk                    (clk),
-    .rst_n                  (rst_n),
-    .stall                  (stall),
-    .scan_en                (scan_en),
-    .issue                  (issue),
-    .issue_last             (issue_last),
-    .issue_mask             (issue_mask),
-    .issue_first            (issue_first),
-    .issue_load_operands    (issue_load_operands),
-    .issue_continued        (issue_continued),
-    .issue_slot_select      (issue_slot_select),
-    .issue_partial_select   (issue_partial_select),
-    .issue_start            (issue_start),
-    .issue_column           (issue_column),
-    .issue_perp             (issue_perp),
-    .issue_axial            (issue_axial),
-    .issue_row              (issue_row),
-    .issue_unit_major       (beat_unit_major),
-    .issue_unit_minor       (beat_unit_minor),
-    .segment_valid          (segment_valid),
-    .segment_last           (segment_last),
-    .segment_mask           (segment_mask),
-    .segment_first          (segment_first),
-    .segment_load_operands  (segment_load_operands),
-    .segment_slot_select    (segment_slot_select),
-    .segment_column         (segment_column),
-    .segment_perp           (segment_perp),
-    .segment_axial          (segment_axial),
-    .segment_row            (segment_row),
-    .segment_perp_step      (segment_perp_step),
-    .segment_axial_step     (segment_axial_step)
-  );
-
-  // ==========================================================================
   // Stamp values and broadcast
   // ==========================================================================
 
   rast_walker_broadcast #(
-    .WINDOW (WINDOW),
-    .STEP_W (AXIAL_STEP_W)
+    .WINDOW (WINDOW)
   ) u_broadcast (
-    .clk                    (clk),
-    .rst_n                  (rst_n),
-    .stall                  (stall),
-    .scan_en                (scan_en),
-    .segment_valid          (segment_valid),
-    .segment_last           (segment_last),
-    .segment_mask           (segment_mask),
-    .segment_first          (segment_first),
-    .segment_load_operands  (segment_load_operands),
-    .segment_slot_select    (segment_slot_select),
-    .segment_column         (segment_column),
-    .segment_perp           (segment_perp),
-    .segment_axial          (segment_axial),
-    .segment_row            (segment_row),
-    .segment_perp_step      (segment_perp_step),
-    .segment_axial_step     (segment_axial_step),
-    .head_swap              (head_swap),
-    .head_line_id           (head_line_id),
-    .head_operands          (head_operands),
-    .operands_taken         (operands_taken),
-    .release_line           (release_line),
-    .op                     (op),
-    .st_valid               (st_valid),
-    .st_perp                (st_perp),
-    .st_axial               (st_axial),
-    .beat_valid             (beat_valid),
-    .beat_origin            (beat_origin),
-    .beat_mask              (beat_mask),
-    .beat_line_id           (beat_line_id),
-    .beat_last              (beat_last)
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .stall                 (stall),
+    .scan_en               (scan_en),
+    .issue                 (issue),
+    .issue_last            (issue_last),
+    .issue_mask            (issue_mask),
+    .issue_first           (issue_first),
+    .issue_load_operands   (issue_load_operands),
+    .issue_slot_select     (issue_slot_select),
+    .issue_partial_select  (issue_partial_select),
+    .issue_column          (issue_column),
+    .issue_perp            (issue_perp),
+    .issue_axial           (issue_axial),
+    .issue_row             (issue_row),
+    .issue_unit_major      (beat_unit_major),
+    .issue_unit_minor      (beat_unit_minor),
+    .head_swap             (head_swap),
+    .head_line_id          (head_line_id),
+    .head_operands         (head_operands),
+    .continue_perp         (continue_perp),
+    .continue_axial        (continue_axial),
+    .continue_row          (continue_row),
+    .operands_taken        (operands_taken),
+    .release_line          (release_line),
+    .op                    (op),
+    .st_valid              (st_valid),
+    .st_perp               (st_perp),
+    .st_axial              (st_axial),
+    .beat_valid            (beat_valid),
+    .beat_origin           (beat_origin),
+    .beat_mask             (beat_mask),
+    .beat_line_id          (beat_line_id),
+    .beat_last             (beat_last)
   );
 
 endmodule

@@ -6,31 +6,34 @@
 module rast_walker_broadcast
   import rast_pkg::*;
 #(
-  parameter int WINDOW = 3,
-  parameter int STEP_W = 34
+  parameter int WINDOW = 3
 ) (
   input  logic                                    clk,
   input  logic                                    rst_n,
   input  logic                                    stall,
   input  logic                                    scan_en,
 
-  input  logic                                    segment_valid,
-  input  logic                                    segment_last,
-  input  logic [TILES-1:0]                        segment_mask,
-  input  logic                                    segment_first,
-  input  logic                                    segment_load_operands,
-  input  logic [TILES-1:0][WINDOW-1:0]            segment_slot_select,
-  input  logic [STAMP_COORD_W-1:0]                segment_column,
-  input  logic signed [WALK_PERP_W-1:0]           segment_perp [WINDOW],
-  input  logic signed [WALK_AXIAL_W-1:0]          segment_axial [WINDOW],
-  input  logic [STAMP_COORD_W-1:0]                segment_row [WINDOW],
-  input  logic [WALK_PERP_W-1:0]                  segment_perp_step [TILES],
-  input  logic signed [STEP_W-1:0]                segment_axial_step [TILES],
+  input  logic                                    issue,
+  input  logic                                    issue_last,
+  input  logic [TILES-1:0]                        issue_mask,
+  input  logic                                    issue_first,
+  input  logic                                    issue_load_operands,
+  input  logic [TILES-1:0][WINDOW-1:0]            issue_slot_select,
+  input  logic [WINDOW-1:0]                       issue_partial_select,
+  input  logic [STAMP_COORD_W-1:0]                issue_column,
+  input  logic signed [WALK_PERP_W-1:0]           issue_perp [WINDOW],
+  input  logic signed [WALK_AXIAL_W-1:0]          issue_axial [WINDOW],
+  input  logic [STAMP_COORD_W-1:0]                issue_row [WINDOW],
+  input  logic signed [UNIT_W-1:0]                issue_unit_major,
+  input  logic signed [UNIT_W-1:0]                issue_unit_minor,
 
   input  logic                                    head_swap,
   input  logic [LINE_ID_W-1:0]                    head_line_id,
   input  operands_t                               head_operands,
 
+  output logic signed [WALK_PERP_W-1:0]           continue_perp,
+  output logic signed [WALK_AXIAL_W-1:0]          continue_axial,
+  output logic [STAMP_COORD_W-1:0]                continue_row,
   output logic                                    operands_taken,
   output logic                                    release_line,
 
@@ -46,14 +49,19 @@ module rast_walker_broadcast
 );
 
   localparam int DROP_W = UNIT_FRAC - DIST_FRAC;
+  localparam int LOW_W  = 31;
+  localparam int HIGH_W = WALK_AXIAL_W - LOW_W;
 
   // ==========================================================================
   // Stage clocks
   // ==========================================================================
 
   logic control_clk;
+  logic plan_clk;
   logic beat_clk;
   logic operand_clk;
+  logic plan_valid;
+  logic plan_load_operands;
 
   rast_clock_gate u_control_gate (
     .clk         (clk),
@@ -62,9 +70,16 @@ module rast_walker_broadcast
     .gated_clk   (control_clk)
   );
 
+  rast_clock_gate u_plan_gate (
+    .clk         (clk),
+    .enable      (!stall && issue),
+    .test_enable (scan_en),
+    .gated_clk   (plan_clk)
+  );
+
   rast_clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (!stall && segment_valid),
+    .enable      (!stall && plan_valid),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
   );
@@ -73,32 +88,108 @@ module rast_walker_broadcast
   // sample them on every clock.
   rast_clock_gate u_operand_gate (
     .clk         (clk),
-    .enable      (!stall && segment_valid && segment_load_operands),
+    .enable      (!stall && plan_valid && plan_load_operands),
     .test_enable (scan_en),
     .gated_clk   (operand_clk)
   );
 
   // ==========================================================================
-  // Slot values
+  // Plan register
   // ==========================================================================
 
-  // Slot k lies k rows beyond the base of its column. The perp bases of a
-  // swapped line stay one unit low, so inverting the floor gives exactly the
-  // floor of the negated distance.
-  logic                             swap;
-  logic [STAMP_COORD_W-1:0]         column [WINDOW];
-  logic [TILES-1:0][ST_PERP_W-1:0]  slot_perp;
-  logic [TILES-1:0][ST_AXIAL_W-1:0] slot_axial;
-  logic [TILES-1:0][ORIGIN_W-1:0]   slot_origin;
+  logic                            plan_last;
+  logic                            plan_first;
+  logic [TILES-1:0]                plan_mask;
+  logic [TILES-1:0][WINDOW-1:0]    plan_slot_select;
+  logic [WINDOW-1:0]               plan_partial_select;
+  logic [STAMP_COORD_W-1:0]        plan_column;
+  logic signed [WALK_PERP_W-1:0]   plan_perp [WINDOW];
+  logic signed [WALK_AXIAL_W-1:0]  plan_axial [WINDOW];
+  logic [STAMP_COORD_W-1:0]        plan_row [WINDOW];
+  logic signed [UNIT_W-1:0]        plan_unit_major;
+  logic signed [UNIT_W-1:0]        plan_unit_minor;
 
-  assign swap = head_swap;
+  always_ff @(posedge control_clk) begin
+    if (!rst_n) begin
+      plan_valid <= 1'b0;
+    end else begin
+      plan_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge plan_clk) begin
+    plan_last            <= issue_last;
+    plan_first           <= issue_first;
+    plan_mask            <= issue_mask;
+    plan_load_operands   <= issue_load_operands;
+    plan_slot_select     <= issue_slot_select;
+    plan_partial_select  <= issue_partial_select;
+    plan_column          <= issue_column;
+    plan_unit_major      <= issue_unit_major;
+    plan_unit_minor      <= issue_unit_minor;
+  end
+
+  // Element by element, because Icarus cannot assign an unpacked input port whole
+  for (genvar position = 0; position < WINDOW; position++) begin : g_plan_base
+    always_ff @(posedge plan_clk) begin
+      plan_perp[position]  <= issue_perp[position];
+      plan_axial[position] <= issue_axial[position];
+      plan_row[position]   <= issue_row[position];
+    end
+  end
+
+  // ==========================================================================
+  // Line values
+  // ==========================================================================
+
+  logic                            swap;
+  logic signed [WALK_AXIAL_W-1:0]  step_major;
+  logic signed [WALK_AXIAL_W-1:0]  step_minor;
+  logic [STAMP_COORD_W-1:0]        column [WINDOW];
+
+  // unit_major is never negative, so its step is zero-extended
+  assign swap       = head_swap;
+  assign step_major = WALK_AXIAL_W'({plan_unit_major[UNIT_W-2:0], 1'b0});
+  assign step_minor = WALK_AXIAL_W'(plan_unit_minor) <<< 1;
 
   // The columns of a beat are consecutive
   always_comb begin
     for (int position = 0; position < WINDOW; position++) begin
-      column[position] = segment_column + STAMP_COORD_W'(position);
+      column[position] = plan_column + STAMP_COORD_W'(position);
     end
   end
+
+  // Distance change from a row to the row that lies a given number of rows
+  // further, with at most two shifted terms
+  function automatic logic signed [WALK_AXIAL_W-1:0] rows_ahead(
+    input int                             rows,
+    input logic signed [WALK_AXIAL_W-1:0] step
+  );
+    case (rows)
+      1:       return step;
+      2:       return step <<< 1;
+      3:       return (step <<< 1) + step;
+      4:       return step <<< 2;
+      5:       return (step <<< 2) + step;
+      6:       return (step <<< 2) + (step <<< 1);
+      7:       return (step <<< 3) - step;
+      8:       return step <<< 3;
+      default: return '0;
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Slot values
+  // ==========================================================================
+
+  // Slot k lies k rows beyond the base of its column. The row steps of a beat
+  // stay below 2^31, so the axial sum adds them into the low 31 bits and
+  // passes only a carry of -1, 0 or +1 to the high bits. The perp bases of a
+  // swapped line stay one unit low, so inverting the floor gives exactly the
+  // floor of the negated distance.
+  logic [TILES-1:0][ST_PERP_W-1:0]  slot_perp;
+  logic [TILES-1:0][ST_AXIAL_W-1:0] slot_axial;
+  logic [TILES-1:0][ORIGIN_W-1:0]   slot_origin;
 
   for (genvar slot = 0; slot < TILES; slot++) begin : g_slot
     logic signed [WALK_PERP_W-1:0]  base_perp;
@@ -107,7 +198,8 @@ module rast_walker_broadcast
     logic [STAMP_COORD_W-1:0]       slot_column;
     logic [STAMP_COORD_W-1:0]       row;
     logic signed [WALK_PERP_W-1:0]  perp_sum;
-    logic signed [WALK_AXIAL_W-1:0] axial_sum;
+    logic signed [LOW_W+2:0]        axial_low;
+    logic [HIGH_W-1:0]              axial_high;
 
     always_comb begin
       base_perp   = '0;
@@ -116,25 +208,26 @@ module rast_walker_broadcast
       slot_column = '0;
 
       for (int position = 0; position < WINDOW; position++) begin
-        if (segment_slot_select[slot][position]) begin
-          base_perp   = base_perp | segment_perp[position];
-          base_axial  = base_axial | segment_axial[position];
-          base_row    = base_row | segment_row[position];
+        if (plan_slot_select[slot][position]) begin
+          base_perp   = base_perp | plan_perp[position];
+          base_axial  = base_axial | plan_axial[position];
+          base_row    = base_row | plan_row[position];
           slot_column = slot_column | column[position];
         end
       end
     end
 
-    assign perp_sum  = base_perp + WALK_PERP_W'(segment_perp_step[slot]);
-    assign axial_sum = base_axial + WALK_AXIAL_W'(segment_axial_step[slot]);
-
-    assign row = base_row + STAMP_COORD_W'(slot);
+    assign perp_sum   = base_perp + WALK_PERP_W'(rows_ahead(slot, step_major));
+    assign axial_low  = (LOW_W + 3)'(base_axial[LOW_W-1:0])
+                      + (LOW_W + 3)'(rows_ahead(slot, step_minor));
+    assign axial_high = base_axial[WALK_AXIAL_W-1:LOW_W] + HIGH_W'($signed(axial_low[LOW_W+2:LOW_W]));
+    assign row        = base_row + STAMP_COORD_W'(slot);
 
     assign slot_perp[slot]  = ST_PERP_W'($signed(perp_sum[WALK_PERP_W-1:DROP_W])) ^ {ST_PERP_W{swap}};
-    assign slot_axial[slot] = axial_sum[WALK_AXIAL_W-1:DROP_W];
+    assign slot_axial[slot] = {axial_high, axial_low[LOW_W-1:DROP_W]};
 
     always_comb begin
-      if (!segment_mask[slot]) begin
+      if (!plan_mask[slot]) begin
         slot_origin[slot] = '0;
       end else if (swap) begin
         slot_origin[slot] = {slot_column, row};
@@ -144,8 +237,41 @@ module rast_walker_broadcast
     end
   end
 
-  assign operands_taken = segment_valid && segment_first;
-  assign release_line   = segment_valid && segment_last;
+  // ==========================================================================
+  // Column continuation
+  // ==========================================================================
+
+  // The next beat resumes a partly used column eight rows further on
+  logic signed [WALK_PERP_W-1:0]   partial_perp;
+  logic signed [WALK_AXIAL_W-1:0]  partial_axial;
+  logic [STAMP_COORD_W-1:0]        partial_row;
+  logic signed [LOW_W+2:0]         continue_axial_low;
+
+  always_comb begin
+    partial_perp  = '0;
+    partial_axial = '0;
+    partial_row   = '0;
+
+    for (int position = 0; position < WINDOW; position++) begin
+      if (plan_partial_select[position]) begin
+        partial_perp  = partial_perp | plan_perp[position];
+        partial_axial = partial_axial | plan_axial[position];
+        partial_row   = partial_row | plan_row[position];
+      end
+    end
+  end
+
+  assign continue_perp = partial_perp + WALK_PERP_W'(rows_ahead(TILES, step_major));
+  assign continue_row  = partial_row + STAMP_COORD_W'(TILES);
+
+  assign continue_axial_low = (LOW_W + 3)'(partial_axial[LOW_W-1:0])
+                            + (LOW_W + 3)'(rows_ahead(TILES, step_minor));
+  assign continue_axial     = {partial_axial[WALK_AXIAL_W-1:LOW_W]
+                               + HIGH_W'($signed(continue_axial_low[LOW_W+2:LOW_W])),
+                               continue_axial_low[LOW_W-1:0]};
+
+  assign operands_taken = plan_valid && plan_first;
+  assign release_line   = plan_valid && plan_last;
 
   // ==========================================================================
   // Broadcast register
@@ -158,10 +284,10 @@ module rast_walker_broadcast
       beat_mask  <= '0;
       st_valid   <= '0;
     end else begin
-      beat_valid <= segment_valid;
-      beat_last  <= segment_valid && segment_last;
-      beat_mask  <= segment_valid ? segment_mask : '0;
-      st_valid   <= segment_valid ? segment_mask : '0;
+      beat_valid <= plan_valid;
+      beat_last  <= plan_valid && plan_last;
+      beat_mask  <= plan_valid ? plan_mask : '0;
+      st_valid   <= plan_valid ? plan_mask : '0;
     end
   end
 

@@ -43,6 +43,8 @@ module rast_walker_column_gen
   localparam int CLIP_W         = ROW_W + 2;
   localparam int LOOP_W         = UNIT_W + 2;
   localparam int OFFSET_W       = 6;
+  localparam int LOW_W          = 32;
+  localparam int HIGH_W         = WALK_AXIAL_W - LOW_W;
   localparam int LAST_ROW       = 2 ** STAMP_COORD_W - 1;
 
   // ==========================================================================
@@ -90,8 +92,6 @@ module rast_walker_column_gen
   logic                            walk_swap;
   logic [BAND_W-1:0]               walk_band;
   logic signed [ROW_W-1:0]         walk_row;
-  logic signed [CLIP_W-1:0]        walk_row_low;
-  logic signed [CLIP_W-1:0]        walk_row_end;
   logic signed [LOOP_W-1:0]        walk_perp;
   logic signed [WALK_AXIAL_W-1:0]  walk_axial_base;
   logic signed [PAIR_W-1:0]        walk_axial_step;
@@ -150,8 +150,6 @@ module rast_walker_column_gen
       walk_swap        <= load_swap;
       walk_band        <= load_band;
       walk_row         <= load_row_centre;
-      walk_row_low     <= CLIP_W'(load_row_centre) - CLIP_W'(load_band);
-      walk_row_end     <= CLIP_W'(load_row_centre) + CLIP_W'(load_band) + 1'b1;
       walk_perp        <= LOOP_W'(load_perp - 1'b1);
       walk_axial_base  <= load_axial;
       walk_axial_step  <= '0;
@@ -166,14 +164,10 @@ module rast_walker_column_gen
 
       if (move_below) begin
         walk_row        <= walk_row - 1'b1;
-        walk_row_low    <= walk_row_low - 1'b1;
-        walk_row_end    <= walk_row_end - 1'b1;
         walk_perp       <= perp_row_below;
         walk_axial_step <= step_difference;
       end else if (move_above) begin
         walk_row        <= walk_row + 1'b1;
-        walk_row_low    <= walk_row_low + 1'b1;
-        walk_row_end    <= walk_row_end + 1'b1;
         walk_perp       <= perp_row_above;
         walk_axial_step <= step_sum;
       end else begin
@@ -187,8 +181,11 @@ module rast_walker_column_gen
   // Band clipping
   // ==========================================================================
 
+  logic signed [CLIP_W-1:0]        band;
+  logic signed [CLIP_W-1:0]        row_low;
+  logic signed [CLIP_W-1:0]        row_high;
   logic signed [CLIP_W-1:0]        row_first;
-  logic signed [CLIP_W-1:0]        row_stop;
+  logic signed [CLIP_W-1:0]        row_last;
   logic signed [CLIP_W-1:0]        row_span;
   logic                            column_empty;
   logic [COUNT_W-1:0]              column_count;
@@ -200,25 +197,28 @@ module rast_walker_column_gen
   logic [STAMP_COORD_W-1:0]        clip_first_row;
   logic [WALK_PERP_W-1:0]          clip_perp_sum;
   logic [WALK_PERP_W-1:0]          clip_perp_carry;
-  logic [WALK_AXIAL_W-1:0]         clip_axial_sum;
-  logic [WALK_AXIAL_W-1:0]         clip_axial_carry;
+  logic [LOW_W+1:0]                clip_axial_sum;
+  logic [LOW_W+1:0]                clip_axial_carry;
+  logic [HIGH_W-1:0]               clip_axial_high;
 
-  // The band edges walk with the centre row, so the clip needs no add
-  // ahead of its compares. The end is one past the last row.
-  assign row_first = walk_row_low < 0 ? '0 : walk_row_low;
-  assign row_stop  = walk_row_end > CLIP_W'(LAST_ROW + 1) ? CLIP_W'(LAST_ROW + 1) : walk_row_end;
-  assign row_span  = row_stop - row_first;
+  assign band      = CLIP_W'(walk_band);
+  assign row_low   = CLIP_W'(walk_row) - band;
+  assign row_high  = CLIP_W'(walk_row) + band;
+  assign row_first = row_low < 0 ? '0 : row_low;
+  assign row_last  = row_high > CLIP_W'(LAST_ROW) ? CLIP_W'(LAST_ROW) : row_high;
+  assign row_span  = row_last - row_first;
 
-  assign column_empty  = walk_empty || row_span <= 0;
-  assign column_count  = column_empty ? '0 : COUNT_W'(row_span);
+  assign column_empty  = walk_empty || row_span < 0;
+  assign column_count  = column_empty ? '0 : COUNT_W'(row_span + 1'b1);
 
-  // Row offset of the first row from the centre row, within -17..17. An
-  // empty column takes any offset, because none of its distances is used.
+  // Row offset of the first row from the centre row, within -17..17
   always_comb begin
-    if (walk_row_low < 0) begin
+    if (column_empty) begin
+      column_offset = '0;
+    end else if (row_low < 0) begin
       column_offset = OFFSET_W'(-walk_row);
     end else begin
-      column_offset = -OFFSET_W'(walk_band);
+      column_offset = OFFSET_W'(-band);
     end
   end
 
@@ -280,7 +280,9 @@ module rast_walker_column_gen
   logic [1:0][WALK_AXIAL_W-1:0]    axial_level_3;
 
   // The first-row distance stays in carry-save form into the clip register,
-  // so the column push needs only one carry chain after it.
+  // so the column push needs only one carry chain after it. The axial step
+  // and the row offset term stay below 2^32, so only the low 32 bits of the
+  // axial coordinate take part and the high bits get a carry of -1, 0 or +1.
   assign perp_terms  = booth_terms(column_offset, STEP_W'(step_major));
   assign axial_terms = booth_terms(column_offset, step_minor);
 
@@ -288,7 +290,8 @@ module rast_walker_column_gen
   assign perp_level_2   = carry_save(perp_level_1[0], perp_level_1[1], perp_terms[2]);
   assign perp_level_3   = carry_save(perp_level_2[0], perp_level_2[1], perp_terms[3]);
 
-  assign axial_level_1a = carry_save(walk_axial_base, WALK_AXIAL_W'(walk_axial_step), axial_terms[0]);
+  assign axial_level_1a = carry_save(WALK_AXIAL_W'(walk_axial_base[LOW_W-1:0]),
+                                     WALK_AXIAL_W'(walk_axial_step), axial_terms[0]);
   assign axial_level_1b = carry_save(axial_terms[1], axial_terms[2], axial_terms[3]);
   assign axial_level_2  = carry_save(axial_level_1a[0], axial_level_1a[1], axial_level_1b[0]);
   assign axial_level_3  = carry_save(axial_level_2[0], axial_level_2[1], axial_level_1b[1]);
@@ -303,13 +306,16 @@ module rast_walker_column_gen
     clip_first_row   <= column_empty ? '0 : row_first[STAMP_COORD_W-1:0];
     clip_perp_sum    <= perp_level_3[0][WALK_PERP_W-1:0];
     clip_perp_carry  <= {perp_level_3[1][WALK_PERP_W-1:1], !walk_swap};
-    clip_axial_sum   <= axial_level_3[0];
-    clip_axial_carry <= axial_level_3[1];
+    clip_axial_sum   <= axial_level_3[0][LOW_W+1:0];
+    clip_axial_carry <= axial_level_3[1][LOW_W+1:0];
+    clip_axial_high  <= walk_axial_base[WALK_AXIAL_W-1:LOW_W];
   end
 
   // ==========================================================================
   // Column push
   // ==========================================================================
+
+  logic [LOW_W+1:0] push_axial_low;
 
   always_ff @(posedge control_clk) begin
     if (!rst_n) begin
@@ -325,7 +331,9 @@ module rast_walker_column_gen
   assign push_first_row = clip_first_row;
   assign push_last      = clip_last;
   assign push_perp      = clip_perp_sum + clip_perp_carry;
-  assign push_axial     = clip_axial_sum + clip_axial_carry;
+  assign push_axial_low = clip_axial_sum + clip_axial_carry;
+  assign push_axial     = {clip_axial_high + HIGH_W'($signed(push_axial_low[LOW_W+1:LOW_W])),
+                           push_axial_low[LOW_W-1:0]};
 
   // ==========================================================================
   // Checks

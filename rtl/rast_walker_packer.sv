@@ -29,21 +29,28 @@ module rast_walker_packer
   output logic [COUNT_W-1:0]                      count_value,
 
   output logic [LINE_DEPTH-1:0]                   beat_select,
+  input  logic signed [UNIT_W-1:0]                beat_unit_major,
+  input  logic signed [UNIT_W-1:0]                beat_unit_minor,
+
+  input  logic signed [WALK_PERP_W-1:0]           continue_perp,
+  input  logic signed [WALK_AXIAL_W-1:0]          continue_axial,
+  input  logic [STAMP_COORD_W-1:0]                continue_row,
 
   output logic                                    issue,
   output logic                                    issue_last,
   output logic [TILES-1:0]                        issue_mask,
   output logic                                    issue_first,
   output logic                                    issue_load_operands,
-  output logic                                    issue_continued,
   output logic [TILES-1:0][WINDOW-1:0]            issue_slot_select,
   output logic [WINDOW-1:0]                       issue_partial_select,
-  output logic [2:0]                              issue_start [WINDOW],
   output logic [STAMP_COORD_W-1:0]                issue_column,
   output logic signed [WALK_PERP_W-1:0]           issue_perp [WINDOW],
   output logic signed [WALK_AXIAL_W-1:0]          issue_axial [WINDOW],
   output logic [STAMP_COORD_W-1:0]                issue_row [WINDOW]
 );
+
+  localparam int LOW_W  = 31;
+  localparam int HIGH_W = WALK_AXIAL_W - LOW_W;
 
   // ==========================================================================
   // Beat decision
@@ -172,14 +179,89 @@ module rast_walker_packer
   end
 
   // ==========================================================================
-  // Column starts
+  // Segment bases
   // ==========================================================================
 
+  // Each column of the beat gets the distances of the row that would sit in
+  // slot 0, so that every slot adds a fixed multiple of the row step. The
+  // slot where a column starts is recoded into two radix-4 digits, each of
+  // which picks one shifted copy of the step. The decoded picks carry the
+  // wide fanout, which keeps it off the counts that the beat decision needs.
+  logic [UNIT_W-1:0]               step_major;
+  logic signed [WALK_AXIAL_W-1:0]  step_minor;
+  logic [2:0]                      start [WINDOW];
+  logic signed [WALK_PERP_W-1:0]   segment_perp [WINDOW];
+  logic signed [WALK_AXIAL_W-1:0]  segment_axial [WINDOW];
+  logic [STAMP_COORD_W-1:0]        segment_row [WINDOW];
+
+  assign step_major = {beat_unit_major[UNIT_W-2:0], 1'b0};
+  assign step_minor = WALK_AXIAL_W'(beat_unit_minor) <<< 1;
+
   // The starts come straight from the counts, which equal them whenever the
-  // column is part of the beat. The segment stage turns them into bases.
-  assign issue_start[0] = '0;
-  assign issue_start[1] = window_count[0][2:0];
-  assign issue_start[2] = count_01[2:0];
+  // column is part of the beat.
+  assign start[0] = '0;
+  assign start[1] = window_count[0][2:0];
+  assign start[2] = count_01[2:0];
+
+  always_comb begin
+    for (int position = 0; position < WINDOW; position++) begin
+      logic                     back_four;
+      logic                     back_eight;
+      logic                     low_one;
+      logic                     low_two;
+      logic                     low_ahead;
+      logic [WALK_PERP_W-1:0]   perp_high;
+      logic [WALK_PERP_W-1:0]   perp_low;
+      logic signed [LOW_W+2:0]  axial_high;
+      logic signed [LOW_W+2:0]  axial_low;
+      logic signed [LOW_W+2:0]  axial_sum;
+      logic [HIGH_W-1:0]        axial_upper;
+
+      // start = 4 * (s2 + s1) + (s0 - 2 * s1). A negative low digit moves
+      // the base ahead.
+      back_four  = start[position][2] ^ start[position][1];
+      back_eight = start[position][2] & start[position][1];
+      low_one    = start[position][0];
+      low_two    = start[position][1] & !start[position][0];
+      low_ahead  = start[position][1];
+
+      perp_high = back_eight ? WALK_PERP_W'(step_major) << 3
+                : back_four  ? WALK_PERP_W'(step_major) << 2
+                : '0;
+      perp_low  = low_two ? WALK_PERP_W'(step_major) << 1
+                : low_one ? WALK_PERP_W'(step_major)
+                : '0;
+
+      axial_high = back_eight ? (LOW_W + 3)'(step_minor <<< 3)
+                 : back_four  ? (LOW_W + 3)'(step_minor <<< 2)
+                 : '0;
+      axial_low  = low_two ? (LOW_W + 3)'(step_minor <<< 1)
+                 : low_one ? (LOW_W + 3)'(step_minor)
+                 : '0;
+
+      segment_perp[position] = window_perp[position]
+                             - perp_high
+                             + (perp_low ^ {WALK_PERP_W{!low_ahead}})
+                             + WALK_PERP_W'(!low_ahead);
+
+      axial_sum = (LOW_W + 3)'(window_axial[position][LOW_W-1:0])
+                - axial_high
+                + (axial_low ^ {(LOW_W + 3){!low_ahead}})
+                + (LOW_W + 3)'(!low_ahead);
+
+      // The high bits are formed in advance for each carry
+      axial_upper = window_axial[position][WALK_AXIAL_W-1:LOW_W];
+
+      case (axial_sum[LOW_W+2:LOW_W])
+        3'b111:  segment_axial[position][WALK_AXIAL_W-1:LOW_W] = axial_upper - 1'b1;
+        3'b001:  segment_axial[position][WALK_AXIAL_W-1:LOW_W] = axial_upper + 1'b1;
+        default: segment_axial[position][WALK_AXIAL_W-1:LOW_W] = axial_upper;
+      endcase
+
+      segment_axial[position][LOW_W-1:0] = axial_sum[LOW_W-1:0];
+      segment_row[position]              = window_first_row[position] - STAMP_COORD_W'(start[position]);
+    end
+  end
 
   // ==========================================================================
   // Partial column rewrite
@@ -192,12 +274,19 @@ module rast_walker_packer
   assign count_select = WINDOW'(1) << partial_segment;
   assign count_value  = window_count[partial_segment] - COUNT_W'(partial_take);
 
-  // Column bases, unchanged
+  // A partly used head column continues from the bases of the beat before,
+  // which the broadcast stage still holds.
   always_comb begin
     for (int position = 0; position < WINDOW; position++) begin
-      issue_perp[position]  = window_perp[position];
-      issue_axial[position] = window_axial[position];
-      issue_row[position]   = window_first_row[position];
+      issue_perp[position]  = segment_perp[position];
+      issue_axial[position] = segment_axial[position];
+      issue_row[position]   = segment_row[position];
+    end
+
+    if (continued) begin
+      issue_perp[0]  = continue_perp;
+      issue_axial[0] = continue_axial;
+      issue_row[0]   = continue_row;
     end
   end
 
@@ -242,7 +331,6 @@ module rast_walker_packer
   assign issue_last           = last;
   assign issue_first          = !operands_loaded;
   assign issue_load_operands  = taken != '0 && !operands_loaded;
-  assign issue_continued      = continued;
   assign issue_partial_select = count_select;
   assign issue_column         = head_column;
 
