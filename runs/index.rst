@@ -16,6 +16,8 @@ r0     both         synthesis            n/a         n/a       n/a         n/a  
 r1     rast_tile    detailed placement   -5.0        -89.4     not run     not run   n/a    4,630
 r2     rast         detailed placement   -121.2      -339,198  not run     not run   n/a    13,170
 r3     rast         detailed placement   -163.6      -595,499  not run     not run   n/a    n/r
+r4     rast         detailed placement   -36.1       -1,182    not run     not run   n/a    13,426
+r5     rast         detailed placement   -383.1      -18,211   not run     not run   n/a    13,602
 =====  ===========  ===================  ==========  ========  ==========  ========  =====  ===========
 
 2. Records
@@ -26,3 +28,7 @@ r3     rast         detailed placement   -163.6      -595,499  not run     not r
 * ``r2_top_first_place.rst``: the first placed top.
 * ``r3_top_walker_stage.rst``: a walker pipeline change that made placed
   timing worse and was reverted.
+* ``r4_top_scan_enable_buffer.rst``: the unchanged top placed with
+  ``scan_en`` buffered by hand, after the stock stage stalled on it.
+* ``r5_top_walker_segment.rst``: a walker column-base stage that placed worse
+  under the flow's ABC mapping and was reverted.
