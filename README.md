@@ -10,7 +10,7 @@ radix-4 Booth weight products. The top (`rast`) holds the primitive FIFO, line
 setup, the stamp walker, the collector, the coverage FIFO, the output queue,
 the AXI4-Lite slave and eleven SRAM macros.
 
-![Placed top, run r2](runs/top_placed_r2.png)
+![Placed top, run r4](runs/top_placed_r4.png)
 
 The design is **not signed off**. Both levels are placed at full size (runs
 r1 and r2); clock trees, routing, GDS and the whole sign-off runs are open.
@@ -22,7 +22,7 @@ Each figure names the run that made it (records in `runs/`).
 | Item | Target | Measured | Run |
 |---|---|---|---|
 | Core clock, tile | 909 ps at SS, 5% OCV | placed: WNS -5.0 ps, TNS -89.4 ps (ideal clocks) | r1 |
-| Core clock, top | 909 ps at SS, 5% OCV | placed: WNS -121.2 ps, TNS -339 ns (ideal clocks) | r2 |
+| Core clock, top | 909 ps at SS, 5% OCV | placed: WNS -36.1 ps, TNS -1.2 ns (ideal clocks, `scan_en` buffered by hand) | r4 |
 | Sustained workload | at least 7 stamps per clock | 7.965 stamps per clock | bench `workload` |
 | Backpressure run | bit-exact, ready low 27-33% | bit-exact, 30.47% low | bench `backpressure` |
 | Distance accuracy | within 1/64 pixel | worst 0.0029 pixel over 7.6 M samples | model tests |
@@ -39,10 +39,13 @@ Each figure names the run that made it (records in `runs/`).
 - The top's own logic is far above the planned 16,000 cells (`signoff/pending`,
   `rast:size`). Line setup and the walker were cut by about a quarter each and
   are still the bulk. `PIXELS_PER_STAMP` stays at 4; 2 was not built.
-- Placed timing of the top misses by 121 ps in the walker's broadcast stage,
-  its column generator and one setup stage (run r2). A first walker pipeline
-  change placed worse (-163.6 ps, run r3) and was reverted; the fix is open.
-  Paths from the free `scan_en` input of the flow's constraints also miss.
+- Placed timing of the top is -36.1 ps (run r4), but only with `scan_en`
+  buffered by hand ahead of the placement stage. Held constant by case
+  analysis, the net is left unbuffered by the stage's repair, which then
+  stalls on a -15.5 ns artifact at the profile macro's enable. The flow has to
+  buffer it. Two walker pipeline changes placed worse and were reverted
+  (runs r3 and r5); the second maps well with a plain ABC pass but not with
+  the flow's `speed` script.
 - Clock trees, routing, GDS, the tile's final views and the whole `signoff`
   runs have not been run at either level. The tile's timing views are
   estimates from its placed database.
