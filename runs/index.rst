@@ -18,6 +18,8 @@ r2     rast         detailed placement   -121.2      -339,198  not run     not r
 r3     rast         detailed placement   -163.6      -595,499  not run     not run   n/a    n/r
 r4     rast         detailed placement   -36.1       -1,182    not run     not run   n/a    13,426
 r5     rast         detailed placement   -383.1      -18,211   not run     not run   n/a    13,602
+r6     rast         detailed placement   -4.5        -10.7     not run     not run   n/a    12,655
+r7     rast         detailed placement   -32.6       -45.1     not run     not run   n/a    12,560
 =====  ===========  ===================  ==========  ========  ==========  ========  =====  ===========
 
 2. Records
@@ -32,3 +34,5 @@ r5     rast         detailed placement   -383.1      -18,211   not run     not r
   ``scan_en`` buffered by hand, after the stock stage stalled on it.
 * ``r5_top_walker_segment.rst``: a walker column-base stage that placed worse
   under the flow's ABC mapping and was reverted.
+* ``r6_top_plain_abc.rst``: runs r6 and r7, the top mapped by one ABC pass
+  instead of the ``speed`` script, with and without the walker change.

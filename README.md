@@ -44,8 +44,9 @@ Each figure names the run that made it (records in `runs/`).
   analysis, the net is left unbuffered by the stage's repair, which then
   stalls on a -15.5 ns artifact at the profile macro's enable. The flow has to
   buffer it. Two walker pipeline changes placed worse and were reverted
-  (runs r3 and r5); the second maps well with a plain ABC pass but not with
-  the flow's `speed` script.
+  (runs r3 and r5). Mapped by the first ABC pass alone instead of the
+  `speed` script, the same top places at -32.6 ps with 10,142 fewer cells and
+  9 failing endpoints (run r7); the flow's ABC script is open.
 - Clock trees, routing, GDS, the tile's final views and the whole `signoff`
   runs have not been run at either level. The tile's timing views are
   estimates from its placed database.
