@@ -17,7 +17,7 @@ foreach net_name {VDD VSS} {
   set straps($net_name) {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
-      if {[[$box getTechLayer] getName] ne $bump_layer || [$box isVia]} {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne $bump_layer} {
         continue
       }
       lappend straps($net_name) [list \

@@ -14,8 +14,6 @@ if {![grt::have_routes]} {
 detailed_route \
   -output_drc $out/route_drc.rpt \
   -output_maze $out/route_maze.log \
-  -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer \
   -droute_end_iter $route_iterations \
   -verbose 1
 

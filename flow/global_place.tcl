@@ -94,6 +94,16 @@ foreach {clock chains} $scan_chains {
 # ============================================================================
 
 buffer_ports
+
+# scan_en is held by case analysis but switches in the shift mode. Left
+# unbuffered, its slew of hundreds of nanoseconds spreads into every gate that
+# it feeds (the SRAM enables at the top), so its tree is built with the case
+# analysis released.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
 global_placement -density $place_density -timing_driven
 
 write_checkpoint global

@@ -17,7 +17,8 @@ foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 pin_access
-global_route -congestion_report_file $out/grt_congestion.rpt -verbose
+global_route -congestion_iterations $route_congestion_iterations \
+  -congestion_report_file $out/grt_congestion.rpt -verbose
 
 # ============================================================================
 # Repair

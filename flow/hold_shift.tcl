@@ -12,14 +12,14 @@ source flow/load.tcl
 load_checkpoint $::env(FROM) {SS FF} shift
 set_dont_use $dont_use_cells
 unset_case_analysis [get_ports scan_en]
-set_disable_timing [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
-if {$::env(FROM) eq "routed_func"} {
-  estimate_parasitics -global_routing
-} else {
-  estimate_parasitics -placement
-}
+# Held constant in the func session, scan_en was left unbuffered there
+estimate_parasitics -placement
+repair_design
+set_disable_timing [get_ports scan_en]
+
+estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 report_worst_slack -min -digits 1
 detailed_placement

@@ -3,7 +3,7 @@
 # Sign-off configuration of the rasterizer top
 # ============================================================================
 
-include  = "signoff/rast.limits.toml"
+include  = ["signoff/rast.limits.toml", "signoff/rast.bumps.toml"]
 design   = "design.json"
 patience = 4
 related_clocks = [["clk", "aclk"]]
