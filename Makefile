@@ -180,3 +180,70 @@ clean-tile:
 	rm -rf $(TILE)
 clean-top:
 	rm -rf $(TOP)
+
+# ============================================================================
+# Own sign-off-side checks
+# ============================================================================
+
+# Flat timing, scan shift and clock tree reports read the final views of both
+# levels. With OWN_STAGE=placed or cts they read stand-ins written from that
+# stage's database instead, with placement parasitics, and before the tree
+# with ideal clocks. OWN_FROM names the build folder that holds the levels.
+OWN         = $(BUILD)/own_checks
+OWN_FROM   ?= $(BUILD)
+OWN_STAGE  ?= final
+FLAT_MARGIN ?= 0
+SRAM_MODELS = rtl/models/fakeregfile_128x64.sv rtl/models/fakeram7_64x256.sv
+
+ifeq ($(OWN_STAGE),final)
+own_netlist = $(OWN_FROM)/$(1)/final.v
+own_spef    = $(OWN_FROM)/$(1)/final.spef
+own_views   =
+clock_spef  = $(OWN_FROM)/$(1)/final.spef
+else
+own_netlist = $(OWN)/$(OWN_STAGE)/$(1).v
+own_spef    = $(OWN)/$(OWN_STAGE)/$(1).spef
+own_views   = $(call own_netlist,$(1)) $(call own_spef,$(1))
+clock_spef  = none
+endif
+own_clocks  = $(if $(filter final cts,$(OWN_STAGE)),propagated,ideal)
+
+$(OWN)/$(OWN_STAGE)/%.v $(OWN)/$(OWN_STAGE)/%.spef: $(OWN_FROM)/%/$(OWN_STAGE).odb scripts/stage_views.tcl
+	@mkdir -p $(OWN)/$(OWN_STAGE)
+	VIEWS_DB=$< VIEWS_NETLIST=$(OWN)/$(OWN_STAGE)/$*.v VIEWS_SPEF=$(OWN)/$(OWN_STAGE)/$*.spef \
+	  VIEWS_LIBERTY="$(if $(filter rast,$*),$(OWN_FROM)/rast_tile/rast_tile_ss.lib)" \
+	  $(OPENROAD) -log $(OWN)/$(OWN_STAGE)/$*_views.log scripts/stage_views.tcl
+
+.PHONY: own-checks flat-timing scan-shift scan-shift-tile scan-shift-top
+.PHONY: clock-report clock-report-tile clock-report-top
+own-checks: flat-timing scan-shift clock-report
+
+flat-timing: $(call own_views,rast_tile) $(call own_views,rast)
+	python3 scripts/flat_timing.py --top-netlist $(call own_netlist,rast) \
+	  --tile-netlist $(call own_netlist,rast_tile) --top-spef $(call own_spef,rast) \
+	  --tile-spef $(call own_spef,rast_tile) --clocks $(own_clocks) --margin $(FLAT_MARGIN) \
+	  --threads $(THREADS) --build $(OWN)/flat_timing
+
+scan-shift: scan-shift-tile scan-shift-top
+
+scan-shift-tile: $(call own_views,rast_tile)
+	python3 scripts/scan_shift.py rast_tile $(call own_netlist,rast_tile) --build $(OWN)/scan_shift_tile
+
+scan-shift-top: $(call own_views,rast_tile) $(call own_views,rast)
+	python3 scripts/scan_shift.py rast $(call own_netlist,rast) $(call own_netlist,rast_tile) \
+	  $(addprefix --model ,$(SRAM_MODELS)) --build $(OWN)/scan_shift_top
+
+clock-report: clock-report-tile clock-report-top
+
+clock-report-tile:
+	@mkdir -p $(OWN)
+	CLOCK_DESIGN=$(OWN_FROM)/rast_tile/$(OWN_STAGE).odb CLOCK_SPEF=$(call clock_spef,rast_tile) \
+	  CLOCK_SDC=constraints/rast_tile.func.sdc CLOCK_CLOCKS=clk \
+	  $(OPENROAD) -log $(OWN)/clock_tile.log scripts/clock_tree.tcl
+
+clock-report-top:
+	@mkdir -p $(OWN)
+	CLOCK_DESIGN=$(OWN_FROM)/rast/$(OWN_STAGE).odb CLOCK_SPEF=$(call clock_spef,rast) \
+	  CLOCK_SDC=constraints/rast.func.sdc CLOCK_CLOCKS="clk aclk" CLOCK_BLOCK=rast_tile \
+	  CLOCK_BLOCK_LIBERTY=$(OWN_FROM)/rast_tile/rast_tile_ss.lib \
+	  $(OPENROAD) -log $(OWN)/clock_top.log scripts/clock_tree.tcl

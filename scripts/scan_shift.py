@@ -105,8 +105,7 @@ class Parser:
         return token
 
     def name(self):
-        token = self.take()
-        return "\\" + token[1:] if token.startswith("\\") else token
+        return identifier(self.take())
 
     def modules(self):
         found = {}
@@ -200,7 +199,7 @@ class Parser:
         token = self.take()
         if "'" in token:
             return constant_bits(token, self.path)
-        name = "\\" + token[1:] if token.startswith("\\") else token
+        name = identifier(token)
         if self.peek() != "[":
             return module.bits(name)
         self.take("[")
@@ -213,6 +212,13 @@ class Parser:
             return [f"{name}[{index}]" for index in range(msb, lsb + step, step)]
         self.take("]")
         return [f"{name}[{msb}]"]
+
+
+def identifier(token):
+    """An escaped name that is a plain identifier is the same net."""
+    if token.startswith("\\") and re.match(r"^[A-Za-z_][\w$]*$", token[1:]):
+        return token[1:]
+    return token
 
 
 def constant_bits(token, path):
@@ -286,7 +292,8 @@ class Design:
             if cell in modules:
                 child = modules[cell]
                 for pin, bits in pins.items():
-                    ports = child.bits(pin)
+                    # A bus pin may be connected bit by bit, as \name[3]
+                    ports = child.bits(pin[1:] if pin.startswith("\\") else pin)
                     if len(ports) != len(bits):
                         raise InputError(f"{path}: pin {pin} has {len(bits)} bits for {len(ports)}")
                     for port, bit in zip(ports, bits):
