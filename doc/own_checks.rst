@@ -146,6 +146,9 @@ WNS below minus the allowed slack                 the figures and the margin
 No verdict from ``sta``, or a time-out            ``sta stopped``
 ================================================  ================================
 
+A driver whose net has no load is not counted as unannotated, because
+extraction writes no such net. The number of those drivers is printed.
+
 5.3 Limits
 ----------
 

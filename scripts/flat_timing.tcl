@@ -107,13 +107,38 @@ foreach tile $tiles {
 }
 
 set annotation [capture {report_parasitic_annotation -report_unannotated}]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   fail "report_parasitic_annotation gave no count"
 }
-if {$unannotated || $partial} {
-  puts $annotation
-  fail "$unannotated unannotated and $partial partially annotated drivers"
+
+# Extraction leaves out nets that drive nothing, so those are counted apart
+set unannotated {}
+set dangling 0
+set section ""
+foreach line [split $annotation \n] {
+  if {[regexp {^Found \d+ (unannotated|partially)} $line -> section]} continue
+  if {$section ne "unannotated" || [string trim $line] eq ""} continue
+  set name [string trim $line]
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $name]
+  }
+  if {[llength $pin] == 1 && [llength [get_fanout -from $pin -flat -pin_levels 1]] <= 1} {
+    incr dangling
+  } else {
+    lappend unannotated $name
+  }
+}
+if {$dangling + [llength $unannotated] != $listed} {
+  fail "report_parasitic_annotation listed [expr {$dangling + [llength $unannotated]}] of $listed drivers"
+}
+puts "Parasitics: $listed drivers unannotated, $dangling of them with no load"
+if {[llength $unannotated] || $partial} {
+  foreach name [lrange $unannotated 0 19] {
+    puts "Unannotated: $name"
+  }
+  fail "[llength $unannotated] unannotated and $partial partially annotated drivers"
 }
 
 # ============================================================================

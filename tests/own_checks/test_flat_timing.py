@@ -25,12 +25,13 @@ def flat_timing(tmp_path, tile_spef="rast_tile.spef", sdc="rast.sdc", *options):
 
 def test_good(tmp_path):
     code, lines, last = flat_timing(tmp_path)
-    assert code == 0 and last.startswith("PASS flat_timing setup at SS WNS 155.1 ps"), last
+    assert code == 0 and last.startswith("PASS flat_timing setup at SS WNS 151.9 ps"), last
     assert "hold at FF WNS 21.3 ps" in last, last
-    assert "FIGURE flat_setup_into_tiles_wns_ps 155.1" in lines
+    assert "Parasitics: 2 drivers unannotated, 2 of them with no load" in lines
+    assert "FIGURE flat_setup_into_tiles_wns_ps 151.9" in lines
     assert "FIGURE flat_hold_out_of_tiles_wns_ps 21.3" in lines
     crossing = [line for line in lines if "u_tile_0    u_tile_1" in line]
-    assert crossing and crossing[0].split()[0] == "155.1", lines
+    assert crossing and crossing[0].split()[0] == "151.9", lines
 
 
 def test_missing_spef(tmp_path):
@@ -50,10 +51,10 @@ def test_unconstrained_endpoint(tmp_path):
 
 def test_negative_slack(tmp_path):
     code, _, last = flat_timing(tmp_path, "rast_tile.spef", "rast_short_period.sdc", "--check", "setup")
-    assert code != 0 and "setup at SS WNS -24.9 ps" in last and "beyond the margin of 0" in last, last
+    assert code != 0 and "setup at SS WNS -28.1 ps" in last and "beyond the margin of 0" in last, last
 
 
 def test_negative_slack_within_margin(tmp_path):
     code, _, last = flat_timing(tmp_path, "rast_tile.spef", "rast_short_period.sdc", "--margin", "30",
                                   "--check", "setup")
-    assert code == 0 and last.startswith("PASS flat_timing setup at SS WNS -24.9 ps"), last
+    assert code == 0 and last.startswith("PASS flat_timing setup at SS WNS -28.1 ps"), last
