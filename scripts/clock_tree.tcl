@@ -127,12 +127,16 @@ if {$block ne "none"} {
 }
 
 # Every pin of a macro or block that a clock reaches with a setup or hold check
-set macro_pins {}
+set block_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "is_register_clock == 1"] {
-      lappend macro_pins $pin
-    }
+    dict set block_masters [[$inst getMaster] getName] 1
+  }
+}
+set macro_pins {}
+foreach master [dict keys $block_masters] {
+  foreach cell [get_cells -quiet -filter "ref_name == $master" *] {
+    lappend macro_pins {*}[get_pins -of_objects $cell -filter "is_register_clock == 1"]
   }
 }
 

@@ -313,9 +313,6 @@ class Design:
             self.instances.append((cell, path, model, flat))
             self.used.add(cell)
 
-    def port_node(self, bit):
-        return self.find(bit)
-
     def loads(self, net):
         for index, pin in self.nets.get(net, []):
             cell, path, model, pins = self.instances[index]
