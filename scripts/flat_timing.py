@@ -85,7 +85,7 @@ def main():
 
     failed = [text for passed, text in results if not passed]
     if failed:
-        print(f"FAIL {NAME} {'; '.join(failed)}")
+        print(f"FAIL {NAME} {'; '.join(dict.fromkeys(failed))}")
         return 1
     print(f"PASS {NAME} {'; '.join(text for _, text in results)}")
     return 0
