@@ -49,12 +49,12 @@ proc view_latency {file} {
     max [tcl::mathfunc::max {*}[dict get $latency max]]]
 }
 
-set design   [setting DESIGN]
-set corner   [setting CORNER SS]
-set sdc      [setting SDC]
-set spef     [setting SPEF none]
-set expected [setting CLOCKS]
-set block    [setting BLOCK none]
+set design     [setting DESIGN]
+set corner     [setting CORNER SS]
+set sdc        [setting SDC]
+set spef       [setting SPEF none]
+set expected   [setting CLOCKS]
+set block      [setting BLOCK none]
 set block_view [setting BLOCK_LIBERTY none]
 set block_lef  [setting BLOCK_LEF none]
 

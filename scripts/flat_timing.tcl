@@ -39,19 +39,19 @@ proc level_of {pin tiles} {
   return top
 }
 
-set check       [setting CHECK]
-set corner      [setting CORNER]
-set top         [setting TOP rast]
-set tile_module [setting TILE rast_tile]
-set top_netlist [setting TOP_NETLIST]
+set check        [setting CHECK]
+set corner       [setting CORNER]
+set top          [setting TOP rast]
+set tile_module  [setting TILE rast_tile]
+set top_netlist  [setting TOP_NETLIST]
 set tile_netlist [setting TILE_NETLIST]
-set top_spef    [setting TOP_SPEF]
-set tile_spef   [setting TILE_SPEF]
-set sdc         [setting SDC constraints/rast.func.sdc]
-set margin      [setting MARGIN 0]
-set path_count  [setting PATHS 20]
-set clocks      [setting CLOCKS propagated]
-set report      [setting REPORT flat_timing_$check.txt]
+set top_spef     [setting TOP_SPEF]
+set tile_spef    [setting TILE_SPEF]
+set sdc          [setting SDC constraints/rast.func.sdc]
+set margin       [setting MARGIN 0]
+set path_count   [setting PATHS 20]
+set clocks       [setting CLOCKS propagated]
+set report       [setting REPORT flat_timing_$check.txt]
 
 if {$check eq "setup"} {
   set side max
