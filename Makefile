@@ -208,9 +208,11 @@ clock_spef  = none
 endif
 own_clocks  = $(if $(filter final cts,$(OWN_STAGE)),propagated,ideal)
 
-$(OWN)/$(OWN_STAGE)/%.v $(OWN)/$(OWN_STAGE)/%.spef: $(OWN_FROM)/%/$(OWN_STAGE).odb scripts/stage_views.tcl
+# The stand-ins are written again on every run. A dependence on the database
+# would let make rebuild the flow up to that stage.
+$(OWN)/$(OWN_STAGE)/%.v $(OWN)/$(OWN_STAGE)/%.spef: scripts/stage_views.tcl FORCE
 	@mkdir -p $(OWN)/$(OWN_STAGE)
-	VIEWS_DB=$< VIEWS_NETLIST=$(OWN)/$(OWN_STAGE)/$*.v VIEWS_SPEF=$(OWN)/$(OWN_STAGE)/$*.spef \
+	VIEWS_DB=$(OWN_FROM)/$*/$(OWN_STAGE).odb VIEWS_NETLIST=$(OWN)/$(OWN_STAGE)/$*.v VIEWS_SPEF=$(OWN)/$(OWN_STAGE)/$*.spef \
 	  VIEWS_LIBERTY="$(if $(filter rast,$*),$(OWN_FROM)/rast_tile/rast_tile_ss.lib)" \
 	  $(OPENROAD) -log $(OWN)/$(OWN_STAGE)/$*_views.log scripts/stage_views.tcl
 
