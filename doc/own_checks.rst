@@ -205,6 +205,10 @@ each rising edge. From cycle L on, where L is the traced length of the chain,
 it must equal the bit applied to ``scan_in[i]`` L cycles earlier, inverted when
 the parity is odd. A chain of any other length fails with a mismatch.
 
+The top at global placement, with 32,949 flops on 41 chains (longest 1,806),
+took 25 minutes and 6.9 GB in one run. Flat timing of the same stand-ins took
+about a minute and 2.5 GB a corner.
+
 6.3 Failures and limits
 -----------------------
 

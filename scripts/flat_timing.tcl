@@ -191,8 +191,10 @@ foreach name {into out_of} {
 
 puts ""
 puts [format "%10s  %-10s  %-10s  %s" "Slack (ps)" From To "Startpoint > endpoint"]
-foreach end [find_timing_paths -path_delay $side -group_path_count $path_count \
-               -endpoint_path_count 1 -sort_by_slack] {
+# The count applies to each path group, so the list is cut after sorting
+set ends [find_timing_paths -path_delay $side -group_path_count $path_count \
+  -endpoint_path_count 1 -sort_by_slack]
+foreach end [lrange $ends 0 [expr {$path_count - 1}]] {
   set start  [get_property $end startpoint]
   set finish [get_property $end endpoint]
   puts [format "%10.1f  %-10s  %-10s  %s > %s" [get_property $end slack] \
