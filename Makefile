@@ -46,12 +46,13 @@ LOAD = flow/kit.tcl flow/load.tcl
 # Stages after placement, the same at both levels
 # ============================================================================
 
-# $(call late_stages,PREFIX,DIR,SETTINGS,RUN,EXTRA): clock tree, shift-mode
-# hold, global and detailed routing, fill and extraction, GDS
+# $(call late_stages,LEVEL,DIR,SETTINGS,RUN,VIEWS,SCRIPTS): clock tree, shift-mode
+# hold, global and detailed routing, fill and extraction. The views that the
+# level reads count by content, like its sources.
 define late_stages
-$(2)/cts.stamp: flow/cts.tcl flow/reports.tcl $(LOAD) $(3)/cts.tcl constraints/$(1).func.sdc FORCE
+$(2)/cts.stamp: flow/cts.tcl $(6) flow/reports.tcl $(LOAD) $(3)/cts.tcl constraints/$(1).func.sdc $(5) FORCE
 	$$(stamp)
-$(2)/cts_func.odb: $(2)/placed.odb $(2)/cts.stamp $(5)
+$(2)/cts_func.odb: $(2)/placed.odb $(2)/cts.stamp
 	$(4) $$(OPENROAD) -log $(2)/cts.log flow/cts.tcl
 
 $(2)/shift.stamp: flow/hold_shift.tcl $(LOAD) $(3)/cts.tcl constraints/$(1).shift.sdc FORCE
@@ -168,6 +169,17 @@ $(TILE_VIEWS) &: $(TILE)/final.odb $(TILE)/final.spef $(TILE)/abstract.stamp $(E
 	$(TILE_RUN) SOURCE=final VIEW_DIR=$(TILE) VIEW_CORNER=FF $(OPENROAD) -log $(TILE)/views_ff.log flow/abstract.tcl
 	cmp $(ESTIMATE)/rast_tile.lef $(TILE)/rast_tile.lef
 
+# Views of the tile's clock-tree database, from which the top's clock tree
+# can start while the tile is routed (TOP_TREE_VIEWS=cts). Their clock
+# latency rests on placement parasitics.
+TILE_CTS_VIEWS = $(TILE)/cts_views/rast_tile.lef $(TILE)/cts_views/rast_tile_ss.lib \
+                 $(TILE)/cts_views/rast_tile_tt.lib $(TILE)/cts_views/rast_tile_ff.lib
+$(TILE_CTS_VIEWS) &: $(TILE)/cts.odb $(TILE)/abstract.stamp $(ESTIMATE)/rast_tile.lef
+	$(TILE_RUN) SOURCE=cts VIEW_DIR=$(TILE)/cts_views VIEW_CORNER=SS $(OPENROAD) -log $(TILE)/cts_views_ss.log flow/abstract.tcl
+	$(TILE_RUN) SOURCE=cts VIEW_DIR=$(TILE)/cts_views VIEW_CORNER=TT $(OPENROAD) -log $(TILE)/cts_views_tt.log flow/abstract.tcl
+	$(TILE_RUN) SOURCE=cts VIEW_DIR=$(TILE)/cts_views VIEW_CORNER=FF $(OPENROAD) -log $(TILE)/cts_views_ff.log flow/abstract.tcl
+	cmp $(ESTIMATE)/rast_tile.lef $(TILE)/cts_views/rast_tile.lef
+
 # ============================================================================
 # Top
 # ============================================================================
@@ -176,7 +188,18 @@ TOP      = $(BUILD)/rast
 TOP_RTL  = $(call design_files,design.json)
 TOP_SET  = flow/settings/rast
 TOP_RUN  = DESIGN=rast OUT=$(TOP) TILE_VIEWS=$(ESTIMATE)
-TOP_LATE = DESIGN=rast OUT=$(TOP) TILE_VIEWS=$(TILE)
+
+# The top's clock tree and routing read the routed tile's views, or with
+# TOP_TREE_VIEWS=cts those of the tile's clock-tree database
+TOP_TREE_VIEWS ?= final
+ifeq ($(TOP_TREE_VIEWS),cts)
+TOP_VIEW_DIR   = $(TILE)/cts_views
+TOP_VIEW_FILES = $(TILE_CTS_VIEWS)
+else
+TOP_VIEW_DIR   = $(TILE)
+TOP_VIEW_FILES = $(TILE_VIEWS)
+endif
+TOP_LATE = DESIGN=rast OUT=$(TOP) TILE_VIEWS=$(TOP_VIEW_DIR)
 
 .PHONY: top-synth top-floorplan top-pdn top-global top-place top-check
 .PHONY: top-cts top-grt top-route top-final top-gds top
@@ -205,9 +228,9 @@ $(TOP)/outline.tcl: $(TOP)/synth.v $(TILE)/outline.tcl $(TOP)/outline.stamp
 	python3 flow/outline.py rast $(BUILD)
 
 $(TOP)/floorplan.stamp: flow/floorplan.tcl flow/rast_macros.tcl flow/rast_pins.tcl flow/rast.pins \
-                        $(LOAD) $(TOP_SET)/floorplan.tcl constraints/rast.func.sdc FORCE
+                        $(LOAD) $(TOP_SET)/floorplan.tcl constraints/rast.func.sdc $(TILE_ESTIMATES) FORCE
 	$(stamp)
-$(TOP)/floorplan.odb: $(TOP)/synth.v $(TOP)/outline.tcl $(TILE_ESTIMATES) $(TOP)/floorplan.stamp
+$(TOP)/floorplan.odb: $(TOP)/synth.v $(TOP)/outline.tcl $(TOP)/floorplan.stamp
 	$(TOP_RUN) $(OPENROAD) -log $(TOP)/floorplan.log flow/floorplan.tcl
 
 $(TOP)/pdn.stamp: flow/pdn.tcl flow/rast_pdn.tcl $(LOAD) $(TOP_SET)/pdn.tcl FORCE
@@ -225,7 +248,7 @@ $(TOP)/placed.stamp: flow/place.tcl flow/reports.tcl flow/cell_report.py $(LOAD)
 $(TOP)/placed.odb: $(TOP)/global.odb $(TOP)/placed.stamp
 	$(TOP_RUN) $(OPENROAD) -log $(TOP)/place.log flow/place.tcl
 
-$(eval $(call late_stages,rast,$(TOP),$(TOP_SET),$(TOP_LATE),$(TILE_VIEWS)))
+$(eval $(call late_stages,rast,$(TOP),$(TOP_SET),$(TOP_LATE),$(TOP_VIEW_FILES),flow/rast_clock_hold.tcl flow/rast_clock_hang.tcl))
 
 $(TOP)/final.gds: $(TOP)/final.def $(TOP)/stream.stamp $(TILE)/final.gds
 	$(KLAYOUT) -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(TILE)/rast_tile.lef" \
@@ -256,6 +279,20 @@ tile-check: $(TILE)/placed.odb
 
 top-check: $(TOP)/placed.odb
 	$(CHECK) rast $(TOP)/placed.odb
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Both levels to GDS, then the sign-off command at each level and the own
+# checks. Every step runs, and the target fails if one of them failed.
+.PHONY: signoff
+signoff: tile top
+	status=0; \
+	signoff run signoff/rast_tile.toml -j $(THREADS) || status=1; \
+	signoff run signoff/rast.toml -j $(THREADS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
 
 # ============================================================================
 # Continuous integration

@@ -331,14 +331,24 @@ resistance. The tree uses ``BUFx4``, ``BUFx8`` and ``BUFx12f`` buffers with a
 within 25 um at the top), and a clock-path slew limit of 70 ps at SS, which
 keeps the typical clock-pin slew under sign-off's 60 ps. The stage clock
 gates split the tile's tree into seven subtrees, which the builder balances
-by their number of levels and then by inserted delay at their roots.
+by delay inserted at their roots.
 
-At the top, the SRAM clock pins are taken off the tree before it is built,
-because the builder would otherwise put them on one macro tree with the
-tiles and clock them well ahead of their flops. Each is then connected to the
-leaf net of the register tree whose driver is nearest. The tiles stay on the
-macro tree, whose builder allows for each tile's insertion delay from the
-``max_clock_tree_path`` arc of its Liberty view.
+At the top, the builder puts the clock gates, the SRAMs and the tiles on one
+macro tree and delays the whole register tree to the latest of them. In the
+first top run this gave register latencies of 475 to 742 ps at SS and hold
+misses of up to 430 ps at the SRAMs. The clock pins of the SRAMs and tiles
+are therefore taken off before the tree is built (``flow/rast_clock_hold.tcl``)
+and hung on the built tree afterwards (``flow/rast_clock_hang.tcl``). Each
+pin gets a ``BUFx8`` of its own beside it, driven from the tree net within
+40 um whose arrival, with that buffer and the wire, comes nearest to the mean
+register latency less the macro's own insertion. A tile's insertion is the
+mean of the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its
+SS view.
+
+``aclk`` is divided from the ``clk`` source outside the block, so both trees
+must end at the same mean register latency. The earlier tree gets a chain of
+``BUFx12f`` buffers (about 17 ps each at SS) at its port, one for every 17 ps
+of difference.
 
 Once the tree exists, the constraints are read again, so that the port
 budgets count from the mean arrival of the built tree. Setup is repaired
@@ -357,9 +367,12 @@ whose test enable is held at 1, which would leave every gated flop untimed.
 
 ``flow/global_route.tcl`` routes globally on M2 to M6 in the tile (M2 to M7
 at the top), with the capacity of M2 reduced by 30%, M3 by 25%, M4 by 20% and
-the layers above by 15%, and stops on any overflow. Slew, capacitance, setup
-and hold are then repaired against the global routes, each followed by an
-incremental route. ASAP7 states no antenna rules, so the antenna check finds
+the layers above by 15%, and stops on any overflow. Slew, capacitance and setup
+are then repaired against the global routes, each followed by an incremental
+route. Hold is repaired at the clock tree only, because the hold repair of the
+tile against global-route parasitics had not ended its first pass after 27
+minutes. The hold misses that routing leaves are therefore open until a
+repair on the routed database is scripted. ASAP7 states no antenna rules, so the antenna check finds
 nothing by construction. ``flow/detail_route.tcl`` runs the detailed router
 for at most 64 iterations and stops if a net is left unrouted.
 

@@ -17,6 +17,10 @@ file mkdir $views
 if {$source eq "placed"} {
   estimate_parasitics -placement
   set basis "ideal clock, placement parasitics"
+} elseif {$source eq "cts"} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set basis "propagated clock, placement parasitics"
 } else {
   set_propagated_clock [all_clocks]
   read_spef $out/$source.spef

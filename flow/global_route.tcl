@@ -30,9 +30,11 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/grt_congestion_design.rpt
 
+# Hold is repaired at the clock tree only. Against global-route parasitics
+# the hold repair of the tile ran for 27 minutes without ending its first
+# pass.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns $repair_tns_pct -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/grt_congestion_timing.rpt

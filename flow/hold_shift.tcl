@@ -22,7 +22,10 @@ set_disable_timing [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 report_worst_slack -min -digits 1
-detailed_placement
+
+# Repair buffers on nets that cross a tile can land over it, more than the
+# default 100 rows from a free row
+detailed_placement -max_displacement {500 600}
 check_placement -verbose
 
 write_checkpoint $::env(TO)

@@ -10,4 +10,11 @@ set cts_buffers            {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75
 set cts_cluster_size       16
 set cts_cluster_diameter   25
 set sram_clock_pin_names   {wclk rclk clk}
+set cts_macro_clock        clk
+set cts_hang_buffer        BUFx8_ASAP7_75t_L
+set cts_hang_reach         40.0
+set cts_hang_delay         25.0
+set cts_wire_delay         0.0016
+set cts_chain_delay        17.0
+set tile_clock_drop        4.0
 set hold_margin            10
