@@ -20,6 +20,9 @@ r4     rast         detailed placement   -36.1       -1,182    not run     not r
 r5     rast         detailed placement   -383.1      -18,211   not run     not run   n/a    13,602
 r6     rast         detailed placement   -4.5        -10.7     not run     not run   n/a    12,655
 r7     rast         detailed placement   -32.6       -45.1     not run     not run   n/a    12,560
+r8     rast_tile    global route         -0.0        -0.0      -19.1       0         n/r    4,700 placed
+r9     rast         detailed placement   -18.7       -136.8    not run     not run   n/a    13,492
+r10    rast         clock tree           -352.2      -12,490   -134.2      not run   n/a    n/r
 =====  ===========  ===================  ==========  ========  ==========  ========  =====  ===========
 
 2. Records
@@ -36,3 +39,9 @@ r7     rast         detailed placement   -32.6       -45.1     not run     not r
   under the flow's ABC mapping and was reverted.
 * ``r6_top_plain_abc.rst``: runs r6 and r7, the top mapped by one ABC pass
   instead of the ``speed`` script, with and without the walker change.
+* ``r8_tile_route.rst``: the tile's clock tree and routing, with the input
+  hold budget and pin spacing that cleared global routing.
+* ``r9_top_place_flow.rst``: the top placed by the committed flow, with the
+  ``scan_en`` buffer tree.
+* ``r10_top_clock_tree.rst``: the top's clock tree, stock and with the
+  macros and ``aclk`` balanced by script.
