@@ -333,6 +333,13 @@ keeps the typical clock-pin slew under sign-off's 60 ps. The stage clock
 gates split the tile's tree into seven subtrees, which the builder balances
 by delay inserted at their roots.
 
+The builder balances the clock pins of the stage clock gates, not the
+registers behind them, so subtrees of 5 and 600 flops end far apart.
+``flow/clock_gates.tcl`` therefore measures, after the tree is built, the
+mean register latency behind every clock gate and behind the root of every
+ungated register tree, and puts a chain of ``BUFx12f`` buffers ahead of each
+that ends it at the latest subtree's mean.
+
 At the top, the builder puts the clock gates, the SRAMs and the tiles on one
 macro tree and delays the whole register tree to the latest of them. In the
 first top run this gave register latencies of 475 to 742 ps at SS and hold

@@ -62,7 +62,23 @@ clock-to-output. Shift-mode hold then needed 19,611 more buffers and left
 
 The gated subtrees need balancing at the registers: a delay ahead of each
 clock gate that ends its subtree at the same mean latency, measured after the
-tree is built, as is done here for the macros and ``aclk``. The ``func``
+tree is built, as is done here for the macros and ``aclk``. That step
+(``flow/clock_gates.tcl``) was tried once on this placed top in a session of
+its own, after the tree and before the macros were hung and before any
+repair. It put 214 delay buffers ahead of 56 subtrees:
+
+=========================  ==========  ==========
+clk registers (ps)         before      after
+=========================  ==========  ==========
+Minimum                    399.4       494.4
+10th percentile            462.0       551.7
+Median                     489.4       563.0
+90th percentile            512.7       573.0
+Maximum                    566.1       620.5
+=========================  ==========  ==========
+
+It is in ``flow/cts.tcl`` from the next run on, and is not part of the r10b
+result above. The ``func``
 budget of the scan ports should follow what the shift mode needs, since no
 functional transfer uses them. Both change the top before the next routed
 run.

@@ -3,10 +3,12 @@
 # Top routing and fill settings
 # ============================================================================
 
-set route_layer_adjustments {M2 0.30 M3 0.25 M4 0.20 M5 0.15 M6 0.15 M7 0.15}
-set route_iterations       64
-set route_congestion_iterations 200
-set fill_cells             {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L
-                            DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L
-                            DECAPx10_ASAP7_75t_L}
-set fill_cell_patterns     {FILLER* DECAP*}
+set route_layer_adjustments      {M2 0.30 M3 0.25 M4 0.20 M5 0.15 M6 0.15 M7 0.15}
+# The detailed router's later passes stalled at 157 markers for an hour
+# on the tile, so it stops after 12
+set route_iterations             12
+set route_congestion_iterations  200
+set fill_cells                   {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+                                 DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L
+                                 DECAPx10_ASAP7_75t_L}
+set fill_cell_patterns           {FILLER* DECAP*}
