@@ -405,8 +405,11 @@ every arc. The estimates of the placed tile (``build/rast_tile/estimate/``)
 rest on ideal clocks and placement parasitics, and are read by the top's
 floorplan and placement only. The views of the routed tile rest on the built
 tree and the extracted parasitics, and are read by the top's clock tree,
-routing and sign-off. The LEF blocks every layer up to M6 whole, so both
-LEFs must be the same file, and the make rule stops if they differ.
+routing and sign-off. Each occupied layer is blocked over the extent of its shapes.
+The top's layout must be made with the LEF that sign-off reads, so the make
+rule of the routed views stops when their LEF differs from the estimate. In
+run r8 it did: routing raised the obstructions from 136.103 to 136.139 um, so
+the top placed in run r9 must take the routed tile's LEF before sign-off.
 
 10. Checks
 ==========

@@ -30,8 +30,9 @@ if {$source eq "placed"} {
 # The clock port's driving cell would be counted into every arc of the model
 set_drive 0 [get_ports clk]
 
-# Every layer up to M6 is blocked whole, so the abstract of the placed tile
-# and that of the routed tile are the same file
+# Each occupied layer is blocked over the extent of its shapes, which routing
+# can still move, so the make rule compares this LEF with the one that the
+# top was placed with
 set view [string tolower $view_corner]
 if {$view_corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/rast_tile.lef

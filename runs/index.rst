@@ -20,9 +20,10 @@ r4     rast         detailed placement   -36.1       -1,182    not run     not r
 r5     rast         detailed placement   -383.1      -18,211   not run     not run   n/a    13,602
 r6     rast         detailed placement   -4.5        -10.7     not run     not run   n/a    12,655
 r7     rast         detailed placement   -32.6       -45.1     not run     not run   n/a    12,560
-r8     rast_tile    global route         -0.0        -0.0      -19.1       0         n/r    4,700 placed
+r8     rast_tile    GDS                  6.7         0         -25.3       0         221    5,000
 r9     rast         detailed placement   -18.7       -136.8    not run     not run   n/a    13,492
 r10    rast         clock tree           -352.2      -12,490   -134.2      not run   n/a    n/r
+r11    rast         global route         n/r         n/r       n/r         13,019    n/a    n/r
 =====  ===========  ===================  ==========  ========  ==========  ========  =====  ===========
 
 2. Records
@@ -45,3 +46,5 @@ r10    rast         clock tree           -352.2      -12,490   -134.2      not r
   ``scan_en`` buffer tree.
 * ``r10_top_clock_tree.rst``: the top's clock tree, stock and with the
   macros and ``aclk`` balanced by script.
+* ``r11_top_global_route.rst``: the top's global routing, stopped on
+  overflow in the west half, and where it lies.

@@ -8,7 +8,10 @@ set route_layer_adjustments      {M2 0.30 M3 0.25 M4 0.20 M5 0.15 M6 0.15}
 # on the tile, so it stops after 12
 set route_iterations             12
 set route_congestion_iterations  200
+# Each flavour fills its own rows
 set fill_cells                   {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L
-                                 DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L
-                                 DECAPx10_ASAP7_75t_L}
+                                  DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L
+                                  DECAPx10_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+                                  DECAPx1_ASAP7_75t_SL DECAPx2_ASAP7_75t_SL DECAPx4_ASAP7_75t_SL
+                                  DECAPx6_ASAP7_75t_SL DECAPx10_ASAP7_75t_SL}
 set fill_cell_patterns           {FILLER* DECAP*}
