@@ -13,10 +13,11 @@ the AXI4-Lite slave and eleven SRAM macros.
 ![Placed top, run r9](runs/top_placed_r9.png)
 
 The design is **not signed off**. Both levels are placed at full size on the
-designed floorplan and meet the placement timing target (runs r8 and r9). The
-tile has been taken through clock tree and routing, and the top through its
-clock tree into routing, in the first full pass (runs r8 and r10). The
-`signoff` runs of that pass are open.
+designed floorplan and meet the placement timing target (runs r8 and r9). In
+the first full pass the tile was routed to GDS and run through `signoff`
+(SIGNOFF FAIL, misses listed in `signoff/pending`, record
+`runs/signoff_r8.rst`). The top was taken through its clock tree, but its
+global routing did not converge (runs r10 and r11), so it has no GDS yet.
 
 ## Targets and results
 
@@ -24,7 +25,10 @@ Each figure names the run that made it (records in `runs/`).
 
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| Core clock, tile | 909 ps at SS, 5% OCV | placed -5.3 ps; after the tree 1.3 ps; global route -1.6 ps | r8 |
+| Core clock, tile | 909 ps at SS, 5% OCV | placed -5.3 ps; routed, sign-off +0.5 ps | r8 |
+| Hold, tile | met at FF | -25.3 ps at sign-off, 368 endpoints | r8 |
+| Routing and DRC, tile | clean | 221 router markers, 24 DRC faults, 25 LVS shorts | r8 |
+| Power, tile | for IR | 14.04 mW in the workload at TT | r8 |
 | Core clock, top | 909 ps at SS, 5% OCV | placed -18.7 ps (ideal clocks); after the tree -352.2 ps (scan ports), -150 ps (core) | r9, r10 |
 | Hold, top | met at FF | -134.2 ps func, -72.8 ps shift after the tree | r10 |
 | Clock skew, top | port registers within 45 ps of the mean | clk registers 347 to 583 ps | r10 |
@@ -39,12 +43,19 @@ Each figure names the run that made it (records in `runs/`).
 | Scan chains | at most 2,000 flops | tile 4 x 567 or 568, top 8 x 1,805 or 1,806 and 355 | r8, r9 |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30 (one shown equivalent), 20 of 20 | bench |
 | Coverage | 90% lines and branches | 99.60% lines, 99.17% branches | bench |
-| Static IR | 3% per rail | not run | |
+| Static IR | 3% per rail (tile 1%) | tile 0.15% (VSS), 1.03 mV | r8 |
 
 ## Open items
 
-- Sign-off runs from the routed databases and GDS have not finished at either
-  level in this pass, so no `signoff` verdict of a layout is recorded yet.
+- The routed tile fails sign-off on gate-level simulation (walker RTL
+  assertions enabled before the reset has acted), routing, DRC and LVS (the
+  router's markers in the pin region), hold, one port register's skew, two
+  clock-pin slews and ten data slews (`runs/signoff_r8.rst`).
+- The top's global routing ends with 13,019 overflow, most of it over the
+  coverage FIFO banks and at the west scan pins (run r11). The top has no
+  detailed routing, GDS or sign-off run yet.
+- The LEF of the routed tile differs from the estimate that the top was
+  placed with, so the top must take the routed tile's LEF before sign-off.
 - The top's clock tree leaves 236 ps of spread across its registers, from the
   subtrees under its 55 clock gates. It costs about 130 ps of setup on the
   walker and needs about 33,500 hold buffers over both modes (run r10). The
