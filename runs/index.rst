@@ -24,6 +24,7 @@ r8     rast_tile    GDS                  6.7         0         -25.3       0    
 r9     rast         detailed placement   -18.7       -136.8    not run     not run   n/a    13,492
 r10    rast         clock tree           -352.2      -12,490   -134.2      not run   n/a    n/r
 r11    rast         global route         n/r         n/r       n/r         13,019    n/a    n/r
+r12    rast         clock tree           -328.2      -9,219    -106.1      not run   n/a    n/r
 =====  ===========  ===================  ==========  ========  ==========  ========  =====  ===========
 
 2. Records
@@ -48,3 +49,6 @@ r11    rast         global route         n/r         n/r       n/r         13,01
   macros and ``aclk`` balanced by script.
 * ``r11_top_global_route.rst``: the top's global routing, stopped on
   overflow in the west half, and where it lies.
+* ``r12_top_gate_balance.rst``: the top's clock tree with the clock-gate
+  subtrees balanced at their registers.
+* ``signoff_r8.rst``: the sign-off run of the routed tile.
