@@ -41,7 +41,7 @@ Each figure names the run that made it (records in `runs/`).
 | Tile starting utilization | 58% | 57.97% at the floorplan | r8 |
 | Outline | 2.4:1, long edge south | 499.1 x 208.2 um | r9 |
 | Scan chains | at most 2,000 flops | tile 4 x 567 or 568, top 8 x 1,805 or 1,806 and 355 | r8, r9 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30 (one shown equivalent), 20 of 20 | bench |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30 (the other argued equivalent), 20 of 20 | bench |
 | Coverage | 90% lines and branches | 99.60% lines, 99.17% branches | bench |
 | Static IR | 3% per rail (tile 1%) | tile 0.15% (VSS), 1.03 mV | r8 |
 
