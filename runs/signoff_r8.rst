@@ -8,7 +8,9 @@ Sign-off of the Routed Tile (Run r8)
 ``signoff run signoff/rast_tile.toml`` was run on the routed tile of run r8
 (``final.odb``, ``final.gds``, ``synth.v``) in both modes. The verdict was
 SIGNOFF FAIL, and the misses below were then entered in ``signoff/pending``.
-The run was repeated with ``--record``, with the same result.
+The run was repeated with ``--record``, with the same result, and once more
+with the pending rows in place, which gave SIGNOFF OPEN: 20 checks passed
+(the record check among them) and the seven listed misses stand open.
 Nineteen checks passed, among them equivalence, crossings, corners,
 parasitics, power, IR drop, the bench on the final netlist's level, coverage
 and mutants. The figures of the run are in ``runs/signoff.csv``.

@@ -15,8 +15,8 @@ the AXI4-Lite slave and eleven SRAM macros.
 The design is **not signed off**. Both levels are placed at full size on the
 designed floorplan and meet the placement timing target (runs r8 and r9). In
 the first full pass the tile was routed to GDS and run through `signoff`
-(SIGNOFF FAIL, misses listed in `signoff/pending`, record
-`runs/signoff_r8.rst`). The top was taken through its clock tree, but its
+(SIGNOFF OPEN: 20 checks pass, seven misses listed in `signoff/pending`,
+record `runs/signoff_r8.rst`). The top was taken through its clock tree, but its
 global routing did not converge (runs r10 and r11), so it has no GDS yet.
 
 ## Targets and results
