@@ -50,7 +50,7 @@ LOAD = flow/kit.tcl flow/load.tcl
 # hold, global and detailed routing, fill and extraction. The views that the
 # level reads count by content, like its sources.
 define late_stages
-$(2)/cts.stamp: flow/cts.tcl flow/clock_gates.tcl $(6) flow/reports.tcl $(LOAD) $(3)/cts.tcl constraints/$(1).func.sdc $(5) FORCE
+$(2)/cts.stamp: flow/cts.tcl flow/clock_buffers.tcl flow/clock_gates.tcl $(6) flow/reports.tcl $(LOAD) $(3)/cts.tcl constraints/$(1).func.sdc $(5) FORCE
 	$$(stamp)
 $(2)/cts_func.odb: $(2)/placed.odb $(2)/cts.stamp
 	$(4) $$(OPENROAD) -log $(2)/cts.log flow/cts.tcl
@@ -82,6 +82,16 @@ endef
 # ============================================================================
 # Sample tile
 # ============================================================================
+
+# $(call tile_views,SOURCE,DIR,LOG): the tile's LEF and Liberty views from one
+# database, one corner a session, since a model written with several corners
+# loaded takes the slow clock-to-output at every corner
+define tile_views
+	for corner in SS TT FF; do \
+	  $(TILE_RUN) SOURCE=$(1) VIEW_DIR=$(2) VIEW_CORNER=$$corner \
+	    $(OPENROAD) -log $(TILE)/$(3)_$$corner.log flow/abstract.tcl || exit 1; \
+	done
+endef
 
 TILE     = $(BUILD)/rast_tile
 TILE_RTL = $(call design_files,designs/rast_tile.json)
@@ -150,9 +160,7 @@ $(TILE)/placed.odb: $(TILE)/global.odb $(TILE)/placed.stamp
 $(TILE)/abstract.stamp: flow/abstract.tcl $(LOAD) FORCE
 	$(stamp)
 $(TILE_ESTIMATES) &: $(TILE)/placed.odb $(TILE)/abstract.stamp
-	$(TILE_RUN) SOURCE=placed VIEW_DIR=$(ESTIMATE) VIEW_CORNER=SS $(OPENROAD) -log $(TILE)/estimate_ss.log flow/abstract.tcl
-	$(TILE_RUN) SOURCE=placed VIEW_DIR=$(ESTIMATE) VIEW_CORNER=TT $(OPENROAD) -log $(TILE)/estimate_tt.log flow/abstract.tcl
-	$(TILE_RUN) SOURCE=placed VIEW_DIR=$(ESTIMATE) VIEW_CORNER=FF $(OPENROAD) -log $(TILE)/estimate_ff.log flow/abstract.tcl
+	$(call tile_views,placed,$(ESTIMATE),estimate)
 
 $(eval $(call late_stages,rast_tile,$(TILE),$(TILE_SET),$(TILE_RUN)))
 
@@ -164,9 +172,7 @@ $(TILE)/final.gds: $(TILE)/final.def $(TILE)/stream.stamp
 # Views of the routed tile, which the top's clock tree, routing and sign-off
 # read. The LEF must equal the estimate that the top was placed with.
 $(TILE_VIEWS) &: $(TILE)/final.odb $(TILE)/final.spef $(TILE)/abstract.stamp $(ESTIMATE)/rast_tile.lef
-	$(TILE_RUN) SOURCE=final VIEW_DIR=$(TILE) VIEW_CORNER=SS $(OPENROAD) -log $(TILE)/views_ss.log flow/abstract.tcl
-	$(TILE_RUN) SOURCE=final VIEW_DIR=$(TILE) VIEW_CORNER=TT $(OPENROAD) -log $(TILE)/views_tt.log flow/abstract.tcl
-	$(TILE_RUN) SOURCE=final VIEW_DIR=$(TILE) VIEW_CORNER=FF $(OPENROAD) -log $(TILE)/views_ff.log flow/abstract.tcl
+	$(call tile_views,final,$(TILE),views)
 	cmp $(ESTIMATE)/rast_tile.lef $(TILE)/rast_tile.lef
 
 # Views of the tile's clock-tree database, from which the top's clock tree
@@ -175,9 +181,7 @@ $(TILE_VIEWS) &: $(TILE)/final.odb $(TILE)/final.spef $(TILE)/abstract.stamp $(E
 TILE_CTS_VIEWS = $(TILE)/cts_views/rast_tile.lef $(TILE)/cts_views/rast_tile_ss.lib \
                  $(TILE)/cts_views/rast_tile_tt.lib $(TILE)/cts_views/rast_tile_ff.lib
 $(TILE_CTS_VIEWS) &: $(TILE)/cts.odb $(TILE)/abstract.stamp $(ESTIMATE)/rast_tile.lef
-	$(TILE_RUN) SOURCE=cts VIEW_DIR=$(TILE)/cts_views VIEW_CORNER=SS $(OPENROAD) -log $(TILE)/cts_views_ss.log flow/abstract.tcl
-	$(TILE_RUN) SOURCE=cts VIEW_DIR=$(TILE)/cts_views VIEW_CORNER=TT $(OPENROAD) -log $(TILE)/cts_views_tt.log flow/abstract.tcl
-	$(TILE_RUN) SOURCE=cts VIEW_DIR=$(TILE)/cts_views VIEW_CORNER=FF $(OPENROAD) -log $(TILE)/cts_views_ff.log flow/abstract.tcl
+	$(call tile_views,cts,$(TILE)/cts_views,cts_views)
 	cmp $(ESTIMATE)/rast_tile.lef $(TILE)/cts_views/rast_tile.lef
 
 # ============================================================================

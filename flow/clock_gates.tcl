@@ -35,24 +35,6 @@ proc subtree_registers {net} {
   return $found
 }
 
-proc mean_arrival {iterms} {
-  set total 0.0
-  set count 0
-  foreach iterm $iterms {
-    set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    if {$pin eq ""} {
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || [string match *INF* $arrival]} {
-      continue
-    }
-    set total [expr {$total + $arrival}]
-    incr count
-  }
-  return [expr {$count ? $total / $count : ""}]
-}
-
 # Gates: every clock gate, and the buffer at the root of each ungated
 # register tree, named by the tree builder after the register net
 set block [ord::get_db_block]
@@ -72,7 +54,7 @@ foreach inst [$block getInsts] {
   if {[$output getNet] eq "NULL"} {
     continue
   }
-  set mean [mean_arrival [subtree_registers [$output getNet]]]
+  set mean [mean_arrival [lmap iterm [subtree_registers [$output getNet]] {iterm_pin $iterm}]]
   if {$mean ne ""} {
     lappend gates [list $inst $input $mean]
   }
@@ -90,21 +72,11 @@ foreach gate $gates {
   if {$stages <= 0} {
     continue
   }
-  set net [$input getNet]
   lassign [$inst getLocation] x y
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_root_buffer] gate_delay_${inserted}]
-    set next [odb::dbNet_create $block gate_delay_net_${inserted}]
-    $next setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $next
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net $next
-    incr inserted
-  }
+  set net [delay_chain [$input getNet] $stages $cts_root_buffer gate_delay_$inserted $x $y]
   $input disconnect
   $input connect $net
+  incr inserted $stages
 }
 global_connect
 estimate_parasitics -placement

@@ -11,20 +11,6 @@ estimate_parasitics -placement
 # Latencies of the built tree
 # ============================================================================
 
-proc mean_register_latency {clock} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || [string match *INF* $arrival]} {
-      continue
-    }
-    set total [expr {$total + $arrival}]
-    incr count
-  }
-  return [expr {$count ? $total / $count : 0.0}]
-}
-
 # Every net of the tree below a root net, with the arrival at its driver
 proc tree_nets {root_name} {
   set found {}
@@ -75,7 +61,6 @@ proc tile_insertion {} {
 # Each SRAM clock pin gets a buffer of its own beside it, driven from the
 # tree net whose arrival, with that buffer and the wire to it, comes nearest
 # to the mean register latency
-set buffer_master [[ord::get_db] findMaster $cts_hang_buffer]
 set hung {}
 set tile_pins {}
 foreach item $held_pins {
@@ -124,14 +109,8 @@ foreach item $held_pins {
   }
   lassign $best net distance estimate
 
-  set index [dict size $hung]
-  set buffer [odb::dbInst_create $block $buffer_master clock_hang_$index]
-  set output [odb::dbNet_create $block clock_hang_net_$index]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $output
-  $buffer setLocation [expr {max($pin_x - 2 * $dbu, 0)}] $pin_y
-  $buffer setPlacementStatus PLACED
+  set output [place_buffer clock_hang_[dict size $hung] $cts_hang_buffer \
+    [expr {max($pin_x - 2 * $dbu, 0)}] $pin_y $net]
   $iterm connect $output
   dict set hung $key $output
   puts [format "%s %s on %s, %.1f um, %.1f ps against %.1f ps" [$inst getName] \
@@ -146,46 +125,9 @@ global_connect
 # The tiles need their clock a tile insertion ahead of the registers, which
 # no leaf near them gives. They get a tree of their own from the clk port,
 # with a delay chain at its root that ends it at that latency.
-proc delay_chain {net count master prefix x y} {
-  set block [ord::get_db_block]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  for {set stage 0} {$stage < $count} {incr stage} {
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$stage]
-    set next [odb::dbNet_create $block ${prefix}_net_$stage]
-    $next setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $next
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set net $next
-  }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  return $net
-}
-
 # A balanced binary tree over the tile row: each buffer stands midway
 # between the two that it drives, in the gap under the tiles, so that every
 # branch has the same length
-proc place_buffer {name master x y input} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $output
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
-  return $output
-}
-
 set tiles {}
 foreach iterm $tile_pins {
   set box [$iterm getBBox]
@@ -227,31 +169,21 @@ global_connect
 estimate_parasitics -placement
 
 set tile_target [expr {[mean_register_latency $cts_macro_clock] - [tile_insertion]}]
-set tile_arrival 0.0
-foreach iterm $tile_pins {
-  set tile_arrival [expr {$tile_arrival + [get_property [get_pins [[$iterm getInst] getName]/clk] arrival_max_rise]}]
-}
-set tile_arrival [expr {$tile_arrival / [llength $tile_pins]}]
+set tile_clock_pins [lmap iterm $tile_pins {iterm_pin $iterm}]
+set tile_arrival [mean_arrival $tile_clock_pins]
 set stages [expr {max(0, int(round(($tile_target - $tile_arrival) / $cts_chain_delay)))}]
 
 # The delay chain stands between the port and the tree's root
 set root_input [[$block findInst tile_clock_root] findITerm A]
-set chain_net [$root_input getNet]
 set port_box [$clock_port getBBox]
-for {set stage 0} {$stage < $stages} {incr stage} {
-  set chain_net [place_buffer tile_clock_delay_$stage $cts_root_buffer \
-    [$port_box xMin] [expr {[$port_box yMax] + 2 * $dbu}] $chain_net]
-}
+set chain_net [delay_chain [$root_input getNet] $stages $cts_root_buffer tile_clock_delay \
+  [$port_box xMin] [expr {[$port_box yMax] + 2 * $dbu}]]
 $root_input disconnect
 $root_input connect $chain_net
 global_connect
 estimate_parasitics -placement
-set tile_final 0.0
-foreach iterm $tile_pins {
-  set tile_final [expr {$tile_final + [get_property [get_pins [[$iterm getInst] getName]/clk] arrival_max_rise]}]
-}
 puts [format "Tile clock pins: %.1f ps, then %.1f ps with %d delay buffers, against %.1f ps" \
-  $tile_arrival [expr {$tile_final / [llength $tile_pins]}] $stages $tile_target]
+  $tile_arrival [mean_arrival $tile_clock_pins] $stages $tile_target]
 
 # ============================================================================
 # Clock trees of clk and aclk balanced
@@ -268,7 +200,12 @@ set stages [expr {int(round(abs($latency_clk - $latency_aclk) / $cts_chain_delay
 if {$stages > 0} {
   set port [$block findBTerm $early]
   set box [$port getBBox]
-  delay_chain [$port getNet] $stages $cts_root_buffer ${early}_balance [$box xMin] [$box yMin]
+  set loads [[$port getNet] getITerms]
+  set chain_end [delay_chain [$port getNet] $stages $cts_root_buffer ${early}_balance [$box xMin] [$box yMin]]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $chain_end
+  }
   global_connect
   puts "$early: $stages balance buffers at its port"
 }
