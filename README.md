@@ -21,29 +21,42 @@ global routing did not converge (runs r10 and r11), so it has no GDS yet.
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`).
+Each figure names the run that made it (records in `runs/`) and the commit
+whose flow and RTL built it. Bench, coverage and mutant figures are from the
+sign-off run of the routed tile and CI; the model figure is from
+`tests/model`.
 
-| Item | Target | Measured | Run |
-|---|---|---|---|
-| Core clock, tile | 909 ps at SS, 5% OCV | placed -5.3 ps; routed, sign-off +0.5 ps | r8 |
-| Hold, tile | met at FF | -25.3 ps at sign-off, 368 endpoints | r8 |
-| Routing and DRC, tile | clean | 221 router markers, 24 DRC faults, 25 LVS shorts | r8 |
-| Power, tile | for IR | 14.04 mW in the workload at TT | r8 |
-| Core clock, top | 909 ps at SS, 5% OCV | placed -18.7 ps (ideal clocks); after the tree -352.2 ps (scan ports), -150 ps (core) | r9, r10 |
-| Hold, top | met at FF | -134.2 ps func, -72.8 ps shift after the tree | r10 |
-| Clock skew, top | port registers within 45 ps of the mean | clk registers 347 to 583 ps | r10 |
-| Sustained workload | at least 7 stamps per clock | 7.965 stamps per clock | bench `workload` |
-| Backpressure run | bit-exact, ready low 27-33% | bit-exact, 30.47% low | bench `backpressure` |
-| Distance accuracy | within 1/64 pixel | worst 0.0029 pixel over 7.6 M samples | model tests |
-| Tile size | about 26,000 cells | 36,065 after synthesis | r0 |
-| Top size | about 16,000 cells of its own | 84,589 after synthesis (69,737 logic); 75,246 logic placed | r0, r9 |
-| SLVT share | at most 35% of cells | top 2.5% placed | r9 |
-| Tile starting utilization | 58% | 57.97% at the floorplan | r8 |
-| Outline | 2.4:1, long edge south | 499.1 x 208.2 um | r9 |
-| Scan chains | at most 2,000 flops | tile 4 x 567 or 568, top 8 x 1,805 or 1,806 and 355 | r8, r9 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30 (the other argued equivalent), 20 of 20 | bench |
-| Coverage | 90% lines and branches | 99.60% lines, 99.17% branches | bench |
-| Static IR | 3% per rail (tile 1%) | tile 0.15% (VSS), 1.03 mV | r8 |
+| Item | Target | Measured | Run | Commit |
+|---|---|---|---|---|
+| Core clock, tile | 909 ps at SS, 5% OCV | placed -5.3 ps; routed, sign-off +0.5 ps | r8, signoff_r8 | ac87ab3 |
+| Hold, tile | met at FF | -25.3 ps at sign-off, 368 endpoints | r8 | ac87ab3 |
+| Routing and DRC, tile | clean | 221 router markers, 24 DRC faults, 25 LVS shorts | r8 | ac87ab3 |
+| Power, tile | for IR | 14.04 mW in the workload at TT | r8 | ac87ab3 |
+| Core clock, top | 909 ps at SS, 5% OCV | placed -18.7 ps (ideal clocks); after the tree -352.2 ps (scan ports), -150 ps (core) | r9, r10 | 644e3ec, c9af632 |
+| Hold, top | met at FF | -134.2 ps func, -72.8 ps shift after the tree | r10 | c9af632 |
+| Clock skew, top | port registers within 45 ps of the mean | clk registers 347 to 583 ps | r10 | c9af632 |
+| Sustained workload | at least 7 stamps per clock | 7.965 stamps per clock | bench `workload` | 9a08a04 |
+| Backpressure run | bit-exact, ready low 27-33% | bit-exact, 30.47% low | bench `backpressure` | 9a08a04 |
+| Distance accuracy | within 1/64 pixel | worst 0.0029 pixel over 7.6 M samples | model tests | 9a08a04 |
+| Tile size | about 26,000 cells | 36,065 after synthesis | r0 | 3fca53e |
+| Top size | about 16,000 cells of its own | 84,589 after synthesis (69,737 logic); 75,246 logic placed | r0, r9 | 3fca53e, 644e3ec |
+| SLVT share | at most 35% of cells | top 2.5% placed | r9 | 644e3ec |
+| Tile starting utilization | 58% | 57.97% at the floorplan | r8 | ac87ab3 |
+| Outline | 2.4:1, long edge south | 499.1 x 208.2 um | r9 | 644e3ec |
+| Scan chains | at most 2,000 flops | tile 4 x 567 or 568, top 8 x 1,805 or 1,806 and 355 | r8, r9 | ac87ab3, 644e3ec |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30 (the other argued equivalent), 20 of 20 | bench | 9a08a04 |
+| Coverage | 90% lines and branches | 99.60% lines, 99.17% branches | bench | 9a08a04 |
+| Static IR | 3% per rail (tile 1%) | tile 0.15% (VSS), 1.03 mV | r8 | ac87ab3 |
+
+## Closed
+
+- Placed timing at SS within 5% of the period at both levels (tile -5.3 ps,
+  top -18.7 ps through `make top-place`).
+- Tile starting utilization at 58% (57.97%).
+- The sustained workload and backpressure results, coverage above 90%, and
+  the mutant bars, all in CI.
+- The tile's flow to GDS, its views from the routed database and one
+  `signoff` run, whose open misses are listed in `signoff/pending`.
 
 ## Open items
 
