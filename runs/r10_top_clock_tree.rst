@@ -22,6 +22,9 @@ Hold buffers, func mode            17,891          13,926
 Hold WNS after repair (ps)         -401.0          -134.2
 =================================  ==============  ==============
 
+No picture was kept: both databases were overwritten by run r12, whose
+picture shows the same floorplan after its tree.
+
 2. Diagnosis
 ============
 

@@ -24,6 +24,10 @@ lies (three threads, 45 minutes):
     M7      770163     26251      3.41%  1 / 3 / 85
     Total   5720790    2064988   36.10%  17 / 21 / 13019
 
+``top_grt_r11.png`` shows the diagnostic database's cells and macros. The
+global routes are not part of the DEF that the picture is drawn from, so the
+congestion is given by the report above and the windows below.
+
 2. Diagnosis
 ============
 

@@ -27,6 +27,8 @@ Hold buffers, func mode            13,926          18,727
 Hold WNS after repair (ps)         -134.2          -106.1
 =================================  ==============  ==============
 
+The repaired clock-tree database is shown in ``top_cts_r12.png``.
+
 2. Diagnosis
 ============
 

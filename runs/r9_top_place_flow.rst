@@ -29,6 +29,8 @@ Electrical violations       0
 ``signoff run --early`` on this database passed (placement, constrained,
 exceptions and sdc, 68,557 timed endpoints).
 
+The placed top is shown in ``top_placed_r9.png``.
+
 2. Diagnosis
 ============
 
