@@ -482,10 +482,19 @@ module rast
   // Assertions
   // ==========================================================================
 
+  // The checks judge no state before the first reset
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n_q) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // The tiles register their reset once more and clear one clock after the
   // sideband, which is a clock in which these checks are already off.
   always_ff @(posedge clk) begin
-    if (core_rst_n_q) begin
+    if (checks_on && core_rst_n_q) begin
       assert (stall_tile == {TILES{stall_walker}})
         else $error("stall copies differ: tiles %b, walker %b", stall_tile, stall_walker);
       assert (px_valid == (sb_valid ? sb_mask : '0))

@@ -121,8 +121,17 @@ module rast_collector
   logic rst_n_last_q;
   logic stall_last_q;
 
+  // The checks judge no state before the first reset
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && rst_n_last_q) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n && rst_n_last_q) begin
       assert (!(take && stall_last_q))
         else $error("collector took a tile word that was held at the last edge");
       assert (px_valid == (sb_valid ? sb_mask : '0))

@@ -113,8 +113,17 @@ module rast_cov_fifo
   // Checks
   // ==========================================================================
 
+  // The checks judge no state before the first reset
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert (!(wr_en && count_q == COUNT_W'(DEPTH)))
         else $error("coverage FIFO overflow");
       assert (!(read_issue && count_q == '0))

@@ -148,8 +148,17 @@ module rast_out_queue
 
   // The FIFO must be read in every cycle in which it holds a word and
   // cov_ready was high in the cycle before.
+  // The checks judge no state before the first reset
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && rst_n_last_q) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n && rst_n_last_q) begin
       assert (!(read_valid && places_filled == POINTER_W'(PLACES)))
         else $error("output queue overflow");
       assert (!(read_request && cov_ready_last_q && !read_issue))

@@ -208,8 +208,17 @@ module rast_prim_fifo
   // Checks
   // ==========================================================================
 
+  // The checks judge no state before the first reset
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert (!(in_valid_q && count_q == COUNT_W'(DEPTH)))
         else $error("primitive FIFO overflow");
       assert (!(read_issue && count_q == '0))

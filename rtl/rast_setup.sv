@@ -924,8 +924,17 @@ module rast_setup
   // Assertions
   // ==========================================================================
 
+  // The checks judge no state before the first reset
+  logic checks_on = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert (!(prof_rd_en && prof_rd_block))
         else $error("profile read issued while blocked");
       assert (!valid[STAGES] || (s17_perp <= 0 && s17_perp > -(WALK_PERP_W'(s17_unit_major) <<< 1)))

@@ -306,8 +306,17 @@ module rast_walker_broadcast
   // Checks
   // ==========================================================================
 
+  // The checks judge no state before the first reset
+  logic checks_on = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert ((beat_mask & (beat_mask + 1'b1)) == '0)
         else $error("stamp mask not of the form 2^n-1");
       assert (st_valid == beat_mask)

@@ -339,8 +339,17 @@ module rast_walker_column_gen
   // Checks
   // ==========================================================================
 
+  // The checks judge no state before the first reset
+  logic checks_on = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n && !stall) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n && !stall) begin
       assert (!load || load_empty
               || (load_perp <= 0 && load_perp + 2 * load_unit_major > 0))
         else $error("line record perp outside (-2 unit_major, 0]");

@@ -191,8 +191,17 @@ module rast_walker_column_queue
   // Checks
   // ==========================================================================
 
+  // The checks judge no state before the first reset
+  logic checks_on = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n && !stall) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n && !stall) begin
       assert (occupancy <= (POINTER_W + 1)'(DEPTH))
         else $error("column queue overflow");
       assert ((POINTER_W + 1)'(pop_count) <= occupancy)

@@ -315,8 +315,17 @@ module rast_walker_line_queue
   // Checks
   // ==========================================================================
 
+  // The checks judge no state before the first reset
+  logic checks_on = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n) begin
       assert (!release_now || occupancy != '0)
         else $error("line queue released while empty");
       assert (!load_now || waiting != '0)

@@ -338,8 +338,17 @@ module rast_walker_packer
   // Checks
   // ==========================================================================
 
+  // The checks judge no state before the first reset
+  logic checks_on = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n && !stall) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checks_on && rst_n && !stall) begin
       assert (taken <= 4'(TILES))
         else $error("beat holds more than eight stamps");
       assert (!partial || taken == 4'(TILES))
