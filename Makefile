@@ -35,6 +35,12 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# A netlist equal to the last one keeps its date, so that an RTL change that
+# synthesis ignores (an assertion) rebuilds nothing after it
+define keep_unchanged
+	if [ -f $@.last ] && cmp -s $@ $@.last; then touch -r $@.last $@; fi; rm -f $@.last
+endef
+
 # Each level reads the RTL list of its sign-off design file, with the
 # synthesis clock gate in place of the behavioural one
 design_files = $(filter-out rtl/rast_clock_gate.sv,$(shell python3 -c \
@@ -47,7 +53,8 @@ LOAD = flow/kit.tcl flow/load.tcl
 # ============================================================================
 
 # $(call late_stages,LEVEL,DIR,SETTINGS,RUN,VIEWS,SCRIPTS): clock tree, shift-mode
-# hold, global and detailed routing, fill and extraction. The views that the
+# hold, global and detailed routing, the repair on the routed database, fill
+# and extraction. The views that the
 # level reads count by content, like its sources.
 define late_stages
 $(2)/cts.stamp: flow/cts.tcl flow/clock_buffers.tcl flow/clock_gates.tcl $(6) flow/reports.tcl $(LOAD) $(3)/cts.tcl constraints/$(1).func.sdc $(5) FORCE
@@ -70,9 +77,14 @@ $(2)/route.stamp: flow/detail_route.tcl $(LOAD) $(3)/route.tcl FORCE
 $(2)/routed.odb: $(2)/grt.odb $(2)/route.stamp
 	$(4) $$(OPENROAD) -log $(2)/detail_route.log flow/detail_route.tcl
 
+$(2)/eco.stamp: flow/eco.tcl $(LOAD) $(3)/cts.tcl $(3)/route.tcl FORCE
+	$$(stamp)
+$(2)/eco.odb: $(2)/routed.odb $(2)/eco.stamp
+	$(4) $$(OPENROAD) -log $(2)/eco.log flow/eco.tcl
+
 $(2)/finish.stamp: flow/finish.tcl flow/reports.tcl $(LOAD) $(3)/route.tcl FORCE
 	$$(stamp)
-$(2)/final.odb $(2)/final.def $(2)/final.v $(2)/final.spef &: $(2)/routed.odb $(2)/finish.stamp
+$(2)/final.odb $(2)/final.def $(2)/final.v $(2)/final.spef &: $(2)/eco.odb $(2)/finish.stamp
 	$(4) $$(OPENROAD) -log $(2)/finish.log flow/finish.tcl
 
 $(2)/stream.stamp: flow/stream.py FORCE
@@ -104,7 +116,7 @@ TILE_VIEWS = $(TILE)/rast_tile.lef $(TILE)/rast_tile_ss.lib $(TILE)/rast_tile_tt
              $(TILE)/rast_tile_ff.lib
 
 .PHONY: tile-synth tile-floorplan tile-pdn tile-global tile-place tile-estimate tile-check
-.PHONY: tile-cts tile-grt tile-route tile-final tile-gds tile-views tile
+.PHONY: tile-cts tile-grt tile-route tile-eco tile-final tile-gds tile-views tile
 tile-synth:     $(TILE)/synth.v
 tile-floorplan: $(TILE)/floorplan.odb
 tile-pdn:       $(TILE)/pdn.odb
@@ -114,6 +126,7 @@ tile-estimate:  $(TILE_ESTIMATES)
 tile-cts:       $(TILE)/cts.odb
 tile-grt:       $(TILE)/grt.odb
 tile-route:     $(TILE)/routed.odb
+tile-eco:       $(TILE)/eco.odb
 tile-final:     $(TILE)/final.odb
 tile-gds:       $(TILE)/final.gds
 tile-views:     $(TILE_VIEWS)
@@ -123,7 +136,9 @@ $(TILE)/synth.stamp: $(TILE_RTL) designs/rast_tile.json flow/synth.tcl flow/synt
                      flow/kit.tcl $(TILE_SET)/synth.tcl FORCE
 	$(stamp)
 $(TILE)/synth.v: $(TILE)/synth.stamp
+	@if [ -f $@ ]; then cp -p $@ $@.last; fi
 	$(TILE_RUN) RTL_FILES="$(TILE_RTL)" $(YOSYS) -l $(TILE)/synth.log -c flow/synth.tcl
+	@$(keep_unchanged)
 	python3 flow/cell_report.py $(TILE)/synth_stat.txt "rast_tile after synthesis" > $(TILE)/synth_cells.txt
 
 $(TILE)/outline.stamp: flow/outline.py flow/cell_report.py $(TILE_SET)/floorplan.tcl \
@@ -206,7 +221,7 @@ endif
 TOP_LATE = DESIGN=rast OUT=$(TOP) TILE_VIEWS=$(TOP_VIEW_DIR)
 
 .PHONY: top-synth top-floorplan top-pdn top-global top-place top-check
-.PHONY: top-cts top-grt top-route top-final top-gds top
+.PHONY: top-cts top-grt top-route top-eco top-final top-gds top
 top-synth:     $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-pdn:       $(TOP)/pdn.odb
@@ -215,6 +230,7 @@ top-place:     $(TOP)/placed.odb
 top-cts:       $(TOP)/cts.odb
 top-grt:       $(TOP)/grt.odb
 top-route:     $(TOP)/routed.odb
+top-eco:       $(TOP)/eco.odb
 top-final:     $(TOP)/final.odb
 top-gds:       $(TOP)/final.gds
 top:           top-gds
@@ -223,7 +239,9 @@ $(TOP)/synth.stamp: $(TOP_RTL) design.json flow/synth.tcl flow/synth_clock_gate.
                     flow/kit.tcl $(TOP_SET)/synth.tcl FORCE
 	$(stamp)
 $(TOP)/synth.v: $(TOP)/synth.stamp
+	@if [ -f $@ ]; then cp -p $@ $@.last; fi
 	$(TOP_RUN) RTL_FILES="$(TOP_RTL)" $(YOSYS) -l $(TOP)/synth.log -c flow/synth.tcl
+	@$(keep_unchanged)
 	python3 flow/cell_report.py $(TOP)/synth_stat.txt "rast after synthesis" > $(TOP)/synth_cells.txt
 
 $(TOP)/outline.stamp: flow/outline.py flow/cell_report.py $(TOP_SET)/floorplan.tcl FORCE

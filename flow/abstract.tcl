@@ -19,6 +19,7 @@ if {$source eq "placed"} {
   set basis "ideal clock, placement parasitics"
 } elseif {$source eq "cts"} {
   set_propagated_clock [all_clocks]
+  set_wire_rc -clock -layer $cts_wire_layer
   estimate_parasitics -placement
   set basis "propagated clock, placement parasitics"
 } else {
@@ -30,12 +31,30 @@ if {$source eq "placed"} {
 # The clock port's driving cell would be counted into every arc of the model
 set_drive 0 [get_ports clk]
 
-# Each occupied layer is blocked over the extent of its shapes, which routing
-# can still move, so the make rule compares this LEF with the one that the
-# top was placed with
+# Each occupied layer is blocked over the whole outline rather than over the
+# extent of its shapes, which routing moves, so that the LEF of the placed
+# tile equals that of the routed one
 set view [string tolower $view_corner]
 if {$view_corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/rast_tile.lef
+  write_abstract_lef -bloat_occupied_layers $views/rast_tile.lef.tmp
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set outline [format "RECT  %g %g %g %g ;" \
+    [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+    [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+  set handle [open $views/rast_tile.lef.tmp]
+  set lef [read $handle]
+  close $handle
+  set obs_start [string first "  OBS" $lef]
+  if {$obs_start < 0} {
+    error "abstract: no OBS section in the tile LEF"
+  }
+  set obs [string range $lef $obs_start end]
+  regsub -all {RECT\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s*;} $obs $outline obs
+  set handle [open $views/rast_tile.lef w]
+  puts -nonewline $handle "[string range $lef 0 [expr {$obs_start - 1}]]$obs"
+  close $handle
+  file delete $views/rast_tile.lef.tmp
 }
 write_timing_model -library_name rast_tile_$view $views/rast_tile_$view.lib.tmp
 

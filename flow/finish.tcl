@@ -5,7 +5,7 @@
 
 set ::clock_tree_built 1
 source flow/load.tcl
-load_checkpoint routed {SS FF}
+load_checkpoint eco {SS FF}
 set_propagated_clock [all_clocks]
 
 # ============================================================================

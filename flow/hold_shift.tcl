@@ -14,6 +14,11 @@ set_dont_use $dont_use_cells
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 
+# The clock wires are estimated as in the clock-tree stage. With the
+# platform's clock resistance the gated subtrees drift apart by up to 180 ps
+# and thousands of shift paths are repaired for hold that does not exist.
+set_wire_rc -clock -layer $cts_wire_layer
+
 # Held constant in the func session, scan_en was left unbuffered there
 estimate_parasitics -placement
 repair_design
