@@ -88,7 +88,9 @@ set aclk_scan_in  [get_ports {scan_in[40]}]
 set aclk_scan_out [get_ports {scan_out[40]}]
 set_input_delay {*}$outside -max [expr {0.30 * $clk_period}] $clk_scan_in
 set_input_delay {*}$outside -min 0 $clk_scan_in
-set_output_delay {*}$outside -max [expr {0.30 * $clk_period}] $clk_scan_out
+# The chain outputs are not sampled in this mode. A tenth of the period bounds
+# the paths from the far tiles to the west edge.
+set_output_delay {*}$outside -max [expr {0.10 * $clk_period}] $clk_scan_out
 set_output_delay {*}$outside -min 0 $clk_scan_out
 
 # ============================================================================
@@ -112,5 +114,5 @@ set_input_delay {*}$outside -min 0 [get_ports aresetn]
 # Scan, chain 40 on aclk
 set_input_delay {*}$outside -max [expr {0.30 * $aclk_period}] $aclk_scan_in
 set_input_delay {*}$outside -min 0 $aclk_scan_in
-set_output_delay {*}$outside -max [expr {0.30 * $aclk_period}] $aclk_scan_out
+set_output_delay {*}$outside -max [expr {0.10 * $aclk_period}] $aclk_scan_out
 set_output_delay {*}$outside -min 0 $aclk_scan_out

@@ -107,6 +107,9 @@ Port            Dir  Bits  Use
 ``scan_out``    out  41    Chain outputs, 3 ns output delay in ``shift``
 ==============  ===  ====  ===================================================
 
+In the ``func`` mode the chain inputs carry 30% and the chain outputs 10% of
+their clock's period as port delay, which only bounds those paths.
+
 Chain 4t + c (t = 0..7, c = 0..3) is chain c of tile t. Chains 32 to 39 hold
 the top's ``clk`` registers and chain 40 its ``aclk`` registers. No chain holds
 more than 2,000 registers or mixes the two clocks.

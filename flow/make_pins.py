@@ -22,6 +22,10 @@ ORDER = [
     ("west", "scan", ["scan_en", "scan_in", "scan_out"]),
 ]
 
+# Each chain's input and output stand side by side, from the highest chain
+# number (the top's own chains, nearest the strip) northwards
+PAIRED = {"scan_in": "scan_out"}
+
 
 def read_ports(netlist, module):
     with open(netlist) as handle:
@@ -47,6 +51,17 @@ def main(netlist):
             bits = ports[name]
             if bits is None:
                 lines.append(f"{edge:<6}{group:<7}{name}")
+                continue
+            if name in PAIRED.values():
+                continue
+            if name in PAIRED:
+                partner = PAIRED[name]
+                listed.add(partner)
+                if ports.get(partner) != bits:
+                    sys.exit(f"make_pins: {name} and {partner} differ in width")
+                for bit in range(bits[1], bits[0] - 1, -1):
+                    lines.append(f"{edge:<6}{group:<7}{name}[{bit}]")
+                    lines.append(f"{edge:<6}{group:<7}{partner}[{bit}]")
                 continue
             for bit in range(bits[0], bits[1] + 1):
                 lines.append(f"{edge:<6}{group:<7}{name}[{bit}]")

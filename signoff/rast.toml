@@ -84,7 +84,7 @@ input_ns = [0.0, 0.7]
 name      = "scan_*"
 modes     = ["func"]
 input_ns  = [0.0, 0.27]
-output_ns = [0.0, 0.27]
+output_ns = [0.0, 0.09]
 
 # Functional budgets apply unchanged in the shift mode
 [[timing.port]]

@@ -7,7 +7,7 @@
 set die_aspect             2.4
 set core_margin            2.16
 set strip_height_min       56.0
-set strip_utilization_max  0.50
+set strip_utilization_max  0.28
 set tile_row_gap           10.0
 set tile_channel           6.0
 
@@ -21,7 +21,7 @@ set west_spans             {axi 0.03 0.30 scan 0.36 0.96}
 set macro_halo             2.0
 set coverage_fifo_pattern  *u_cov_fifo*
 set primitive_fifo_pattern *u_prim_fifo*
-set coverage_fifo_span     {0.06 0.44}
+set coverage_fifo_span     {0.04 0.50}
 set macro_channel          10.0
 set profile_channel        16.0
 
