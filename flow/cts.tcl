@@ -30,8 +30,7 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
-  -repair_clock_nets \
-  {*}$cts_tree_options
+  -repair_clock_nets
 
 source flow/clock_buffers.tcl
 source flow/clock_gates.tcl

@@ -8,8 +8,6 @@ set cts_max_slew           70
 set cts_root_buffer        BUFx12f_ASAP7_75t_L
 set cts_buffers            {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts_cluster_size       16
-# Gated and free branches of the tree keep equal numbers of buffer levels
-set cts_tree_options       {-balance_levels}
 set cts_cluster_diameter   25
 set sram_clock_pin_names   {wclk rclk clk}
 set cts_macro_clock        clk
