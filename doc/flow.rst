@@ -217,38 +217,46 @@ Tile outline                        58.104 x 142.560 um
 4.2 Die and south strip
 -----------------------
 
-The die is the tile row plus the strip, at 2.4:1 with the long edge south.
-The strip height is a setting (56 um), chosen from the top's first synthesis
-so that the top's own cells fill at most 50% of the strip and gap outside the
-macros and their 2 um halos. The outline script stops the flow if the strip
-falls below that height or above that share. The derivation is given in the
-following table.
+The die is the tile row above the strip, at 2.4:1 with the long edge south.
+``flow/outline.py`` starts from the narrowest die that holds the tile row and
+widens it, with the height following at 2.4:1, until the top's cells with
+scan flops fill at most 28% of the free area. That area is the strip and the
+gap, plus the column west of the tile row, less the macros and their 2 um
+halos. The tile row stands against the east edge, so the column lies under
+the west pins. The outline script stops the flow if the strip falls below
+56 um. The derivation at the current synthesis is given in the following
+table (``build/rast/outline.txt``).
 
 ==================================  ==================
 Item                                Value
 ==================================  ==================
-Die width                           511.164 um
-Die height                          213.030 um
-South strip height                  56.150 um
-Top cell area with scan flops       12,774.5 um2
+Tile row width                      494.736 um
+Die width                           540.540 um
+Die height                          225.450 um
+South strip height                  73.970 um
+West column width                   41.484 um
+Top cell area with scan flops       12,332.4 um2
 Macro area with halos               6,539.7 um2
-Free area of strip and gap          26,988.1 um2
-Strip utilization                   0.473
+Free area of strip, gap and column  44,176.7 um2
+Strip utilization                   0.279
 ==================================  ==================
 
-The strip needs at least 52 um, because the profile macro is 46.8 um tall.
-The regfile macros (33.6 um) leave about 22 um above them for the horizontal
-buses under the tile row.
+The first floorplan held the die to the tile row's width, which left a 57 um
+strip at 0.46 before hold buffers. Its global routing overflowed over the
+coverage FIFO banks and at the west scan pins (run r11), so the share was
+lowered to 0.28. The strip needs at least 52 um, because the profile macro is
+46.8 um tall.
 
 4.3 Macros
 ----------
 
 ``flow/rast_macros.tcl`` places every macro by a query on its master and
 instance name. The tiles stand in instance order from west to east, 6 um
-apart, with their south edges 10 um above the strip. Every SRAM stands upright
+apart, with their south edges 10 um above the strip and tile 7 against the
+east edge. Every SRAM stands upright
 (R0) on the strip's south edge, so that its pins on the west edge face a
 channel of logic, and is never turned by 90 degrees. The coverage FIFO banks
-are spread evenly over 6% to 44% of the core width, bank 0 westmost, under
+are spread evenly over 4% to 50% of the core width, bank 0 westmost, under
 the coverage pins. The profile store sits at the east edge, under tile 7. The
 two primitive FIFO banks stand west of it, with a 16 um channel in front of
 the profile store's 521 pins and 10 um in front of each bank. Macros block M1

@@ -3,7 +3,7 @@
 # Top placement settings
 # ============================================================================
 
-set place_density          0.60
+set place_density          0.45
 set utilization_max        0.60
 set repair_tns_pct         100
 set slvt_cap_pct           35
