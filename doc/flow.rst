@@ -31,15 +31,21 @@ Clock tree        ``flow/cts.tcl``           ``cts_func.odb``   (with shift hold
 Shift hold        ``flow/hold_shift.tcl``    ``cts.odb``        ``tile-cts``
 Global routing    ``flow/global_route.tcl``  ``grt.odb``        ``tile-grt``
 Detailed routing  ``flow/detail_route.tcl``  ``routed.odb``     ``tile-route``
+Routed repair     ``flow/eco.tcl``           ``eco.odb``        ``tile-eco``
 Finish            ``flow/finish.tcl``        ``final.odb``      ``tile-final``
 GDS               ``flow/stream.py``         ``final.gds``      ``tile-gds``
 Views             ``flow/abstract.tcl``      LEF and Liberty    ``tile-views``
 ================  =========================  =================  ====================
 
+The routed repair extracts the routed database, repairs slew and hold with
+every placed cell locked, so that only new and resized cells are legalized,
+removes the wires of the nets whose cells changed and routes them again.
+
 The top has the same targets with the prefix ``top-``. Outputs go to
 ``build/rast_tile/`` and ``build/rast/``. Each stage depends on a stamp that
 holds the MD5 sums of its scripts, settings, constraints and sources, and the
-stamp is rewritten only when one of them changes in name or content. A fresh
+stamp is rewritten only when one of them changes in name or content. A
+re-synthesized netlist equal to the last one keeps its date. A fresh
 checkout therefore rebuilds nothing, and a change restarts the flow at the
 first stage that reads the changed file. The RTL list of each level is read
 from its sign-off design file (``designs/rast_tile.json`` and
@@ -117,8 +123,11 @@ centre. ``aresetn`` leaves 1818 - 55 - 700 - 820 = 243 ps for the same gate in
 front of the AXI4-Lite ready and valid outputs.
 
 The scan ports are timed in both modes. In ``shift`` the budget is 3,000 ps.
-In ``func`` it is 273 ps against ``clk`` (chains 0 to 39 and ``scan_en``) and
-545 ps against ``aclk`` (chain 40).
+In ``func`` the inputs have 30% of their clock's period (273 ps against
+``clk`` for chains 0 to 39 and ``scan_en``, 545 ps against ``aclk`` for chain
+40) and the outputs 10% (91 and 182 ps), since the chain outputs are not
+sampled in that mode and the far tiles' chains cross the die to the west
+edge.
 
 2.3 Tile port budgets
 ---------------------
@@ -376,6 +385,10 @@ Hold on the shift paths is repaired in a second session
 ``scan_en`` is released from its case analysis and its own arcs are
 disabled instead, because OpenSTA passes no clock edge through a clock gate
 whose test enable is held at 1, which would leave every gated flop untimed.
+The clock wires are estimated on M5 there as in the clock-tree stage. With
+the platform's clock resistance the gated subtrees drifted apart by up to
+180 ps and the top took about 19,600 shift hold buffers for misses that did
+not exist (the tile took 1,415, and 26 with the M5 estimate).
 
 8. Routing and Finish
 =====================
@@ -384,12 +397,14 @@ whose test enable is held at 1, which would leave every gated flop untimed.
 at the top), with the capacity of M2 reduced by 30%, M3 by 25%, M4 by 20% and
 the layers above by 15%, and stops on any overflow. Slew, capacitance and setup
 are then repaired against the global routes, each followed by an incremental
-route. Hold is repaired at the clock tree only, because the hold repair of the
-tile against global-route parasitics had not ended its first pass after 27
-minutes. The hold misses that routing leaves are therefore open until a
-repair on the routed database is scripted. ASAP7 states no antenna rules, so the antenna check finds
-nothing by construction. ``flow/detail_route.tcl`` runs the detailed router
-for at most 64 iterations and stops if a net is left unrouted.
+route. Hold is not repaired against the global routes, because the hold
+repair of the tile against global-route parasitics had not ended its first
+pass after 27 minutes. The hold misses that routing leaves are repaired on
+the routed database by ``flow/eco.tcl``, against parasitics extracted by
+OpenRCX, with a second detailed route of the nets it touched. ASAP7 states
+no antenna rules, so the antenna check finds nothing by construction.
+``flow/detail_route.tcl`` runs the detailed router for at most 12
+iterations and stops if a net is left unrouted.
 
 ``flow/finish.tcl`` inserts filler and decap cells, connects every supply pin
 and writes the final database, DEF and netlist before extraction, which would

@@ -39,6 +39,9 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 repair_design
+if {[worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin 0 -skip_last_gasp
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 
