@@ -25,6 +25,10 @@ r9     rast         detailed placement   -18.7       -136.8    not run     not r
 r10    rast         clock tree           -352.2      -12,490   -134.2      not run   n/a    n/r
 r11    rast         global route         n/r         n/r       n/r         13,019    n/a    n/r
 r12    rast         clock tree           -328.2      -9,219    -106.1      not run   n/a    n/r
+r13    rast         detailed placement   -3.2        -12.4     not run     not run   n/a    13,443
+r14    rast         detailed placement   -2.1        -4.0      not run     not run   n/a    13,599
+r15    rast_tile    detailed routing     6.9         0         -30.5       0         0      n/r
+r16    rast         global route         -74.4       -3,857    -71.4       0         n/a    15,303
 =====  ===========  ===================  ==========  ========  ==========  ========  =====  ===========
 
 2. Records
@@ -51,4 +55,10 @@ r12    rast         clock tree           -328.2      -9,219    -106.1      not r
   overflow in the west half, and where it lies.
 * ``r12_top_gate_balance.rst``: the top's clock tree with the clock-gate
   subtrees balanced at their registers.
+* ``r13_top_outline.rst``: runs r13 and r14, the top placed at the widened
+  outline at two densities, and a clock-tree trial.
+* ``r15_tile_reroute.rst``: the tile rerouted with the shift session's clock
+  wire model, and the first repair on the routed database.
+* ``r16_top_route.rst``: the top's clock tree and its first global routing
+  without overflow.
 * ``signoff_r8.rst``: the sign-off run of the routed tile.
