@@ -10,14 +10,15 @@ radix-4 Booth weight products. The top (`rast`) holds the primitive FIFO, line
 setup, the stamp walker, the collector, the coverage FIFO, the output queue,
 the AXI4-Lite slave and eleven SRAM macros.
 
-![Placed top, run r9](runs/top_placed_r9.png)
+![Placed top, run r14](runs/top_placed_r14.png)
 
 The design is **not signed off**. Both levels are placed at full size on the
-designed floorplan and meet the placement timing target (runs r8 and r9). In
-the first full pass the tile was routed to GDS and run through `signoff`
-(SIGNOFF OPEN: 20 checks pass, seven misses listed in `signoff/pending`,
-record `runs/signoff_r8.rst`). The top was taken through its clock tree, but its
-global routing did not converge (runs r10 and r11), so it has no GDS yet.
+designed floorplan and meet the placement timing target (tile r8, top r14).
+The tile was routed to GDS and run through `signoff` once (SIGNOFF OPEN, 20
+checks pass, record `runs/signoff_r8.rst`), and rerouted since with no router
+markers (r15). The top, on a die widened to 540.5 x 225.5 um, has its clock
+tree and a global routing without overflow (r16). Its detailed routing, GDS
+and sign-off run are still to come.
 
 ## Targets and results
 
@@ -30,19 +31,20 @@ sign-off run of the routed tile and CI; the model figure is from
 |---|---|---|---|---|
 | Core clock, tile | 909 ps at SS, 5% OCV | placed -5.3 ps; routed, sign-off +0.5 ps | r8, signoff_r8 | ac87ab3 |
 | Hold, tile | met at FF | -25.3 ps at sign-off, 368 endpoints | r8 | ac87ab3 |
-| Routing and DRC, tile | clean | 221 router markers, 24 DRC faults, 25 LVS shorts | r8 | ac87ab3 |
+| Routing and DRC, tile | clean | 0 router markers after 10 passes (r15); r8: 221 markers, 24 DRC faults, 25 LVS shorts | r15, r8 | 96bf420, ac87ab3 |
 | Power, tile | for IR | 14.04 mW in the workload at TT | r8 | ac87ab3 |
-| Core clock, top | 909 ps at SS, 5% OCV | placed -18.7 ps (ideal clocks); after the tree -352.2 ps (scan ports), -150 ps (core) | r9, r10 | 644e3ec, c9af632 |
-| Hold, top | met at FF | -134.2 ps func, -72.8 ps shift after the tree | r10 | c9af632 |
-| Clock skew, top | port registers within 45 ps of the mean | clk registers 347 to 583 ps | r10 | c9af632 |
+| Core clock, top | 909 ps at SS, 5% OCV | placed -2.1 ps (ideal clocks); after the tree -74.4 ps | r14, r16 | 4f323f3 |
+| Hold, top | met at FF | -71.4 ps func after the tree (27,064 hold buffers over both modes) | r16 | 4f323f3 |
+| Global routing, top | no overflow | 0 overflow (r11: 13,019) | r16 | 16aa33d |
+| Clock skew, top | port registers within 45 ps of the mean | clk registers 274.7 to 659.7 ps, 10th to 90th percentile 503.3 to 527.1 ps (trial on r13) | r13 | 321f920 |
 | Sustained workload | at least 7 stamps per clock | 7.965 stamps per clock | bench `workload` | 9a08a04 |
 | Backpressure run | bit-exact, ready low 27-33% | bit-exact, 30.47% low | bench `backpressure` | 9a08a04 |
 | Distance accuracy | within 1/64 pixel | worst 0.0029 pixel over 7.6 M samples | model tests | 9a08a04 |
 | Tile size | about 26,000 cells | 36,065 after synthesis | r0 | 3fca53e |
-| Top size | about 16,000 cells of its own | 84,589 after synthesis (69,737 logic); 75,246 logic placed | r0, r9 | 3fca53e, 644e3ec |
-| SLVT share | at most 35% of cells | top 2.5% placed | r9 | 644e3ec |
+| Top size | about 16,000 cells of its own | 85,091 after synthesis (70,239 logic); 76,314 logic placed | r14 | 4f323f3 |
+| SLVT share | at most 35% of cells | top 1.4% placed | r14 | 4f323f3 |
 | Tile starting utilization | 58% | 57.97% at the floorplan | r8 | ac87ab3 |
-| Outline | 2.4:1, long edge south | 499.1 x 208.2 um | r9 | 644e3ec |
+| Outline | 2.4:1, long edge south | 540.540 x 225.450 um | r14 | 4f323f3 |
 | Scan chains | at most 2,000 flops | tile 4 x 567 or 568, top 8 x 1,805 or 1,806 and 355 | r8, r9 | ac87ab3, 644e3ec |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30 (the other argued equivalent), 20 of 20 | bench | 9a08a04 |
 | Coverage | 90% lines and branches | 99.60% lines, 99.17% branches | bench | 9a08a04 |
@@ -60,30 +62,33 @@ sign-off run of the routed tile and CI; the model figure is from
 
 ## Open items
 
-- The routed tile fails sign-off on gate-level simulation (walker RTL
-  assertions enabled before the reset has acted), routing, DRC and LVS (the
-  router's markers in the pin region), hold, one port register's skew, two
-  clock-pin slews and ten data slews (`runs/signoff_r8.rst`).
-- The top's global routing ends with 13,019 overflow, most of it over the
-  coverage FIFO banks and at the west scan pins (run r11). The top has no
-  detailed routing, GDS or sign-off run yet.
-- The LEF of the routed tile differs from the estimate that the top was
-  placed with, so the top must take the routed tile's LEF before sign-off.
-- The top's clock tree leaves 236 ps of spread across its registers, from the
-  subtrees under its 55 clock gates. It costs about 130 ps of setup on the
-  walker and needs about 33,500 hold buffers over both modes (run r10). The
-  subtrees need balancing at the registers before the next routed run.
-- The tile scan chains miss their `func`-mode budget at the top's `scan_out`
-  pins by up to 352 ps. The budget is the project's own and should follow the
-  shift mode's needs.
-- Hold is repaired at the clock tree only. The misses that routing leaves
-  need a scripted repair on the routed database.
+- The top has no detailed routing, GDS or sign-off run. Its global routing
+  without overflow (r16) stopped in the legalization after its slew repair,
+  which now has the reach of the shift session, and was started again.
+- The top's clock tree leaves subtrees up to 114 ps apart (walker to
+  broadcast, setup -74.4 ps) and needs 17,355 hold buffers in `func` and
+  9,709 in `shift`, with -71.4 ps of hold left on scan-in pins whose chain
+  neighbours sit in other gated subtrees (r16). The repair on the routed
+  database (`flow/eco.tcl`) is to take the rest.
+- The routed tile of r15 misses hold by 30.5 ps at FF (437 endpoints) before
+  its repair on the routed database. The first repair run crashed in the
+  detailed router on re-guided nets. The fix, removing those nets' wires,
+  was running when this landed. Fill, GDS, views and a new tile sign-off
+  run are to follow.
+- The tile's sign-off misses of r8 stand in `signoff/pending` until the
+  tile's next sign-off run: gate-level simulation (the RTL checks now wait
+  for the first reset), routing, DRC and LVS, hold, one port register's
+  skew, two clock-pin slews and ten data slews.
+- The top was built against the tile's clock-tree views, since the routed
+  tile was not ready. Its repair and sign-off are to read the routed tile's
+  views.
 - The top's own logic is far above the planned 16,000 cells (`signoff/pending`,
   `rast:size`). Mapped by the first ABC pass alone, the top places with 10,142
   fewer cells and better timing (run r7); the synthesis script, shared with
   the tile, still uses the `speed` script. `PIXELS_PER_STAMP` stays at 4.
 - One mutant, the coverage FIFO's read enable held high, survives. It is
   argued to be equivalent in `doc/verification.rst`, without a formal proof.
+- RTL freeze is not declared.
 
 ## Using the repository
 
