@@ -76,9 +76,11 @@ sign-off run of the routed tile and CI; the model figure is from
   was running when this landed. Fill, GDS, views and a new tile sign-off
   run are to follow.
 - The tile's sign-off misses of r8 stand in `signoff/pending` until the
-  tile's next sign-off run: gate-level simulation (the RTL checks now wait
-  for the first reset), routing, DRC and LVS, hold, one port register's
-  skew, two clock-pin slews and ten data slews.
+  tile's next sign-off run: routing, DRC and LVS, hold, one port register's
+  skew, two clock-pin slews and ten data slews. Gate-level simulation now
+  passes (`signoff run --only gatesim` on the r8 netlist with the RTL checks
+  that wait for the first reset: 22 of 23 items, the last being the pending
+  row that it removed).
 - The top was built against the tile's clock-tree views, since the routed
   tile was not ready. Its repair and sign-off are to read the routed tile's
   views.
