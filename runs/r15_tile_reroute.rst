@@ -42,7 +42,12 @@ incremental global router had moved the guides of nets that the repair did
 not touch, to make room, and kept their old wires, which the new guides no
 longer covered. The stage now compares every net's guides before and after
 the incremental route and removes the wires of the nets whose guides
-changed. The second repair run was in progress when this record was written.
+changed. In the second run no net's guides had changed, so that diagnosis
+is not confirmed. The detailed router then ran without the crash but ended
+its first pass with 1,121,241 markers, where routing from scratch started at
+18,051, and the run was stopped. Keeping the untouched wires does not work
+as written. Removing every signal wire and routing again from the new
+guides is the next attempt.
 
 3. Not Run
 ==========

@@ -71,10 +71,11 @@ sign-off run of the routed tile and CI; the model figure is from
   neighbours sit in other gated subtrees (r16). The repair on the routed
   database (`flow/eco.tcl`) is to take the rest.
 - The routed tile of r15 misses hold by 30.5 ps at FF (437 endpoints) before
-  its repair on the routed database. The first repair run crashed in the
-  detailed router on re-guided nets. The fix, removing those nets' wires,
-  was running when this landed. Fill, GDS, views and a new tile sign-off
-  run are to follow.
+  its repair on the routed database. That stage does not yet work: its
+  first run crashed in the detailed router (checkConnectivity break on
+  `scan_out[0]`), and its second ended the router's first pass with
+  1,121,241 markers and was stopped (r15). Fill, GDS, views and a new tile
+  sign-off run are to follow.
 - The tile's sign-off misses of r8 stand in `signoff/pending` until the
   tile's next sign-off run: routing, DRC and LVS, hold, one port register's
   skew, two clock-pin slews and ten data slews. Gate-level simulation now
