@@ -37,21 +37,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The incremental global router also moves other nets' guides to make room,
-# and the detailed router stops on a wire that its guides no longer cover
-proc guide_signature {net} {
-  set signature {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    lappend signature [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-  }
-  return $signature
-}
-set guides [dict create]
-foreach net [$block getNets] {
-  dict set guides [$net getName] [guide_signature $net]
-}
-
 global_route -start_incremental
 repair_design
 if {[worst_slack -max] < 0} {
@@ -84,21 +69,7 @@ foreach {name net} $touched {
   }
 }
 global_route -end_incremental
-
-set moved 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  set wire [$net getWire]
-  if {$wire eq "NULL" || ![dict exists $guides $name]} {
-    continue
-  }
-  if {[dict get $guides $name] ne [guide_signature $net]} {
-    odb::dbWire_destroy $wire
-    incr moved
-  }
-}
-puts "ECO: [expr {[llength [$block getInsts]] - [dict size $masters]}] new cells,\
-  [dict size $touched] nets of changed cells and $moved nets with new guides to route again"
+puts "ECO: [expr {[llength [$block getInsts]] - [dict size $masters]}] new cells, [dict size $touched] nets to route again"
 
 # ============================================================================
 # Routing

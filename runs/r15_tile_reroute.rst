@@ -40,10 +40,10 @@ endpoints (8 ps margin) and then stopped in the detailed router with a
 segmentation fault after ``checkConnectivity break, net scan_out[0]``. The
 incremental global router had moved the guides of nets that the repair did
 not touch, to make room, and kept their old wires, which the new guides no
-longer covered. The stage now compares every net's guides before and after
-the incremental route and removes the wires of the nets whose guides
-changed. In the second run no net's guides had changed, so that diagnosis
-is not confirmed. The detailed router then ran without the crash but ended
+longer covered. A second run compared every net's guides before and after
+the incremental route, to remove the wires of the nets whose guides
+changed. No net's guides had changed, so that diagnosis was wrong, and the
+comparison was taken out of the stage again. The detailed router then ran without the crash but ended
 its first pass with 1,121,241 markers, where routing from scratch started at
 18,051, and the run was stopped. Keeping the untouched wires does not work
 as written. Removing every signal wire and routing again from the new
