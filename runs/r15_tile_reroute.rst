@@ -23,7 +23,8 @@ Hold WNS at FF, routed (ps)       -25.3       -30.5
 Hold endpoints, routed            369         437
 ================================  ==========  ==========
 
-The detailed router's markers fell over its passes as follows: 18,051,
+The routed database is shown in ``tile_routed_r15.png``. The detailed
+router's markers fell over its passes as follows: 18,051,
 6,313, 6,173, 1,155, 462, 185, 51, 16, 6 and 0.
 
 2. Diagnosis

@@ -28,7 +28,10 @@ Global-route overflow                       13,019      0
 Global-route runtime                        n/r         48 min 33 s
 ==========================================  ==========  ==========
 
-Final congestion report of the global router::
+The database after the clock tree and the shift session is shown in
+``top_cts_r16.png``. The global routes themselves were not saved, since the
+stage stopped before writing its checkpoint. Final congestion report of the
+global router::
 
     Layer  Resource  Demand   Usage   Overflow
     M2     1369957   553067   40.37%  0

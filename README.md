@@ -60,6 +60,10 @@ sign-off run of the routed tile and CI; the model figure is from
 - The tile's flow to GDS, its views from the routed database and one
   `signoff` run, whose open misses are listed in `signoff/pending`.
 
+- The top's global routing without overflow at the widened outline (r16).
+- Gate-level simulation of the tile from every start, with the RTL checks
+  armed by the first reset (`signoff run --only gatesim`, commit 420a3b6).
+
 ## Open items
 
 - The top has no detailed routing, GDS or sign-off run. Its global routing
