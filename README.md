@@ -52,14 +52,13 @@ sign-off run of the routed tile and CI; the model figure is from
 
 ## Closed
 
-- Placed timing at SS within 5% of the period at both levels (tile -5.3 ps,
-  top -18.7 ps through `make top-place`).
+- Placed timing at SS within 5% of the period at both levels (tile -5.3 ps
+  in r8, top -2.1 ps in r14 through `make top-place`).
 - Tile starting utilization at 58% (57.97%).
 - The sustained workload and backpressure results, coverage above 90%, and
   the mutant bars, all in CI.
 - The tile's flow to GDS, its views from the routed database and one
   `signoff` run, whose open misses are listed in `signoff/pending`.
-
 - The top's global routing without overflow at the widened outline (r16).
 - Gate-level simulation of the tile from every start, with the RTL checks
   armed by the first reset (`signoff run --only gatesim`, commit 420a3b6).
