@@ -77,7 +77,7 @@ $(2)/route.stamp: flow/detail_route.tcl $(LOAD) $(3)/route.tcl FORCE
 $(2)/routed.odb: $(2)/grt.odb $(2)/route.stamp
 	$(4) $$(OPENROAD) -log $(2)/detail_route.log flow/detail_route.tcl
 
-$(2)/eco.stamp: flow/eco.tcl $(LOAD) $(3)/cts.tcl $(3)/route.tcl FORCE
+$(2)/eco.stamp: flow/eco.tcl $(LOAD) $(3)/cts.tcl $(3)/route.tcl $(3)/eco.tcl FORCE
 	$$(stamp)
 $(2)/eco.odb: $(2)/routed.odb $(2)/eco.stamp
 	$(4) $$(OPENROAD) -log $(2)/eco.log flow/eco.tcl

@@ -37,9 +37,8 @@ GDS               ``flow/stream.py``         ``final.gds``      ``tile-gds``
 Views             ``flow/abstract.tcl``      LEF and Liberty    ``tile-views``
 ================  =========================  =================  ====================
 
-The routed repair extracts the routed database, repairs slew and hold with
-every placed cell locked, so that only new and resized cells are legalized,
-removes the wires of the nets whose cells changed and routes them again.
+The routed repair extracts the routed database, repairs slew, setup and hold,
+legalizes and routes the whole block again.
 
 The top has the same targets with the prefix ``top-``. Outputs go to
 ``build/rast_tile/`` and ``build/rast/``. Each stage depends on a stamp that
@@ -401,7 +400,14 @@ route. Hold is not repaired against the global routes, because the hold
 repair of the tile against global-route parasitics had not ended its first
 pass after 27 minutes. The hold misses that routing leaves are repaired on
 the routed database by ``flow/eco.tcl``, against parasitics extracted by
-OpenRCX, with a second detailed route of the nets it touched. ASAP7 states
+OpenRCX, with 15 ps of margin against the 8 ps of the clock tree, because
+the block is routed again afterwards and its clock wires move with it. The
+detailed router of the installed release routes every net on each call, and
+a first version of the stage that kept the old wires and gave new guides to
+the changed nets ended the router's first pass with 1,121,241 markers on the
+tile (run r15). The stage therefore removes every signal wire and runs a new
+global routing, which may end with a few congested cells, and a full detailed
+routing. ASAP7 states
 no antenna rules, so the antenna check finds nothing by construction.
 ``flow/detail_route.tcl`` runs the detailed router for at most 12
 iterations and stops if a net is left unrouted.

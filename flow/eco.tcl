@@ -1,6 +1,6 @@
 # ============================================================================
 # eco.tcl
-# Slew and hold repair on the routed database
+# Timing repair on the routed database and reroute
 # ============================================================================
 
 set ::clock_tree_built 1
@@ -27,54 +27,55 @@ puts "Before the ECO: setup [format %.1f [worst_slack -max]] ps, hold [format %.
 # Repair
 # ============================================================================
 
-# Every placed cell is locked, so that legalization moves only the new and
-# resized ones
-set masters [dict create]
+# Legalization may move every cell, since with the placed cells locked the
+# tile's hold buffers went up to 37 um from their nets and its global
+# routing ended with 9,467 overflows
+set cells_before [dict create]
 foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
+  dict set cells_before [$inst getName] 1
 }
 
-global_route -start_incremental
 repair_design
 if {[worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 0 -skip_last_gasp
 }
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-
-# Nets of new and resized cells lose their wires and are routed again
-set touched {}
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement -max_displacement {500 600}
+set added [dict create]
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [lsearch {POWER GROUND} [$net getSigType]] < 0} {
-      dict set touched [$net getName] $net
-    }
+  if {![dict exists $cells_before [$inst getName]]} {
+    dict incr added [[$inst getMaster] getName]
   }
 }
-foreach {name net} $touched {
+check_placement
+puts "ECO cells added: $added"
+
+# ============================================================================
+# Reroute
+# ============================================================================
+
+# The detailed router of this release routes every net again on each call,
+# and a routed database read back with new guides on a few nets left it with
+# over a million markers. So every signal wire is removed and the whole
+# block is routed again from a new global routing.
+foreach net [$block getNets] {
+  if {[lsearch {POWER GROUND} [$net getSigType]] >= 0} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental
-puts "ECO: [expr {[llength [$block getInsts]] - [dict size $masters]}] new cells, [dict size $touched] nets to route again"
 
-# ============================================================================
-# Routing
-# ============================================================================
-
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+# The hold buffers leave a few global-routing cells over capacity (tile: 5
+# of 975,437 after 200 iterations), which the detailed router resolves
+global_route -congestion_iterations $route_congestion_iterations \
+  -congestion_report_file $out/eco_congestion.rpt -allow_congestion -verbose
 detailed_route \
   -output_drc $out/eco_drc.rpt \
   -droute_end_iter $route_iterations \

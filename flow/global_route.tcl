@@ -27,9 +27,10 @@ global_route -congestion_iterations $route_congestion_iterations \
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
-# Repair buffers on nets that cross a tile can land over it, more than the
-# default 100 rows from a free row
-detailed_placement -max_displacement {500 600}
+# Repair buffers on nets that cross a tile can land deep inside it. The
+# search region is a diamond, and 500 sites and 600 rows left one buffer of
+# the top unplaced, so the reach covers a whole tile (56.6 x 137.2 um).
+detailed_placement -max_displacement {2000 1000}
 global_route -end_incremental -congestion_report_file $out/grt_congestion_design.rpt
 
 # Hold is repaired at the clock tree only. Against global-route parasitics
@@ -38,7 +39,7 @@ global_route -end_incremental -congestion_report_file $out/grt_congestion_design
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns $repair_tns_pct -skip_last_gasp
 global_route -start_incremental
-detailed_placement -max_displacement {500 600}
+detailed_placement -max_displacement {2000 1000}
 global_route -end_incremental -congestion_report_file $out/grt_congestion_timing.rpt
 
 # ASAP7 states no antenna rules, so this finds nothing by construction
