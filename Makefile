@@ -28,10 +28,12 @@ all: tile top
 # ============================================================================
 
 # A stage depends on a stamp of its sources, which is rewritten only when
-# their names or contents change, so a fresh checkout rebuilds nothing
+# their names or contents change, so a fresh checkout rebuilds nothing. A
+# stage with a command-line setting adds it to the stamp (STAMP_SETTING).
 define stamp
 	@mkdir -p $(dir $@)
 	@md5sum $(filter-out FORCE,$^) > $@.new
+	@$(if $(STAMP_SETTING),echo "$(STAMP_SETTING)" >> $@.new,true)
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -51,6 +53,10 @@ LOAD = flow/kit.tcl flow/load.tcl
 # ============================================================================
 # Stages after placement, the same at both levels
 # ============================================================================
+
+# ROUTED_REPAIR=0 takes the routed database to the finish unrepaired, for a
+# first sign-off run when there is no time for the repair's second routing
+ROUTED_REPAIR ?= 1
 
 # $(call late_stages,LEVEL,DIR,SETTINGS,RUN,VIEWS,SCRIPTS): clock tree, shift-mode
 # hold, global and detailed routing, the repair on the routed database, fill
@@ -77,10 +83,11 @@ $(2)/route.stamp: flow/detail_route.tcl $(LOAD) $(3)/route.tcl FORCE
 $(2)/routed.odb: $(2)/grt.odb $(2)/route.stamp
 	$(4) $$(OPENROAD) -log $(2)/detail_route.log flow/detail_route.tcl
 
+$(2)/eco.stamp: STAMP_SETTING = ROUTED_REPAIR=$$(ROUTED_REPAIR)
 $(2)/eco.stamp: flow/eco.tcl $(LOAD) $(3)/cts.tcl $(3)/route.tcl $(3)/eco.tcl FORCE
 	$$(stamp)
 $(2)/eco.odb: $(2)/routed.odb $(2)/eco.stamp
-	$(4) $$(OPENROAD) -log $(2)/eco.log flow/eco.tcl
+	$(4) ROUTED_REPAIR=$$(ROUTED_REPAIR) $$(OPENROAD) -log $(2)/eco.log flow/eco.tcl
 
 $(2)/finish.stamp: flow/finish.tcl flow/reports.tcl $(LOAD) $(3)/route.tcl FORCE
 	$$(stamp)

@@ -10,6 +10,12 @@ set_dont_use $dont_use_cells
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
+if {[info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR) eq "0"} {
+  puts "ECO: repair skipped (ROUTED_REPAIR=0), routed database taken unchanged"
+  write_checkpoint eco
+  exit
+}
+
 # ============================================================================
 # Extracted parasitics
 # ============================================================================
