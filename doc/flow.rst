@@ -407,7 +407,11 @@ a first version of the stage that kept the old wires and gave new guides to
 the changed nets ended the router's first pass with 1,121,241 markers on the
 tile (run r15). The stage therefore removes every signal wire and runs a new
 global routing, which may end with a few congested cells, and a full detailed
-routing. ASAP7 states
+routing. With ``ROUTED_REPAIR=0`` the stage passes the routed database to the
+finish unchanged. The setting enters the stage's stamp, so the next default
+run repeats the stage. It serves a first sign-off run of a level whose
+second routing does not fit in the time at hand, and a run record says when
+it was used. ASAP7 states
 no antenna rules, so the antenna check finds nothing by construction.
 ``flow/detail_route.tcl`` runs the detailed router for at most 12
 iterations and stops if a net is left unrouted.
