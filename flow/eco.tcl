@@ -33,6 +33,13 @@ puts "Before the ECO: setup [format %.1f [worst_slack -max]] ps, hold [format %.
 # Repair
 # ============================================================================
 
+# A routed block that meets timing is passed on as it is
+if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
+  puts "ECO: timing met, routed database taken unchanged"
+  write_checkpoint eco
+  exit
+}
+
 # Legalization may move every cell, since with the placed cells locked the
 # tile's hold buffers went up to 37 um from their nets and its global
 # routing ended with 9,467 overflows
@@ -74,6 +81,7 @@ foreach net [$block getNets] {
   }
 }
 
+set_routing_layers -clock $clock_routing_layers
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

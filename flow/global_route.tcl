@@ -13,6 +13,7 @@ set_propagated_clock [all_clocks]
 # Global routing
 # ============================================================================
 
+set_routing_layers -clock $clock_routing_layers
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }

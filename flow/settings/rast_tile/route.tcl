@@ -4,6 +4,10 @@
 # ============================================================================
 
 set route_layer_adjustments      {M2 0.30 M3 0.25 M4 0.20 M5 0.15 M6 0.15}
+# The clock tree is built and timed against M5 wire parasitics. Routed on
+# M2 to M6, 81% of the clock wire went to M2 and M3, and a product leaf
+# arrived 37 ps later than at the clock tree, so clocks keep to M4 and up.
+set clock_routing_layers         M4-M6
 # The detailed router's later passes stalled at 157 markers for an hour
 # on the tile, so it stops after 12
 set route_iterations             12
