@@ -25,12 +25,14 @@ global_route -congestion_iterations $route_congestion_iterations \
 # Repair
 # ============================================================================
 
+# Repair buffers on nets that cross a tile can land deep inside it. The
+# resizer legalizes its buffers at the reach of the last legalization, by
+# default 500 sites by 100 rows, and stopped on a top buffer 28 um inside a
+# tile. A first legalization therefore sets a reach (um) over the whole die.
 estimate_parasitics -global_routing
+detailed_placement -max_displacement {2000 1000}
 repair_design
 global_route -start_incremental
-# Repair buffers on nets that cross a tile can land deep inside it. The
-# search region is a diamond, and 500 sites and 600 rows left one buffer of
-# the top unplaced, so the reach covers a whole tile (56.6 x 137.2 um).
 detailed_placement -max_displacement {2000 1000}
 global_route -end_incremental -congestion_report_file $out/grt_congestion_design.rpt
 

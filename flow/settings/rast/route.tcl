@@ -4,7 +4,8 @@
 # ============================================================================
 
 set route_layer_adjustments      {M2 0.30 M3 0.25 M4 0.20 M5 0.15 M6 0.15 M7 0.15}
-set clock_routing_layers         M2-M7
+# Clocks keep to the layers of the tree's M5 estimate, as in the tile
+set clock_routing_layers         M4-M7
 # The detailed router's later passes stalled at 157 markers for an hour
 # on the tile, so it stops after 12
 set route_iterations             12
