@@ -394,9 +394,16 @@ not exist (the tile took 1,415, and 26 with the M5 estimate).
 
 ``flow/global_route.tcl`` routes globally on M2 to M6 in the tile (M2 to M7
 at the top), with the capacity of M2 reduced by 30%, M3 by 25%, M4 by 20% and
-the layers above by 15%, and stops on any overflow. Slew, capacitance and setup
-are then repaired against the global routes, each followed by an incremental
-route. Hold is not repaired against the global routes, because the hold
+the layers above by 15%, and stops on any overflow. Clock nets are kept to M4
+and above (M4 to M6 in the tile, M4 to M7 at the top), so that the routed tree
+matches its M5 estimate. Routed on every layer, 81% of the tile's clock wire
+lay on M2 and M3 and one product leaf arrived 37 ps later than at the clock
+tree (run r17). Slew, capacitance and setup are then repaired against the
+global routes, each followed by an incremental route. The resizer legalizes
+its own buffers at the reach of the last legalization, so a legalization
+with a reach over the whole die comes first. A long-wire buffer of the top
+that landed inside a tile failed at the default reach of 500 sites by 100
+rows. Hold is not repaired against the global routes, because the hold
 repair of the tile against global-route parasitics had not ended its first
 pass after 27 minutes. The hold misses that routing leaves are repaired on
 the routed database by ``flow/eco.tcl``, against parasitics extracted by
