@@ -25,13 +25,30 @@ global_route -congestion_iterations $route_congestion_iterations \
 # Repair
 # ============================================================================
 
-# Repair buffers on nets that cross a tile can land deep inside it. The
-# resizer legalizes its buffers at the reach of the last legalization, by
-# default 500 sites by 100 rows, and stopped on a top buffer 28 um inside a
-# tile. A first legalization therefore sets a reach (um) over the whole die.
+# Repair buffers on nets that cross a tile can land deep inside it. Against
+# global routes the resizer legalizes its own buffers at the default reach of
+# 500 sites by 100 rows, and it stopped three times on a top buffer 28 um
+# inside a tile. A repair stopped that way is logged, its buffers are
+# legalized with a reach (um) over the whole die, and it runs once more.
+proc repair_within_reach {command} {
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    if {![catch {uplevel 1 $command} message]} {
+      return
+    }
+    if {![string match "*DPL-0036*" $message] && ![string match "*Detailed placement failed*" $message]} {
+      error $message
+    }
+    puts "$command pass $pass stopped in its own legalization: $message"
+    global_route -start_incremental
+    detailed_placement -max_displacement {2000 1000}
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+  }
+  puts "$command left unfinished after two passes"
+}
+
 estimate_parasitics -global_routing
-detailed_placement -max_displacement {2000 1000}
-repair_design
+repair_within_reach repair_design
 global_route -start_incremental
 detailed_placement -max_displacement {2000 1000}
 global_route -end_incremental -congestion_report_file $out/grt_congestion_design.rpt
@@ -40,7 +57,7 @@ global_route -end_incremental -congestion_report_file $out/grt_congestion_design
 # the hold repair of the tile ran for 27 minutes without ending its first
 # pass.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns $repair_tns_pct -skip_last_gasp
+repair_within_reach [list repair_timing -setup -setup_margin 0 -repair_tns $repair_tns_pct -skip_last_gasp]
 global_route -start_incremental
 detailed_placement -max_displacement {2000 1000}
 global_route -end_incremental -congestion_report_file $out/grt_congestion_timing.rpt
