@@ -92,7 +92,7 @@ global_route -congestion_iterations $route_congestion_iterations \
   -congestion_report_file $out/eco_congestion.rpt -allow_congestion -verbose
 detailed_route \
   -output_drc $out/eco_drc.rpt \
-  -droute_end_iter $route_iterations \
+  -droute_end_iter $eco_route_iterations \
   -verbose 1
 if {![design_is_routed]} {
   error "nets are left unrouted after the ECO"

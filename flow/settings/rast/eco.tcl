@@ -5,4 +5,8 @@
 
 # The reroute after the repair moves the clock wires too, so hold is
 # repaired with more margin than at the clock tree
-set eco_hold_margin  15
+set eco_hold_margin      15
+
+# After its 1,520 hold buffers the tile's reroute ended its 12 passes at
+# 10 markers, down from 12 two passes before (run r19)
+set eco_route_iterations 20
