@@ -29,6 +29,9 @@ r13    rast         detailed placement   -3.2        -12.4     not run     not r
 r14    rast         detailed placement   -2.1        -4.0      not run     not run   n/a    13,599
 r15    rast_tile    detailed routing     6.9         0         -30.5       0         0      n/r
 r16    rast         global route         -74.4       -3,857    -71.4       0         n/a    15,303
+r17    rast_tile    routed repair        n/r         n/r       n/r         5         1,098  n/r
+r18    rast_tile    sign-off             7.1         0         -17.0       0         0      4,865
+r19    rast_tile    sign-off             3.0         0         5.2         0         10     4,976
 =====  ===========  ===================  ==========  ========  ==========  ========  =====  ===========
 
 2. Records
@@ -61,4 +64,10 @@ r16    rast         global route         -74.4       -3,857    -71.4       0    
   wire model, and the first repair on the routed database.
 * ``r16_top_route.rst``: the top's clock tree and its first global routing
   without overflow.
+* ``r17_tile_routed_repair.rst``: three runs of the tile's repair with a
+  full reroute, and why routing moved the tile's clock.
+* ``r18_tile_clock_layers.rst``: the tile routed with its clocks on M4 to
+  M6, and its sign-off run without the routed repair.
+* ``r19_tile_repair_signoff.rst``: the tile repaired and rerouted, and its
+  sign-off runs.
 * ``signoff_r8.rst``: the sign-off run of the routed tile.

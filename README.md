@@ -14,11 +14,14 @@ the AXI4-Lite slave and eleven SRAM macros.
 
 The design is **not signed off**. Both levels are placed at full size on the
 designed floorplan and meet the placement timing target (tile r8, top r14).
-The tile was routed to GDS and run through `signoff` once (SIGNOFF OPEN, 20
-checks pass, record `runs/signoff_r8.rst`), and rerouted since with no router
-markers (r15). The top, on a die widened to 540.5 x 225.5 um, has its clock
-tree and a global routing without overflow (r16). Its detailed routing, GDS
-and sign-off run are still to come.
+The tile is routed to GDS, and its sign-off run gives SIGNOFF OPEN with
+setup and hold met and DRC clean in the windows checked (run r19). Its open
+misses are ten router markers with one LVS short, two clock-pin slews and
+two port registers' skew. Routed without the repair (r18) it had no routing, DRC or
+LVS miss but missed hold by 17.0 ps. The top, on a die of 540.5 x 225.5 um,
+has its clock tree and global routing without overflow (r16), and its
+global routing with the tile's new clock layers was running at this
+landing. Its detailed routing, GDS and sign-off run are still to come.
 
 ## Targets and results
 
@@ -29,10 +32,10 @@ sign-off run of the routed tile and CI; the model figure is from
 
 | Item | Target | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, tile | 909 ps at SS, 5% OCV | placed -5.3 ps; routed, sign-off +0.5 ps | r8, signoff_r8 | ac87ab3 |
-| Hold, tile | met at FF | -25.3 ps at sign-off, 368 endpoints | r8 | ac87ab3 |
-| Routing and DRC, tile | clean | 0 router markers after 10 passes (r15); r8: 221 markers, 24 DRC faults, 25 LVS shorts | r15, r8 | 96bf420, ac87ab3 |
-| Power, tile | for IR | 14.04 mW in the workload at TT | r8 | ac87ab3 |
+| Core clock, tile | 909 ps at SS, 5% OCV | sign-off +3.0 ps (r19); +7.1 ps unrepaired (r18) | r19, r18 | 0489d4b |
+| Hold, tile | met at FF | +5.2 ps at sign-off after 1,520 repair buffers (r19); -17.0 ps unrepaired, 85 endpoints (r18) | r19, r18 | 0489d4b |
+| Routing and DRC, tile | clean | 10 router markers, 1 LVS short, no DRC in 36 of 84 windows (r19); r18: 0 markers, no DRC or LVS miss | r19, r18 | 0489d4b |
+| Power, tile | for IR | 14.00 mW in the workload at TT | r19 | 0489d4b |
 | Core clock, top | 909 ps at SS, 5% OCV | placed -2.1 ps (ideal clocks); after the tree -74.4 ps | r14, r16 | 4f323f3 |
 | Hold, top | met at FF | -71.4 ps func after the tree (27,064 hold buffers over both modes) | r16 | 4f323f3 |
 | Global routing, top | no overflow | 0 overflow (r11: 13,019) | r16 | 16aa33d |
@@ -57,34 +60,42 @@ sign-off run of the routed tile and CI; the model figure is from
 - Tile starting utilization at 58% (57.97%).
 - The sustained workload and backpressure results, coverage above 90%, and
   the mutant bars, all in CI.
-- The tile's flow to GDS, its views from the routed database and one
-  `signoff` run, whose open misses are listed in `signoff/pending`.
+- The tile's flow to GDS, its views from the routed database and its
+  `signoff` runs (r8, r18, r19), whose open misses are listed in
+  `signoff/pending`.
 - The top's global routing without overflow at the widened outline (r16).
 - Gate-level simulation of the tile from every start, with the RTL checks
   armed by the first reset (`signoff run --only gatesim`, commit 420a3b6).
+- The tile's setup and hold in both modes at every corner, with the routed
+  repair and a full reroute (sign-off of r19). Its DRC found no miss in the
+  windows that it ran, and its electrical check passes.
+- The routed repair stage, which repairs on extracted parasitics and routes
+  the block again (r17 to r19).
 
 ## Open items
 
-- The top has no detailed routing, GDS or sign-off run. Its global routing
-  without overflow (r16) stopped in the legalization after its slew repair,
-  which now has the reach of the shift session, and was started again.
+- The top has no detailed routing, GDS or sign-off run. Its global-route
+  stage failed three times this session in the resizer's own legalization,
+  on long-wire buffers that land inside a tile (wire54577 and wire54584).
+  The stage now catches that error, legalizes those buffers with a die-wide
+  reach and runs the repair again, which took the slew repair through in the
+  fourth run. The run
+  was still going at this landing.
 - The top's clock tree leaves subtrees up to 114 ps apart (walker to
   broadcast, setup -74.4 ps) and needs 17,355 hold buffers in `func` and
   9,709 in `shift`, with -71.4 ps of hold left on scan-in pins whose chain
-  neighbours sit in other gated subtrees (r16). The repair on the routed
-  database (`flow/eco.tcl`) is to take the rest.
-- The routed tile of r15 misses hold by 30.5 ps at FF (437 endpoints) before
-  its repair on the routed database. That stage does not yet work: its
-  first run crashed in the detailed router (checkConnectivity break on
-  `scan_out[0]`), and its second ended the router's first pass with
-  1,121,241 markers and was stopped (r15). Fill, GDS, views and a new tile
-  sign-off run are to follow.
-- The tile's sign-off misses of r8 stand in `signoff/pending` until the
-  tile's next sign-off run: routing, DRC and LVS, hold, one port register's
-  skew, two clock-pin slews and ten data slews. Gate-level simulation now
-  passes (`signoff run --only gatesim` on the r8 netlist with the RTL checks
-  that wait for the first reset: 22 of 23 items, the last being the pending
-  row that it removed).
+  neighbours sit in other gated subtrees (r16). Its clocks now route on M4
+  to M7, which took half of the tile's routed hold miss away (r18).
+- The tile's sign-off run of r19 (SIGNOFF OPEN, 23 checks passed) leaves
+  three misses open in `signoff/pending`: ten router markers after the repair's reroute (five M3
+  shorts to VSS, one of them an LVS short with `clk`), the port skew of two
+  `input_uy` registers (50.7 ps against 45.5 ps) and the slew at two clock
+  pins at TT (86.3 ps against 60 ps). The reroute now runs up to 20 passes
+  (run r20, in progress at this landing).
+- The routed repair needs 1,520 hold buffers in the tile, because the clock
+  tree's 8 ps hold margin does not cover the 17 ps by which routing still
+  moves the subtrees apart. A larger margin at the clock tree, where the
+  buffers are placed before routing, is the next step.
 - The top was built against the tile's clock-tree views, since the routed
   tile was not ready. Its repair and sign-off are to read the routed tile's
   views.
