@@ -76,3 +76,18 @@ among them slack, DRC, electrical, IR and gate-level simulation, and
 routing, LVS and clocks stand open under their rows. The run rewrote the
 tile's rows of ``runs/signoff.csv`` with this run's figures (setup +3.0 ps,
 hold +5.2 ps, 14.00 mW, 253,489 um of wire).
+
+5. Own Checks
+=============
+
+The project's own checks were run on the final tile of r19. The clock-tree
+report (``make clock-report-tile``, extracted parasitics at SS) and the scan
+shift simulation (``make scan-shift-tile``) both pass::
+
+    Clock  Sinks        Count   Min (ps)  Mean (ps)   Max (ps)  Skew (ps)
+    clk    registers     2269      194.5      261.9      292.9       98.4
+
+    PASS scan_shift 4 chains, 2269 flops, longest 568, 632 shift cycles
+
+Flat timing across both levels was not run, since the top has no final
+database yet.

@@ -84,8 +84,9 @@ sign-off run of the routed tile and CI; the model figure is from
 - The top's clock tree leaves subtrees up to 114 ps apart (walker to
   broadcast, setup -74.4 ps) and needs 17,355 hold buffers in `func` and
   9,709 in `shift`, with -71.4 ps of hold left on scan-in pins whose chain
-  neighbours sit in other gated subtrees (r16). Its clocks now route on M4
-  to M7, which took half of the tile's routed hold miss away (r18).
+  neighbours sit in other gated subtrees (r16). The top's clocks now route
+  on M4 to M7, like the tile's on M4 to M6, which halved the tile's routed
+  hold miss (r18).
 - The tile's sign-off run of r19 (SIGNOFF OPEN, 23 checks passed) leaves
   three misses open in `signoff/pending`: ten router markers after the repair's reroute (five M3
   shorts to VSS, one of them an LVS short with `clk`), the port skew of two
