@@ -32,6 +32,7 @@ r16    rast         global route         -74.4       -3,857    -71.4       0    
 r17    rast_tile    routed repair        n/r         n/r       n/r         5         1,098  n/r
 r18    rast_tile    sign-off             7.1         0         -17.0       0         0      4,865
 r19    rast_tile    sign-off             3.0         0         5.2         0         10     4,976
+r20    rast         global route         n/r         n/r       n/r         0         n/a    n/r
 =====  ===========  ===================  ==========  ========  ==========  ========  =====  ===========
 
 2. Records
@@ -70,4 +71,6 @@ r19    rast_tile    sign-off             3.0         0         5.2         0    
   M6, and its sign-off run without the routed repair.
 * ``r19_tile_repair_signoff.rst``: the tile repaired and rerouted, and its
   sign-off runs.
+* ``r20_top_global_route.rst``: four runs of the top's global-route stage,
+  three stopped in the resizer's own legalization.
 * ``signoff_r8.rst``: the sign-off run of the routed tile.

@@ -63,7 +63,8 @@ repeated with ``--record`` (section 4).
 
 The 1,520 hold buffers, 15 ps of margin against a 17 ps miss, made the
 reroute harder than r18's. The markers were still falling when the 12
-passes ran out, so the repair's reroute now runs up to 20 passes (run r20).
+passes ran out, so the repair's reroute now runs up to 20 passes. A run
+with 20 passes was started and did not finish in the session.
 The clock-pin slew and port skew are the leaf-level misses of r8 again, now
 on a product multiplier leaf and the ``input_uy`` port registers.
 

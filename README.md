@@ -79,8 +79,8 @@ sign-off run of the routed tile and CI; the model figure is from
   on long-wire buffers that land inside a tile (wire54577 and wire54584).
   The stage now catches that error, legalizes those buffers with a die-wide
   reach and runs the repair again, which took the slew repair through in the
-  fourth run. The run
-  was still going at this landing.
+  fourth run (r20). That run's setup repair, on 1,547 endpoints against the
+  global routes, had not ended when the session's runs stopped.
 - The top's clock tree leaves subtrees up to 114 ps apart (walker to
   broadcast, setup -74.4 ps) and needs 17,355 hold buffers in `func` and
   9,709 in `shift`, with -71.4 ps of hold left on scan-in pins whose chain
@@ -91,8 +91,9 @@ sign-off run of the routed tile and CI; the model figure is from
   three misses open in `signoff/pending`: ten router markers after the repair's reroute (five M3
   shorts to VSS, one of them an LVS short with `clk`), the port skew of two
   `input_uy` registers (50.7 ps against 45.5 ps) and the slew at two clock
-  pins at TT (86.3 ps against 60 ps). The reroute now runs up to 20 passes
-  (run r20, in progress at this landing).
+  pins at TT (86.3 ps against 60 ps). The reroute now runs up to 20 passes. A
+  run of it with 20 passes was started late in the session and did not
+  finish, so the 20 passes are untried.
 - The routed repair needs 1,520 hold buffers in the tile, because the clock
   tree's 8 ps hold margin does not cover the 17 ps by which routing still
   moves the subtrees apart. A larger margin at the clock tree, where the
