@@ -19,9 +19,9 @@ setup and hold met and DRC clean in the windows checked (run r19). Its open
 misses are ten router markers with one LVS short, two clock-pin slews and
 two port registers' skew. Routed without the repair (r18) it had no routing, DRC or
 LVS miss but missed hold by 17.0 ps. The top, on a die of 540.5 x 225.5 um,
-has its clock tree and global routing without overflow (r16), and its
-global routing with the tile's new clock layers was running at this
-landing. Its detailed routing, GDS and sign-off run are still to come.
+has its clock tree and global routing without overflow (r16, r20). Its
+global-route stage has not yet run to its end with the repairs, and its
+detailed routing, GDS and sign-off run are still to come.
 
 ## Targets and results
 
