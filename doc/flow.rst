@@ -37,8 +37,9 @@ GDS               ``flow/stream.py``         ``final.gds``      ``tile-gds``
 Views             ``flow/abstract.tcl``      LEF and Liberty    ``tile-views``
 ================  =========================  =================  ====================
 
-The routed repair extracts the routed database, repairs slew, setup and hold,
-legalizes and routes the whole block again.
+The routed repair extracts the routed database and passes it on unchanged
+if setup and hold are met. Otherwise it repairs slew, setup and hold,
+legalizes and routes the whole block again in up to 20 passes.
 
 The top has the same targets with the prefix ``top-``. Outputs go to
 ``build/rast_tile/`` and ``build/rast/``. Each stage depends on a stamp that
@@ -399,11 +400,12 @@ and above (M4 to M6 in the tile, M4 to M7 at the top), so that the routed tree
 matches its M5 estimate. Routed on every layer, 81% of the tile's clock wire
 lay on M2 and M3 and one product leaf arrived 37 ps later than at the clock
 tree (run r17). Slew, capacitance and setup are then repaired against the
-global routes, each followed by an incremental route. The resizer legalizes
-its own buffers at the reach of the last legalization, so a legalization
-with a reach over the whole die comes first. A long-wire buffer of the top
-that landed inside a tile failed at the default reach of 500 sites by 100
-rows. Hold is not repaired against the global routes, because the hold
+global routes, each followed by an incremental route. Against global routes
+the resizer legalizes each buffer it inserts at the default reach of 500
+sites by 100 rows, and a long-wire buffer of the top that landed inside a
+tile stopped it three times (run r20). A repair stopped by that one error
+has its buffers legalized with a reach over the whole die and runs once
+more. Hold is not repaired against the global routes, because the hold
 repair of the tile against global-route parasitics had not ended its first
 pass after 27 minutes. The hold misses that routing leaves are repaired on
 the routed database by ``flow/eco.tcl``, against parasitics extracted by
