@@ -73,7 +73,7 @@ $(2)/shift.stamp: flow/hold_shift.tcl $(LOAD) $(3)/cts.tcl constraints/$(1).shif
 $(2)/cts.odb: $(2)/cts_func.odb $(2)/shift.stamp
 	$(4) FROM=cts_func TO=cts $$(OPENROAD) -log $(2)/hold_shift.log flow/hold_shift.tcl
 
-$(2)/grt.stamp: flow/global_route.tcl flow/reports.tcl $(LOAD) $(3)/route.tcl FORCE
+$(2)/grt.stamp: flow/global_route.tcl flow/route_globally.tcl flow/reports.tcl $(LOAD) $(3)/route.tcl FORCE
 	$$(stamp)
 $(2)/grt.odb: $(2)/cts.odb $(2)/grt.stamp
 	$(4) $$(OPENROAD) -log $(2)/global_route.log flow/global_route.tcl
@@ -84,7 +84,7 @@ $(2)/routed.odb: $(2)/grt.odb $(2)/route.stamp
 	$(4) $$(OPENROAD) -log $(2)/detail_route.log flow/detail_route.tcl
 
 $(2)/eco.stamp: STAMP_SETTING = ROUTED_REPAIR=$$(ROUTED_REPAIR)
-$(2)/eco.stamp: flow/eco.tcl $(LOAD) $(3)/cts.tcl $(3)/route.tcl $(3)/eco.tcl FORCE
+$(2)/eco.stamp: flow/eco.tcl flow/route_globally.tcl $(LOAD) $(3)/cts.tcl $(3)/route.tcl $(3)/eco.tcl FORCE
 	$$(stamp)
 $(2)/eco.odb: $(2)/routed.odb $(2)/eco.stamp
 	$(4) ROUTED_REPAIR=$$(ROUTED_REPAIR) $$(OPENROAD) -log $(2)/eco.log flow/eco.tcl

@@ -81,15 +81,10 @@ foreach net [$block getNets] {
   }
 }
 
-set_routing_layers -clock $clock_routing_layers
-foreach {layer adjustment} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-pin_access
 # The hold buffers leave a few global-routing cells over capacity (tile: 5
 # of 975,437 after 200 iterations), which the detailed router resolves
-global_route -congestion_iterations $route_congestion_iterations \
-  -congestion_report_file $out/eco_congestion.rpt -allow_congestion -verbose
+source flow/route_globally.tcl
+route_globally $out/eco_congestion.rpt -allow_congestion
 detailed_route \
   -output_drc $out/eco_drc.rpt \
   -droute_end_iter $eco_route_iterations \

@@ -13,13 +13,8 @@ set_propagated_clock [all_clocks]
 # Global routing
 # ============================================================================
 
-set_routing_layers -clock $clock_routing_layers
-foreach {layer adjustment} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-pin_access
-global_route -congestion_iterations $route_congestion_iterations \
-  -congestion_report_file $out/grt_congestion.rpt -verbose
+source flow/route_globally.tcl
+route_globally $out/grt_congestion.rpt
 
 # ============================================================================
 # Repair
