@@ -267,7 +267,7 @@ $(TOP)/pdn.stamp: flow/pdn.tcl flow/rast_pdn.tcl $(LOAD) $(TOP_SET)/pdn.tcl FORC
 $(TOP)/pdn.odb: $(TOP)/floorplan.odb $(TOP)/pdn.stamp
 	$(TOP_RUN) $(OPENROAD) -log $(TOP)/pdn.log flow/pdn.tcl
 
-$(TOP)/global.stamp: flow/global_place.tcl $(LOAD) $(TOP_SET)/place.tcl FORCE
+$(TOP)/global.stamp: flow/global_place.tcl flow/rast_chain_pins.tcl $(LOAD) $(TOP_SET)/place.tcl FORCE
 	$(stamp)
 $(TOP)/global.odb: $(TOP)/pdn.odb $(TOP)/global.stamp
 	$(TOP_RUN) $(OPENROAD) -log $(TOP)/global_place.log flow/global_place.tcl
@@ -381,9 +381,9 @@ $(OWN)/$(OWN_STAGE)/%.v $(OWN)/$(OWN_STAGE)/%.spef: scripts/stage_views.tcl FORC
 
 .PHONY: own-checks flat-timing scan-shift scan-shift-tile scan-shift-top
 .PHONY: clock-report clock-report-tile clock-report-top
-.PHONY: four-state vt-share tile-row tile-utilization
+.PHONY: four-state vt-share tile-row tile-utilization bumps
 # Every check runs, and the target fails if one of them failed
-OWN_CHECKS = four-state vt-share tile-utilization tile-row flat-timing scan-shift clock-report
+OWN_CHECKS = four-state vt-share tile-utilization tile-row bumps flat-timing scan-shift clock-report
 own-checks:
 	status=0; for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check || { echo "own check $$check failed"; status=1; }; \
@@ -397,6 +397,14 @@ vt-share:
 	status=0; for level in rast_tile rast; do \
 	  python3 scripts/check_vt_share.py $(OWN_FROM)/$$level/final.def || status=1; \
 	done; exit $$status
+
+# The committed feed points that sign-off reads, against those generated
+# again from the top's power grid
+bumps:
+	@mkdir -p $(OWN)
+	DESIGN=rast OUT=$(OWN_FROM)/rast BUMPS=$(OWN)/rast.bumps.toml \
+	  $(OPENROAD) -log $(OWN)/bumps.log flow/bumps.tcl > /dev/null
+	python3 scripts/check_bumps.py signoff/rast.bumps.toml $(OWN)/rast.bumps.toml
 
 tile-utilization:
 	python3 scripts/check_tile_row.py utilization $(OWN_FROM)/rast_tile/floorplan.odb

@@ -62,7 +62,7 @@ Port                   Dir  Bits  Content
 1.4 AXI4-Lite
 -------------
 
-The slave follows AMBA AXI4-Lite on the west edge. Every ``axi_`` port has an
+The slave follows AMBA AXI4-Lite on the east edge, below the tile row. Every ``axi_`` port has an
 820 ps budget against ``aclk``. ``aclk`` is divided from the same source as
 ``clk`` outside the block, and its rising edges coincide with every other
 ``clk`` edge.
@@ -112,4 +112,7 @@ their clock's period as port delay, which only bounds those paths.
 
 Chain 4t + c (t = 0..7, c = 0..3) is chain c of tile t. Chains 32 to 39 hold
 the top's ``clk`` registers and chain 40 its ``aclk`` registers. No chain holds
-more than 2,000 registers or mixes the two clocks.
+more than 2,000 registers or mixes the two clocks. Every chain's input and
+output stand on the south edge under the chain's ends: below tile t for
+chains 4t to 4t + 3, and below the first and last register for chains 32 to
+40 (``flow/rast_chain_pins.tcl``).

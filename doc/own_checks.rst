@@ -31,6 +31,9 @@ Check                 Target                     Script                         
 ``clock_tree``        Insertion delay and skew   ``scripts/clock_tree.tcl``       Database after the clock tree,
                       of every clock, no                                          tile timing view at the top
                       unclocked register
+``bumps``             Sign-off's feed points     ``scripts/check_bumps.py``       Committed feed points, and those
+                      are those of the top's                                      generated again from the top's
+                      grid                                                        power grid by ``flow/bumps.tcl``
 ====================  =========================  ===============================  =================================
 
 The last three checks read the final views of a level, which exist only after
@@ -88,6 +91,18 @@ The starting utilization is the area of the standard cells of the floorplan
 stage, taps left out, over the area of the rows. Cell and site sizes come from
 the kit's LEF files under ``$FLOW_HOME/platforms/asap7/lef``. A database is
 first written out as DEF by OpenROAD.
+
+4.1 Bump Feed Points
+--------------------
+
+Sign-off reads the supply feed points from the committed file
+``signoff/rast.bumps.toml``, which ``flow/bumps.tcl`` generates from the top's
+power database (``make top-bumps``). ``make bumps`` generates them again from
+the current ``pdn.odb`` of the top into ``build/own_checks`` and compares the
+two files point by point; a point missing from either side fails. The check
+was added after the committed file was found to date from an earlier, smaller
+outline (no bump east of 459 um on a 540.5 um die), which had made run r22's
+IR figure 10.6% instead of 6.1%. That stale file is one of its bad inputs.
 
 5. Flat Timing
 ==============
@@ -283,11 +298,13 @@ good and bad inputs under ``tests/cases/own_checks``, ``tests/cases/flat_timing`
     make flat-timing
     make scan-shift
     make clock-report
+    make bumps
     python3 -m pytest -q tests/own_checks
 
 ``make own-checks`` runs them all in turn, from ``make four-state``,
 ``make vt-share`` (the final DEF of each level), ``make tile-utilization`` and
-``make tile-row`` (the top's final database) to the three below, and fails if
+``make tile-row`` (the top's final database) and ``make bumps`` to the three
+below, and fails if
 any one of them failed. ``make signoff`` calls it after the ``signoff`` runs.
 
 ``make scan-shift`` and ``make clock-report`` run the tile and then the top

@@ -569,12 +569,14 @@ the viewport.
 ==========
 
 The core runs from one supply pair (``VDD``, ``VSS``) at 0.7 V nominal. It is
-fed through a bump array over the whole die, on a 50 um grid with ``VDD`` and
-``VSS`` alternating in a checkerboard, so that bumps of one rail are 70.7 um
-apart on the diagonal. Each bump is a 16 um pad over one pair of M9 straps of
-the top's mesh and joins the strap of its own rail along the pad's length.
-The bump columns stand over every other M9 strap pair, and the rows are
-centred on the die. The feed points that sign-off reads are generated from
+fed through a staggered bump array over the whole die: the ``VDD`` bumps
+stand on a 50 um square grid, and the ``VSS`` bumps on the same grid shifted
+by 25 um in both directions, so that the bumps of each rail are 50 um apart
+and a bump of the other rail stands at the centre of each square. Each bump
+is a 16 um pad over one pair of M9 straps of the top's mesh and joins the
+strap of its own rail along the pad's length. The bump columns stand 25 um
+apart, over every other M9 strap pair, and the rows are 25 um apart and
+centred on the die: 55 ``VDD`` and 44 ``VSS`` bumps on the die of section 12. The feed points that sign-off reads are generated from
 the top's power grid by ``flow/bumps.tcl`` (``make top-bumps``).
 
 The static drop allowed per rail is 3% of the supply, shared out between the

@@ -89,6 +89,10 @@ foreach {clock chains} $scan_chains {
   }
 }
 
+if {$design eq "rast"} {
+  source flow/rast_chain_pins.tcl
+}
+
 # ============================================================================
 # Port buffers and final placement
 # ============================================================================
@@ -101,7 +105,7 @@ buffer_ports
 # analysis released.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design
+repair_design {*}$repair_wire_option
 set_case_analysis 0 [get_ports scan_en]
 
 global_placement -density $place_density -timing_driven

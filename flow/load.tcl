@@ -10,6 +10,11 @@ foreach file [lsort [glob flow/settings/$design/*.tcl]] {
   source $file
 }
 set_thread_count $::env(THREADS)
+
+# A level that sets repair_max_wire_length has its long nets buffered at that
+# spacing before the clock tree; otherwise the resizer's own estimate applies
+set repair_wire_option [expr {[info exists repair_max_wire_length] \
+                                ? [list -max_wire_length $repair_max_wire_length] : {}}]
 suppress_message STA 1212
 suppress_message ORD 2011
 

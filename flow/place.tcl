@@ -13,7 +13,7 @@ set_dont_use $dont_use_cells
 
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design {*}$repair_wire_option
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0 -repair_tns $repair_tns_pct -skip_last_gasp
 

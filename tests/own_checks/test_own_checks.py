@@ -115,3 +115,27 @@ def test_tile_utilization_low():
 def test_missing_input(arguments, name):
     code, last = run_check(*arguments)
     assert code != 0 and last.startswith(f"FAIL {name}"), last
+
+
+# ============================================================================
+# Bump feed points
+# ============================================================================
+
+def test_bumps_match(tmp_path):
+    code, last = run_check("check_bumps.py", case("bumps_grid.toml"), case("bumps_grid.toml"))
+    assert code == 0 and last.startswith("PASS bumps 297 feed points"), last
+
+
+def test_bumps_stale_outline(tmp_path):
+    # Feed points generated from an earlier, smaller outline: no bump column
+    # east of 459 um (run r22's IR figure was taken with this file)
+    code, last = run_check("check_bumps.py", case("bumps_stale_outline.toml"),
+                           case("bumps_grid.toml"))
+    assert code != 0 and last.startswith("FAIL bumps"), last
+
+
+def test_bumps_missing_net(tmp_path):
+    broken = tmp_path / "broken.toml"
+    broken.write_text("[power]\nsources.VDD = [[\"M9\", 1.0, 2.0]]\n")
+    code, last = run_check("check_bumps.py", str(broken), case("bumps_grid.toml"))
+    assert code != 0 and last.startswith("FAIL bumps") and "sources.VSS" in last, last
