@@ -32,6 +32,7 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -repair_clock_nets
 
+source flow/clock_sinks.tcl
 source flow/clock_buffers.tcl
 source flow/clock_gates.tcl
 if {$design eq "rast"} {

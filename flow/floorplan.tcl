@@ -58,11 +58,14 @@ if {$design eq "rast"} {
 # Taps and keep-outs
 # ============================================================================
 
+# Rows are cut around each macro by the halo, or by tap_halo_x sideways where
+# a level sets it
+set row_halo_x [expr {[info exists tap_halo_x] ? $tap_halo_x : $macro_halo}]
 tapcell \
   -distance 25 \
   -tapcell_master $tap_cell \
   -endcap_master $tap_cell \
-  -halo_width_x $macro_halo \
+  -halo_width_x $row_halo_x \
   -halo_width_y $macro_halo
 
 # ============================================================================

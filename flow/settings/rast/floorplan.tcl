@@ -31,6 +31,11 @@ set chain_pin_spacing      0.192
 
 # Macros, spans as fractions of the core width
 set macro_halo             2.0
+# Rows are cut 3 um to each side of every macro, so that no row is left in
+# the 5.994 um channels between tiles, where the placement blockage of
+# flow/rast_macros.tcl stands. With the 2 um halo, 2 um of rows stayed in
+# each channel, and their end caps failed the placement check (run r24).
+set tap_halo_x             3.0
 set coverage_fifo_pattern  *u_cov_fifo*
 set primitive_fifo_pattern *u_prim_fifo*
 set coverage_fifo_span     {0.04 0.50}
