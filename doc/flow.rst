@@ -270,8 +270,11 @@ are spread evenly over 4% to 50% of the core width, bank 0 westmost, under
 the coverage pins. The profile store sits at the east edge, under tile 7. The
 two primitive FIFO banks stand west of it, with a 16 um channel in front of
 the profile store's 521 pins and 10 um in front of each bank. Macros block M1
-to M4, so over them the top routes on M5 to M7. Rows are cut 2 um around
-every macro and tile.
+to M4, so over them the top routes on M5 to M7. Rows are cut 2 um above
+and below every macro and tile and 3 um to each side, so that no row is left
+in the 5.994 um channels between tiles. A hard placement blockage covers
+those channels too: in run r22, 594 cells stood there, 34 of them flops,
+whose leaf clock nets reached 1.46 ns of slew down the channel.
 
 4.4 Pins
 --------
@@ -381,6 +384,15 @@ within 25 um at the top), and a clock-path slew limit of 70 ps at SS, which
 keeps the typical clock-pin slew under sign-off's 60 ps. The stage clock
 gates split the tile's tree into seven subtrees, which the builder balances
 by delay inserted at their roots.
+
+The builder leaves a few registers on branch nets, which also drive clock
+buffers, where they see the branch's long wire. ``flow/clock_sinks.tcl``
+moves each to the leaf net, below the same branch through buffers only, whose
+driver stands nearest to it. In the tile of run r21 five registers hung on
+branch nets, among them ``carry_row[15]_reg`` of product multiplier 7 on a
+127 um level-2 net with 86 ps of clock slew and ``input_uy[8]_reg``, a port
+register that arrived 51 ps before the mean of the port registers; both are
+sign-off misses of that run. Macros, tiles and clock gates are not moved.
 
 The builder balances the clock pins of the stage clock gates, not the
 registers behind them, so subtrees of 5 and 600 flops end far apart.

@@ -33,6 +33,9 @@ r17    rast_tile    routed repair        n/r         n/r       n/r         5    
 r18    rast_tile    sign-off             7.1         0         -17.0       0         0      4,865
 r19    rast_tile    sign-off             3.0         0         5.2         0         10     4,976
 r20    rast         global route         n/r         n/r       n/r         0         n/a    n/r
+r21    rast_tile    sign-off             2.8         0         5.3         0         0      4,976
+r22    rast         sign-off             -1,594.8    -265,346  -496.9      0         0      16,052
+r23    rast         global placement     n/r         n/r       not run     not run   n/a    n/r
 =====  ===========  ===================  ==========  ========  ==========  ========  =====  ===========
 
 2. Records
