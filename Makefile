@@ -63,7 +63,7 @@ ROUTED_REPAIR ?= 1
 # and extraction. The views that the
 # level reads count by content, like its sources.
 define late_stages
-$(2)/cts.stamp: flow/cts.tcl flow/clock_sinks.tcl flow/clock_buffers.tcl flow/clock_gates.tcl $(6) flow/reports.tcl $(LOAD) $(3)/cts.tcl constraints/$(1).func.sdc $(5) FORCE
+$(2)/cts.stamp: flow/cts.tcl flow/clock_sinks.tcl flow/clock_buffers.tcl flow/clock_gates.tcl flow/scan_reorder.tcl $(6) flow/reports.tcl $(LOAD) $(3)/cts.tcl constraints/$(1).func.sdc $(5) FORCE
 	$$(stamp)
 $(2)/cts_func.odb: $(2)/placed.odb $(2)/cts.stamp
 	$(4) $$(OPENROAD) -log $(2)/cts.log flow/cts.tcl

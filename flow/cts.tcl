@@ -38,6 +38,7 @@ source flow/clock_gates.tcl
 if {$design eq "rast"} {
   source flow/rast_clock_hang.tcl
 }
+source flow/scan_reorder.tcl
 
 # ============================================================================
 # Constraints against the built tree
