@@ -418,6 +418,19 @@ must end at the same mean register latency. The earlier tree gets a chain of
 ``BUFx12f`` buffers (about 17 ps each at SS) at its port, one for every 17 ps
 of difference.
 
+After the tree is built, ``flow/scan_reorder.tcl`` stitches each chain
+again by clock leaf: the chain keeps its flops and its ports, but is taken
+leaf by leaf, the leaves in the snake order of their centres and the flops of
+each leaf in snake order, so that most links join two flops of one leaf.
+Buffers that fed only a scan input are removed. Stitched by location alone,
+the chain neighbours at the top hung on different leaves, and the QN-to-SI
+links saw the skew between them: after the tree of run r24 there were 13,960
+hold misses in the ``func`` mode, almost one a flop, worst -132.6 ps at an SI
+pin, and the repair placed 17,722 hold buffers without clearing them. On that
+database the reorder joined 13,658 scan inputs again, removed the 5,379
+buffers left without a load, and still lowered the hold misses from 2,315 to
+1,352.
+
 Once the tree exists, the constraints are read again, so that the port
 budgets count from the mean arrival of the built tree. Setup is repaired
 first, then hold at FF with a margin of 8 ps in the tile (10 ps at the top),

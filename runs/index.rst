@@ -36,6 +36,7 @@ r20    rast         global route         n/r         n/r       n/r         0    
 r21    rast_tile    sign-off             2.8         0         5.3         0         0      4,976
 r22    rast         sign-off             -1,594.8    -265,346  -496.9      0         0      16,052
 r23    rast         global placement     n/r         n/r       not run     not run   n/a    n/r
+r24    rast         sign-off             -231.2      -40,972   -114.7      0         9      16,032
 =====  ===========  ===================  ==========  ========  ==========  ========  =====  ===========
 
 2. Records
@@ -82,4 +83,8 @@ r23    rast         global placement     n/r         n/r       not run     not r
   repair, its first sign-off run and its own checks.
 * ``r23_top_channel_blockage.rst``: the top's global placement with the
   channels between tiles blocked.
+* ``r24_top_pins_supply_reorder.rst``: the top placed and routed again with
+  its AXI and scan-chain pins by data flow, the tile channels empty, the
+  chains stitched again by clock leaf, and a denser upper supply mesh with
+  twice the bumps; its sign-off run, and the traced IR figure of r22.
 * ``signoff_r8.rst``: the sign-off run of the routed tile.

@@ -7,6 +7,7 @@
 # repaired with more margin than at the clock tree
 set eco_hold_margin      15
 
-# After its 1,520 hold buffers the tile's reroute ended its 12 passes at
-# 10 markers, down from 12 two passes before (run r19)
-set eco_route_iterations 20
+# The top's first detailed routing of r24 stalled at 9 markers from its
+# seventh pass to its twelfth; the tile's reroute needed 17 passes (r21).
+# The reroute after the routed repair is allowed 40.
+set eco_route_iterations 40

@@ -10,21 +10,24 @@ radix-4 Booth weight products. The top (`rast`) holds the primitive FIFO, line
 setup, the stamp walker, the collector, the coverage FIFO, the output queue,
 the AXI4-Lite slave and eleven SRAM macros.
 
-![Routed top after fill, run r22](runs/top_final_r22.png)
+![Routed top after fill, run r24](runs/top_final_r24.png)
 
 The design is **not signed off**. Both levels are placed at full size on the
 designed floorplan and meet the placement timing target (tile r8, top r14).
 The tile is routed to GDS, and its sign-off run gives SIGNOFF OPEN with
 25 checks passed: setup and hold met, routing, DRC and LVS clean (run r21).
-Its open misses are two clock-pin slews and two port registers' skew. The top, on a die of 540.5 x 225.5 um,
-is routed to GDS with no router marker, and its first sign-off run passes
-LVS, grid, macros, equivalence and the function checks but fails slack
-(setup -1,621 ps, hold -497 ps), electrical, clocks and IR (run r22). Its
-misses come from nets that run around the tile row: scan and AXI ports on
-the west edge far from their registers, and registers placed in the 6 um
-channels between tiles. They are listed in `signoff/pending`, and the
-changes for the next top run are in the run record. RTL freeze is declared
-below.
+Its open misses are two clock-pin slews and two port registers' skew. The
+top, on a die of 540.5 x 225.5 um, was placed and routed again in run r24
+with its AXI pins beside the profile store, each scan chain's ports under
+the chain, no cell in the channels between tiles, the chains stitched again
+by clock leaf after the tree, and a denser upper supply mesh with twice the
+bumps. Against r22, setup went from -1,621 ps to -231 ps, hold from -497 ps
+to -115 ps and the static drop from 6.1% (r22 with the right feed points) to
+2.5%; the sign-off run of r24 passes LVS, grid, macros, equivalence and the
+function checks, and still misses slack, electrical, clocks and IR, all
+without the routed repair, which r24 did not run. The misses and their
+causes are listed in `signoff/pending` and in the run record. RTL freeze is
+declared below.
 
 ## Targets and results
 
@@ -40,13 +43,13 @@ sign-off run of the routed tile and CI; the model figure is from
 | Routing and DRC, tile | clean | 0 router markers after 17 passes, routing, DRC and LVS checks passed (r21) | r21 | 0f26d08 |
 | Clocks, tile | port skew 45.5 ps, clock slew 60 ps at TT | port skew 50.7 ps on 2 of 416 port registers, slew 86.3 ps on 2 of 2,269 clock pins | r21 | 0f26d08 |
 | Power, tile | for IR | 14.00 mW in the workload at TT | r21 | 0f26d08 |
-| Core clock, top | 909 ps at SS, 5% OCV | sign-off -1,621.3 ps, 1,610 endpoints (routed, no routed repair); after the tree -74.4 ps | r22, r16 | 0f26d08, 4f323f3 |
-| Hold, top | met at FF | sign-off -496.9 ps, 3,255 endpoints at FF; -71.4 ps func after the tree | r22, r16 | 0f26d08, 4f323f3 |
-| Global routing, top | no overflow | 0 overflow | r22 | 0f26d08 |
+| Core clock, top | 909 ps at SS, 5% OCV | sign-off -231.2 ps, 766 endpoints (routed, no routed repair; r22: -1,621.3 ps); after the tree -80.4 ps | r24 | b759a6c |
+| Hold, top | met at FF | sign-off -114.7 ps, 1,445 endpoints at FF (r22: -496.9 ps); met with its margin after the tree | r24 | b759a6c |
+| Global routing, top | no overflow | 0 overflow in 13 min 22 s | r24 | b759a6c |
 | Routing, top | clean | 0 router markers after 8 passes; LVS passed | r22 | 0f26d08 |
-| Static IR, top | 2% per rail | 10.60% VDD, 9.28% VSS, worst at two SRAMs | r22 | 0f26d08 |
+| Static IR, top | 2% per rail | 2.45% VDD, 2.51% VSS, worst at the coverage FIFO SRAMs (r22: 6.10% with its own grid's feed points) | r24 | b759a6c |
 | Flat timing, both levels | setup at SS, hold at FF | setup -1,850.5 ps, hold -486.1 ps | r22 | 0f26d08 |
-| Clock skew, top | port registers within 45 ps of the mean | sign-off port skew 62.2 ps on 16 of 625 port registers; own report: clk 442.6 to 1,007.7 ps, aclk 462.3 to 493.0 ps | r22 | 0f26d08 |
+| Clock skew, top | port registers within 45 ps of the mean | sign-off port skew 129.8 ps on 138 of 625 port registers (r22: 62.2 ps on 16); clock-pin slew 241.9 ps on 337 pins | r24 | b759a6c |
 | Sustained workload | at least 7 stamps per clock | 7.965 stamps per clock | bench `workload` | 9a08a04 |
 | Backpressure run | bit-exact, ready low 27-33% | bit-exact, 30.47% low | bench `backpressure` | 9a08a04 |
 | Distance accuracy | within 1/64 pixel | worst 0.0029 pixel over 7.6 M samples | model tests | 9a08a04 |
@@ -73,8 +76,10 @@ sign-off run of the routed tile and CI; the model figure is from
 - The tile's routing, DRC and LVS: the routed repair's reroute, allowed 40
   passes, reached no marker after 17 (r21).
 - The top's global routing without overflow at the widened outline (r16,
-  r22), its detailed routing with no marker, its GDS and its first
-  `signoff` run in both modes (r22).
+  r22, r24), its GDS and its `signoff` runs in both modes (r22, r24); its
+  LVS passes (r22, r24), and its detailed routing reached no marker in r22.
+- The top's scan and AXI port paths, which set r22's worst setup misses:
+  the ports now stand by their logic (r24).
 - The own checks at both levels, all run by `make own-checks`: scan shift
   through all 41 chains of the routed top (32,949 flops) and the tile's four,
   the four-state simulation, the SLVT share, the tile's utilization and the
@@ -89,32 +94,32 @@ sign-off run of the routed tile and CI; the model figure is from
 
 ## Open items
 
-- The top's sign-off run of r22 fails slack, electrical, clocks and IR
-  (rows `rast:slack`, `rast:electrical`, `rast:clocks`, `rast:ir`), and flat
-  timing misses with it (row `flat_timing`). The worst setup paths run from
-  the tiles' scan ports on the west edge to the tiles at the east end, about
-  500 um of wire under the tile row, and from the AXI ports to registers
-  440 um away. The worst hold and clock slew are at collector registers
-  placed in the 6 um channels between tiles, whose leaf clock nets reach
-  1.46 ns of slew. The floorplan now blocks placement in those
-  channels and above the row, which left no cell between tiles at global
-  placement (r23); the next top run is also to move the tiles' scan ports
-  next to each tile and keep long nets on closer repeaters, judged at
-  placement and global routing (r22, section 4). The routed repair was not
-  run on the top.
+- The top's sign-off run of r24 fails routing and leaves slack,
+  electrical, clocks and IR open (rows `rast:routing`, `rast:slack`,
+  `rast:electrical`, `rast:clocks`, `rast:ir`). The routed repair was not run
+  on the top: it routes the whole top again, about 2.5 hours, and is the next
+  step, with 40 reroute passes allowed.
+- Routing: the detailed router stalled at 9 shorts where three nets meet tile
+  pins on a tile's east side (r24, section 5); r22 had none.
+- Slack: setup -231.2 ps on 766 endpoints, from the walker's broadcast plan
+  to the tile-input registers and inside line setup; hold -114.7 ps at FF on
+  1,445 endpoints (r24).
+- Clocks: the top's tree builder leaves some leaf nets spread over up to
+  103 um between the coverage FIFO banks (clock-pin slew 241.9 ps at TT),
+  and port registers up to 130 ps from their mean. Smaller clusters are the
+  next step (r24, section 6).
+- IR: 2.45% on `VDD` and 2.51% on `VSS` against 2%, at the 128x64 SRAMs; the
+  cells are within the limit on `VDD`. Denser M7 straps and an SRAM grid of
+  its own are the next step (r24, section 6). r22's first figure of 10.60%
+  came from feed points of an earlier outline; `make bumps` now catches that.
 - `make signoff` has not been run from a clean checkout end to end. The
-  top's stages of r22 were started by hand with the committed scripts, so
-  their make stamps were not written, and its routed repair was skipped.
-- The top's static drop (10.60% on VDD against 2%) is worst at two SRAM
-  macros in the south-east corner and was not traced (r22).
-- The top was placed and its clock tree built against the tile's
-  clock-tree views (r16); the tile's routed views were read from global
-  routing on.
+  top's stages of r24 were started by hand with the committed scripts, so
+  their make stamps were not written.
 - The tile's sign-off run of r21 (SIGNOFF OPEN, 25 checks passed) leaves
   one check open in `signoff/pending`: the port skew of two `input_uy`
   registers (50.7 ps against 45.5 ps) and the slew at two clock pins at TT
-  (86.3 ps against 60 ps). The slow pins hang on a product-clock net two
-  levels below the root with 127 um of routed wire (r21, section 3).
+  (86.3 ps against 60 ps). Both registers hang on branch nets of the tree,
+  which `flow/clock_sinks.tcl` now moves to a leaf (r24, section 1).
 - The routed repair needs 1,520 hold buffers in the tile, because the clock
   tree's 8 ps hold margin does not cover the 17 ps by which routing still
   moves the subtrees apart. A larger margin at the clock tree, where the
