@@ -422,7 +422,11 @@ After the tree is built, ``flow/scan_reorder.tcl`` stitches each chain
 again by clock leaf: the chain keeps its flops and its ports, but is taken
 leaf by leaf, the leaves in the snake order of their centres and the flops of
 each leaf in snake order, so that most links join two flops of one leaf.
-Buffers that fed only a scan input are removed. Stitched by location alone,
+Buffers that fed only a scan input are left in place without a load: taken
+out of the database, they crashed the tile's next ``repair_design`` in the
+timer, and ``remove_buffers`` given the list removed every buffer of the tile
+(the top of r24 ran with the database removal of its 143 and did not
+crash). Stitched by location alone,
 the chain neighbours at the top hung on different leaves, and the QN-to-SI
 links saw the skew between them: after the tree of run r24 there were 13,960
 hold misses in the ``func`` mode, almost one a flop, worst -132.6 ps at an SI

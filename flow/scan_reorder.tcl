@@ -11,8 +11,7 @@
 # 17,722 hold buffers without clearing them. Here every chain keeps its
 # flops and its ports, but is taken leaf by leaf: the leaves in the snake
 # order of their centres, the flops of each leaf in snake order, so that
-# most links join two flops of one leaf. Buffers that fed only a scan input
-# are removed.
+# most links join two flops of one leaf.
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -164,26 +163,21 @@ foreach {clock chains} $scan_chains {
   }
 }
 
-# Buffers left without a load are removed, repeatedly, as removing one can
-# free its driver
-set removed 0
-set changed 1
-while {$changed} {
-  set changed 0
-  foreach inst [$block getInsts] {
-    if {![scan_is_buffer $inst]} {
-      continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    if {$output eq "NULL" || [$output getSigType] eq "CLOCK"} {
-      continue
-    }
-    if {[llength [$output getBTerms]] == 0 && [llength [$output getITerms]] == 1} {
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $output
-      incr removed
-      set changed 1
-    }
+# Buffers that fed only a scan input are left in place without a load.
+# Removed straight from the database, they crashed the tile's next
+# repair_design in the timer (r25's clone at commit fc46c54, a dbITerm of a
+# removed buffer still in the timer's graph); remove_buffers with a list
+# removed all 5,136 buffers of the tile instead. The top of r24 ran with the
+# database removal (143 buffers) and no crash.
+set idle 0
+foreach inst [$block getInsts] {
+  if {![scan_is_buffer $inst]} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output ne "NULL" && [$output getSigType] ne "CLOCK"
+      && [llength [$output getBTerms]] == 0 && [llength [$output getITerms]] == 1} {
+    incr idle
   }
 }
-puts "Scan inputs joined again: $relinked; buffers left without a load and removed: $removed"
+puts "Scan inputs joined again: $relinked; buffers left without a load: $idle"

@@ -37,6 +37,7 @@ r21    rast_tile    sign-off             2.8         0         5.3         0    
 r22    rast         sign-off             -1,594.8    -265,346  -496.9      0         0      16,052
 r23    rast         global placement     n/r         n/r       not run     not run   n/a    n/r
 r24    rast         sign-off             -231.2      -40,972   -114.7      0         9      16,032
+r25    rast_tile    sign-off             3.3         0         -1.1        0         0      4,979
 =====  ===========  ===================  ==========  ========  ==========  ========  =====  ===========
 
 2. Records
@@ -87,4 +88,7 @@ r24    rast         sign-off             -231.2      -40,972   -114.7      0    
   its AXI and scan-chain pins by data flow, the tile channels empty, the
   chains stitched again by clock leaf, and a denser upper supply mesh with
   twice the bumps; its sign-off run, and the traced IR figure of r22.
+* ``r25_tile_clean_checkout.rst``: the tile built by make from a clean
+  checkout, with registers moved off the clock tree's branch nets, and its
+  sign-off run.
 * ``signoff_r8.rst``: the sign-off run of the routed tile.

@@ -245,3 +245,31 @@ legalization). The port registers that miss their skew are led by
 ``cov_origin[47]_reg``, 130 ps late on a 44 um leaf of the output queue's
 head clock. Smaller clusters at the top (the tile's 12 flops within 15 um
 instead of 16 within 25 um) are the next step for both.
+
+7. Own Checks
+=============
+
+``make own-checks THREADS=4`` on the final views of both levels (the top of
+this run, the tile of r21):
+
+::
+
+    PASS four_state 3000 cycles, 98 words, 2 lines, 1 write, 1 read
+    PASS vt_share build/rast_tile/final.def: SLVT 3.4% of 40346 cells (limit 35%)
+    PASS vt_share build/rast/final.def: SLVT 4.2% of 115917 cells (limit 35%)
+    PASS tile_utilization build/rast_tile/floorplan.odb: utilization 57.97% (target 58 +- 0.5%)
+    PASS tile_row build/rast/final.odb: 8 tiles, widest channel 6.000 um (limit 10 um)
+    PASS bumps 297 feed points match the grid
+    FAIL flat_timing setup at SS WNS -231.2 ps TNS -42068.5 ps, 788 failing endpoints, beyond the margin of 0.0 ps; hold at FF WNS -114.7 ps TNS -26800.3 ps, 1415 failing endpoints, beyond the margin of 0.0 ps
+    PASS scan_shift 4 chains, 2269 flops, longest 568, 632 shift cycles
+    PASS scan_shift 41 chains, 32949 flops, longest 1806, 1870 shift cycles
+    PASS clock_tree clk insertion 194.6 to 293.0 ps, skew 98.5 ps
+    PASS clock_tree clk insertion 424.7 to 679.6 ps, skew 254.9 ps; aclk insertion 450.7 to 480.8 ps, skew 30.1 ps
+
+The scan shift through all 41 chains of the routed netlist shows that the
+chains stitched again by clock leaf still shift at their lengths. Flat
+timing across the hierarchy gives the sign-off figures of the top, and
+-159.3 ps of setup and -41.3 ps of hold on paths into the tiles (r22:
+-76.9 ps of hold); its pending row ``flat_timing`` is updated. The top's
+clock report (extracted parasitics) gives ``clk`` insertion delays of
+424.7 to 679.6 ps against 442.6 to 1,007.7 ps in r22.

@@ -17,6 +17,9 @@ designed floorplan and meet the placement timing target (tile r8, top r14).
 The tile is routed to GDS, and its sign-off run gives SIGNOFF OPEN with
 25 checks passed: setup and hold met, routing, DRC and LVS clean (run r21).
 Its open misses are two clock-pin slews and two port registers' skew. The
+tile built by `make tile` from a clean checkout, with registers moved off
+the clock tree's branch nets, passes every clock item but misses hold by
+1.06 ps on two shift links (run r25). The
 top, on a die of 540.5 x 225.5 um, was placed and routed again in run r24
 with its AXI pins beside the profile store, each scan chain's ports under
 the chain, no cell in the channels between tiles, the chains stitched again
@@ -39,26 +42,26 @@ sign-off run of the routed tile and CI; the model figure is from
 | Item | Target | Measured | Run | Commit |
 |---|---|---|---|---|
 | Core clock, tile | 909 ps at SS, 5% OCV | sign-off +2.8 ps (r21); +7.1 ps unrepaired (r18) | r21, r18 | 0f26d08 |
-| Hold, tile | met at FF | +5.3 ps at sign-off after 1,520 repair buffers (r21); -17.0 ps unrepaired, 85 endpoints (r18) | r21, r18 | 0f26d08 |
+| Hold, tile | met at FF | +5.3 ps at sign-off after 1,520 repair buffers (r21); -1.06 ps on 2 shift links in the clean-checkout tile, before the scan reorder (r25) | r21, r25 | 0f26d08, 847a073 |
 | Routing and DRC, tile | clean | 0 router markers after 17 passes, routing, DRC and LVS checks passed (r21) | r21 | 0f26d08 |
-| Clocks, tile | port skew 45.5 ps, clock slew 60 ps at TT | port skew 50.7 ps on 2 of 416 port registers, slew 86.3 ps on 2 of 2,269 clock pins | r21 | 0f26d08 |
+| Clocks, tile | port skew 45.5 ps, clock slew 60 ps at TT | r21: port skew 50.7 ps on 2 of 416 port registers, slew 86.3 ps on 2 of 2,269 clock pins; r25, with registers moved off branch nets: port skew 25.7 ps, slew 25.6 ps, every item passed | r21, r25 | 0f26d08, 847a073 |
 | Power, tile | for IR | 14.00 mW in the workload at TT | r21 | 0f26d08 |
 | Core clock, top | 909 ps at SS, 5% OCV | sign-off -231.2 ps, 766 endpoints (routed, no routed repair; r22: -1,621.3 ps); after the tree -80.4 ps | r24 | b759a6c |
 | Hold, top | met at FF | sign-off -114.7 ps, 1,445 endpoints at FF (r22: -496.9 ps); met with its margin after the tree | r24 | b759a6c |
 | Global routing, top | no overflow | 0 overflow in 13 min 22 s | r24 | b759a6c |
-| Routing, top | clean | 0 router markers after 8 passes; LVS passed | r22 | 0f26d08 |
+| Routing, top | clean | 9 shorts at three tile pins after 12 passes (r22: 0 markers); LVS and DRC passed | r24 | b759a6c |
 | Static IR, top | 2% per rail | 2.45% VDD, 2.51% VSS, worst at the coverage FIFO SRAMs (r22: 6.10% with its own grid's feed points) | r24 | b759a6c |
-| Flat timing, both levels | setup at SS, hold at FF | setup -1,850.5 ps, hold -486.1 ps | r22 | 0f26d08 |
+| Flat timing, both levels | setup at SS, hold at FF | setup -231.2 ps, hold -114.7 ps (r22: -1,850.5 ps, -486.1 ps) | r24 | b759a6c |
 | Clock skew, top | port registers within 45 ps of the mean | sign-off port skew 129.8 ps on 138 of 625 port registers (r22: 62.2 ps on 16); clock-pin slew 241.9 ps on 337 pins | r24 | b759a6c |
 | Sustained workload | at least 7 stamps per clock | 7.965 stamps per clock | bench `workload` | 9a08a04 |
 | Backpressure run | bit-exact, ready low 27-33% | bit-exact, 30.47% low | bench `backpressure` | 9a08a04 |
 | Distance accuracy | within 1/64 pixel | worst 0.0029 pixel over 7.6 M samples | model tests | 9a08a04 |
 | Tile size | about 26,000 cells | 36,065 after synthesis | r0 | 3fca53e |
 | Top size | about 16,000 cells of its own | 85,091 after synthesis (70,239 logic); 78,926 in the routed netlist, buffers and ties aside | r14, r22 | 4f323f3, 0f26d08 |
-| SLVT share | at most 35% of cells | top 2.7%, tile 3.4% routed | r22, r21 | 0f26d08 |
+| SLVT share | at most 35% of cells | top 4.2%, tile 3.4% routed | r24, r21 | b759a6c, 0f26d08 |
 | Tile starting utilization | 58% | 57.97% at the floorplan | r8 | ac87ab3 |
 | Outline | 2.4:1, long edge south | 540.540 x 225.450 um | r14 | 4f323f3 |
-| Scan chains | at most 2,000 flops | tile 4 x 567 or 568, top 8 x 1,805 or 1,806 and 355; all 41 shift through the routed netlists | r8, r9, r22 | ac87ab3, 644e3ec, 0f26d08 |
+| Scan chains | at most 2,000 flops | tile 4 x 567 or 568, top 8 x 1,805 or 1,806 and 355; all 41 shift through the routed netlists, with the top's chains stitched again by clock leaf | r8, r9, r24 | ac87ab3, 644e3ec, b759a6c |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30 (the other argued equivalent), 20 of 20 | bench | 9a08a04 |
 | Coverage | 90% lines and branches | 99.60% lines, 99.17% branches | bench | 9a08a04 |
 | Static IR | 3% per rail (tile 1%) | tile 0.15% (VSS), 1.03 mV | r8 | ac87ab3 |
@@ -164,7 +167,7 @@ floorplan check, and the top's synthesis with `signoff run --early`.
 | `make tile` | Sample tile to GDS and its routed views |
 | `make top` | Top to GDS |
 | `make signoff` | Both levels to GDS, `signoff` at each level and the own checks |
-| `make own-checks` | Flat timing, scan shift simulation and clock-tree report |
+| `make own-checks` | Every own check: four-state, SLVT share, tile utilization and row, bump feed points, flat timing, scan shift and clock-tree report |
 | `make ci` | The landing checks |
 
 Every stage has its own target (`tile-cts`, `top-grt` and so on, listed in
