@@ -48,12 +48,19 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] 1
 }
 
+# The repair runs inside an incremental global routing. Without it, the
+# first cell that the setup repair resized crashed the session (signal 11
+# in grt::GlobalRouter::addDirtyNet under dbInst::swapMaster, tile at commit
+# e0b63ce); with it the same repair resized that cell and met setup. The
+# routes that the incremental pass leaves are removed below with the rest.
+global_route -start_incremental
 repair_design
 if {[worst_slack -max] < 0} {
   repair_timing -setup -setup_margin 0 -skip_last_gasp
 }
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement -max_displacement {500 600}
+global_route -end_incremental -allow_congestion
 set added [dict create]
 foreach inst [$block getInsts] {
   if {![dict exists $cells_before [$inst getName]]} {

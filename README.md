@@ -49,7 +49,7 @@ sign-off run of the routed tile and CI; the model figure is from
 | Core clock, top | 909 ps at SS, 5% OCV | sign-off -231.2 ps, 766 endpoints (routed, no routed repair; r22: -1,621.3 ps); after the tree -80.4 ps | r24 | b759a6c |
 | Hold, top | met at FF | sign-off -114.7 ps, 1,445 endpoints at FF (r22: -496.9 ps); met with its margin after the tree | r24 | b759a6c |
 | Global routing, top | no overflow | 0 overflow in 13 min 22 s | r24 | b759a6c |
-| Routing, top | clean | 9 shorts at three tile pins after 12 passes (r22: 0 markers); LVS and DRC passed | r24 | b759a6c |
+| Routing, top | clean | 9 shorts at three tile pins after 12 passes (r22: 0 markers); LVS passed, DRC passed on the windows that it samples | r24 | b759a6c |
 | Static IR, top | 2% per rail | 2.45% VDD, 2.51% VSS, worst at the coverage FIFO SRAMs (r22: 6.10% with its own grid's feed points) | r24 | b759a6c |
 | Flat timing, both levels | setup at SS, hold at FF | setup -231.2 ps, hold -114.7 ps (r22: -1,850.5 ps, -486.1 ps) | r24 | b759a6c |
 | Clock skew, top | port registers within 45 ps of the mean | sign-off port skew 129.8 ps on 138 of 625 port registers (r22: 62.2 ps on 16); clock-pin slew 241.9 ps on 337 pins | r24 | b759a6c |
