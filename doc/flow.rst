@@ -477,7 +477,10 @@ pass after 27 minutes. The hold misses that routing leaves are repaired on
 the routed database by ``flow/eco.tcl``, against parasitics extracted by
 OpenRCX, with 15 ps of margin against the 8 ps of the clock tree, because
 the block is routed again afterwards and its clock wires move with it. The
-detailed router of the installed release routes every net on each call, and
+repair runs inside an incremental global routing (``global_route
+-start_incremental`` and ``-end_incremental``): without it the first cell
+that the setup repair resized crashed the session in the global router's
+database callback (run r26). The detailed router of the installed release routes every net on each call, and
 a first version of the stage that kept the old wires and gave new guides to
 the changed nets ended the router's first pass with 1,121,241 markers on the
 tile (run r15). The stage therefore removes every signal wire and runs a new
@@ -491,7 +494,9 @@ no antenna rules, so the antenna check finds nothing by construction.
 ``flow/detail_route.tcl`` runs the detailed router for at most 12
 iterations and stops if a net is left unrouted. The repair's reroute of the
 tile runs up to 40 passes (``eco_route_iterations``): its reroute ended 12
-passes at 10 markers (run r19) and reached none after 17 (run r21).
+passes at 10 markers (run r19) and reached none after 17 (run r21). The
+top's reroute is allowed 40 passes too, since its first routing of r24
+stalled at 9 markers from the seventh pass to the twelfth.
 
 ``flow/finish.tcl`` inserts filler and decap cells, connects every supply pin
 and writes the final database, DEF and netlist before extraction, which would
