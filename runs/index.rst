@@ -38,6 +38,7 @@ r22    rast         sign-off             -1,594.8    -265,346  -496.9      0    
 r23    rast         global placement     n/r         n/r       not run     not run   n/a    n/r
 r24    rast         sign-off             -231.2      -40,972   -114.7      0         9      16,032
 r25    rast_tile    sign-off             3.3         0         -1.1        0         0      4,979
+r26    rast_tile    sign-off             6.9         0         -1.4        0         0      4,933
 =====  ===========  ===================  ==========  ========  ==========  ========  =====  ===========
 
 2. Records
@@ -91,4 +92,7 @@ r25    rast_tile    sign-off             3.3         0         -1.1        0    
 * ``r25_tile_clean_checkout.rst``: the tile built by make from a clean
   checkout, with registers moved off the clock tree's branch nets, and its
   sign-off run.
+* ``r26_tile_chains_by_leaf.rst``: the tile rebuilt by make with its chains
+  stitched by clock leaf, the routed repair's crash in the setup repair and
+  its fix, and its sign-off run.
 * ``signoff_r8.rst``: the sign-off run of the routed tile.

@@ -19,7 +19,9 @@ The tile is routed to GDS, and its sign-off run gives SIGNOFF OPEN with
 Its open misses are two clock-pin slews and two port registers' skew. The
 tile built by `make tile` from a clean checkout, with registers moved off
 the clock tree's branch nets, passes every clock item but misses hold by
-1.06 ps on two shift links (run r25). The
+1.06 ps on two shift links (run r25); rebuilt with its chains stitched by
+clock leaf, it misses hold by 1.42 ps on five shift links and slew by 7 ps
+on seven pins (run r26). The
 top, on a die of 540.5 x 225.5 um, was placed and routed again in run r24
 with its AXI pins beside the profile store, each scan chain's ports under
 the chain, no cell in the channels between tiles, the chains stitched again
@@ -123,6 +125,9 @@ sign-off run of the routed tile and CI; the model figure is from
   registers (50.7 ps against 45.5 ps) and the slew at two clock pins at TT
   (86.3 ps against 60 ps). Both registers hang on branch nets of the tree,
   which `flow/clock_sinks.tcl` now moves to a leaf (r24, section 1).
+- The routed repair's setup repair crashed OpenROAD at its first resize
+  until it was run inside an incremental global routing (r26, commit
+  8afe484); the top's routed repair has not been run with that change.
 - The routed repair needs 1,520 hold buffers in the tile, because the clock
   tree's 8 ps hold margin does not cover the 17 ps by which routing still
   moves the subtrees apart. A larger margin at the clock tree, where the
