@@ -118,8 +118,13 @@ sign-off run of the routed tile and CI; the model figure is from
   its own are the next step (r24, section 6). r22's first figure of 10.60%
   came from feed points of an earlier outline; `make bumps` now catches that.
 - `make signoff` has not been run from a clean checkout end to end. The
+  tile was built by make in a clean clone (r25, r26), the top was not: the
   top's stages of r24 were started by hand with the committed scripts, so
   their make stamps were not written.
+- The scan reorder leaves the buffers that fed only a scan input in place,
+  without a load (26 in the tile), since removing them crashed the timer
+  (r26); they serve no function and are to be removed in a stage of their
+  own.
 - The tile's sign-off run of r21 (SIGNOFF OPEN, 25 checks passed) leaves
   one check open in `signoff/pending`: the port skew of two `input_uy`
   registers (50.7 ps against 45.5 ps) and the slew at two clock pins at TT
