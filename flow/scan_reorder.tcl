@@ -21,21 +21,17 @@ proc scan_is_buffer {inst} {
   return [string match BUF* [[$inst getMaster] getName]]
 }
 
-# Scan inputs reached from a net through buffers alone
-proc scan_inputs_below {net} {
+# Nets reached from a net through buffers alone, the net itself first
+proc scan_nets_below {net} {
   set found {}
   set pending [list $net]
   while {[llength $pending]} {
     set current [lindex $pending 0]
     set pending [lrange $pending 1 end]
+    lappend found $current
     foreach iterm [$current getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
       set inst [$iterm getInst]
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        lappend found $iterm
-      } elseif {[scan_is_buffer $inst]} {
+      if {![$iterm isOutputSignal] && [scan_is_buffer $inst]} {
         set child [[$inst findITerm Y] getNet]
         if {$child ne "NULL"} {
           lappend pending $child
@@ -46,27 +42,31 @@ proc scan_inputs_below {net} {
   return $found
 }
 
+# Scan inputs reached from a net through buffers alone
+proc scan_inputs_below {net} {
+  set found {}
+  foreach current [scan_nets_below $net] {
+    foreach iterm [$current getITerms] {
+      if {![$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
 # The buffer input below a net, through buffers alone, whose buffer drives
 # the named port
 proc scan_port_input_below {net port} {
-  set pending [list $net]
-  while {[llength $pending]} {
-    set current [lindex $pending 0]
-    set pending [lrange $pending 1 end]
+  foreach current [scan_nets_below $net] {
     foreach iterm [$current getITerms] {
-      if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || ![scan_is_buffer $inst]} {
         continue
       }
-      set inst [$iterm getInst]
-      if {[scan_is_buffer $inst]} {
-        set child [[$inst findITerm Y] getNet]
-        if {$child eq "NULL"} {
-          continue
-        }
-        if {[lsearch -exact [$child getBTerms] $port] >= 0} {
-          return $iterm
-        }
-        lappend pending $child
+      set child [[$inst findITerm Y] getNet]
+      if {$child ne "NULL" && [lsearch -exact [$child getBTerms] $port] >= 0} {
+        return $iterm
       }
     }
   }
