@@ -53,7 +53,8 @@ beside it; the limits in ``signoff/`` were read.
 - ``clocks``: every item passed (port skew 25.7 ps at SS on 416 port
   registers, clock-pin slew 25.6 ps at TT at ``input_uy[15]_reg``). It
   fails only because the pending row ``rast_tile:clocks``, written for r21,
-  has nothing left under it. The row now names both runs.
+  has nothing left under it. The row was removed after r26 passed the
+  same items.
 - ``slack``: hold at FF misses by 1.06 ps on 2 of 4,545 endpoints, worst
   ``offset_profile[223]_reg/QN`` to ``lookup_end_weight[62]_reg/SI``, a
   shift link (row ``rast_tile:slack``). Setup passes (+3.3 ps). This tile

@@ -65,7 +65,8 @@ would have met the same crash.
     SIGNOFF FAIL rast_tile (not signed off): 23 passed; failed: clocks, electrical; open: slack
 
 - ``clocks``: every item passed again (port skew 26.1 ps, clock-pin slew
-  28.2 ps); it fails only on the pending row written for r21.
+  28.2 ps); it failed only on the pending row written for r21, which was
+  then removed from ``signoff/pending``.
 - ``slack``: hold at FF misses by 1.42 ps on 5 of 4,545 endpoints, worst
   ``offset_profile[22]_reg/QN`` to ``index_profile[74]_reg/SI``, again a
   shift link. The routed repair had met hold with its 15 ps margin (+12.6 ps)

@@ -95,7 +95,13 @@ sign-off run of the routed tile and CI; the model figure is from
   repair and a full reroute (sign-off of r19). Its DRC found no miss in the
   windows that it ran, and its electrical check passes.
 - The routed repair stage, which repairs on extracted parasitics and routes
-  the block again (r17 to r19).
+  the block again (r17 to r19), now inside an incremental global routing,
+  without which its setup repair crashed (r26).
+- The tile's clocks check: with registers moved off the tree's branch nets
+  every clock item passes, port skew 26.1 ps and clock-pin slew 28.2 ps
+  (r25, r26; `rast_tile:clocks` removed).
+- The tile built by make from a clean checkout to GDS, views and sign-off
+  (r25, r26).
 
 ## Open items
 
@@ -125,11 +131,13 @@ sign-off run of the routed tile and CI; the model figure is from
   without a load (26 in the tile), since removing them crashed the timer
   (r26); they serve no function and are to be removed in a stage of their
   own.
-- The tile's sign-off run of r21 (SIGNOFF OPEN, 25 checks passed) leaves
-  one check open in `signoff/pending`: the port skew of two `input_uy`
-  registers (50.7 ps against 45.5 ps) and the slew at two clock pins at TT
-  (86.3 ps against 60 ps). Both registers hang on branch nets of the tree,
-  which `flow/clock_sinks.tcl` now moves to a leaf (r24, section 1).
+- The tile that the flow now builds (r26) misses hold at FF by 1.42 ps on
+  five shift links, after the reroute took back 14 ps of the routed
+  repair's margin, and slew at SS on seven pins by up to 7.3 ps (rows
+  `rast_tile:slack`, `rast_tile:electrical`). The top of r24 still holds the
+  tile of r21, which meets hold and slew but misses port skew (50.7 ps) and
+  clock-pin slew (86.3 ps) on two registers left on branch nets of its tree;
+  that tile is to be replaced once a new tile passes.
 - The routed repair's setup repair crashed OpenROAD at its first resize
   until it was run inside an incremental global routing (r26, commit
   8afe484); the top's routed repair has not been run with that change.
