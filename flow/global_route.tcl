@@ -43,7 +43,7 @@ proc repair_within_reach {command} {
 }
 
 estimate_parasitics -global_routing
-repair_within_reach repair_design
+repair_within_reach [list repair_design -slew_margin $slew_margin]
 global_route -start_incremental
 detailed_placement -max_displacement {2000 1000}
 global_route -end_incremental -congestion_report_file $out/grt_congestion_design.rpt

@@ -12,7 +12,10 @@
 # kit's widest (2 um), at half the bump pitch. In run r22, 1.6 um straps at a
 # 25 um pitch gave a static drop of 6.1% on VDD, 2.3% on average, with the
 # bumps of each rail 70.7 um apart.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
+# M7 at 5.4 um: at 10.8 um an 8.36 um wide 128x64 SRAM could lie between
+# two VDD straps, and its M6 segments to them added 2 to 4 mV (r24's IR
+# miss, 2.45%, lay at those SRAMs alone)
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch 12.5 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 2.0 -pitch 12.5 -offset 4.0
 

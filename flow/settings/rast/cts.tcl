@@ -7,8 +7,11 @@ set cts_wire_layer         M5
 set cts_max_slew           70
 set cts_root_buffer        BUFx12f_ASAP7_75t_L
 set cts_buffers            {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts_cluster_size       16
-set cts_cluster_diameter   25
+# With 16 flops within 25 um the builder spread one leaf over 103 um
+# between the coverage FIFO banks (clock-pin slew 241.9 ps) and left port
+# registers 130 ps from their mean (r24): the tile's clusters are used
+set cts_cluster_size       12
+set cts_cluster_diameter   15
 set sram_clock_pin_names   {wclk rclk clk}
 set cts_macro_clock        clk
 set cts_hang_buffer        BUFx8_ASAP7_75t_L

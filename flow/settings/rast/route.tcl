@@ -15,6 +15,10 @@ set route_congestion_iterations  200
 # and had not ended its first iteration after 25 minutes (run r20), so the
 # top routes with the clock-tree stage's setup repair and the design repair
 # here, and its setup is judged on extracted parasitics
+# Slew is repaired with 10% in hand at global route and in the routed
+# repair, since the routing after each moves wires: the tile of r26 left
+# 7 pins up to 7.3 ps over the 320 ps limit at SS after its reroute
+set slew_margin                  10
 set grt_setup_repair             0
 # Each flavour fills its own rows
 set fill_cells                   {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L

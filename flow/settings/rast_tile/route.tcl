@@ -12,6 +12,10 @@ set clock_routing_layers         M4-M6
 # on the tile, so it stops after 12
 set route_iterations             12
 set route_congestion_iterations  200
+# Slew is repaired with 10% in hand at global route and in the routed
+# repair, since the routing after each moves wires: the tile of r26 left
+# 7 pins up to 7.3 ps over the 320 ps limit at SS after its reroute
+set slew_margin                  10
 set grt_setup_repair             1
 # Each flavour fills its own rows
 set fill_cells                   {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L
