@@ -58,10 +58,12 @@ LOAD = flow/kit.tcl flow/load.tcl
 # first sign-off run when there is no time for the repair's second routing
 ROUTED_REPAIR ?= 1
 
-# $(call late_stages,LEVEL,DIR,SETTINGS,RUN,VIEWS,SCRIPTS): clock tree, shift-mode
-# hold, global and detailed routing, the repair on the routed database, fill
-# and extraction. The views that the
-# level reads count by content, like its sources.
+# $(call late_stages,LEVEL,DIR,SETTINGS,RUN,VIEWS,SCRIPTS,FINAL_RUN,FINAL_VIEWS):
+# clock tree, shift-mode hold, global and detailed routing, the repair on the
+# routed database, fill and extraction. The repair and the finish run with
+# FINAL_RUN and read FINAL_VIEWS, which at the top are the routed tile's
+# views even where the tree was built from those of the tile's clock tree.
+# The views that the level reads count by content, like its sources.
 define late_stages
 $(2)/cts.stamp: flow/cts.tcl flow/clock_sinks.tcl flow/clock_buffers.tcl flow/clock_gates.tcl flow/scan_reorder.tcl $(6) flow/reports.tcl $(LOAD) $(3)/cts.tcl constraints/$(1).func.sdc $(5) FORCE
 	$$(stamp)
@@ -84,15 +86,15 @@ $(2)/routed.odb: $(2)/grt.odb $(2)/route.stamp
 	$(4) $$(OPENROAD) -log $(2)/detail_route.log flow/detail_route.tcl
 
 $(2)/eco.stamp: STAMP_SETTING = ROUTED_REPAIR=$$(ROUTED_REPAIR)
-$(2)/eco.stamp: flow/eco.tcl flow/route_globally.tcl $(LOAD) $(3)/cts.tcl $(3)/route.tcl $(3)/eco.tcl FORCE
+$(2)/eco.stamp: flow/eco.tcl flow/route_globally.tcl $(LOAD) $(3)/cts.tcl $(3)/route.tcl $(3)/eco.tcl $(8) FORCE
 	$$(stamp)
 $(2)/eco.odb: $(2)/routed.odb $(2)/eco.stamp
-	$(4) ROUTED_REPAIR=$$(ROUTED_REPAIR) $$(OPENROAD) -log $(2)/eco.log flow/eco.tcl
+	$(7) ROUTED_REPAIR=$$(ROUTED_REPAIR) $$(OPENROAD) -log $(2)/eco.log flow/eco.tcl
 
-$(2)/finish.stamp: flow/finish.tcl flow/reports.tcl $(LOAD) $(3)/route.tcl FORCE
+$(2)/finish.stamp: flow/finish.tcl flow/reports.tcl $(LOAD) $(3)/route.tcl $(8) FORCE
 	$$(stamp)
 $(2)/final.odb $(2)/final.def $(2)/final.v $(2)/final.spef &: $(2)/eco.odb $(2)/finish.stamp
-	$(4) $$(OPENROAD) -log $(2)/finish.log flow/finish.tcl
+	$(7) $$(OPENROAD) -log $(2)/finish.log flow/finish.tcl
 
 $(2)/stream.stamp: flow/stream.py FORCE
 	$$(stamp)
@@ -184,7 +186,7 @@ $(TILE)/abstract.stamp: flow/abstract.tcl $(LOAD) FORCE
 $(TILE_ESTIMATES) &: $(TILE)/placed.odb $(TILE)/abstract.stamp
 	$(call tile_views,placed,$(ESTIMATE),estimate)
 
-$(eval $(call late_stages,rast_tile,$(TILE),$(TILE_SET),$(TILE_RUN)))
+$(eval $(call late_stages,rast_tile,$(TILE),$(TILE_SET),$(TILE_RUN),,,$(TILE_RUN)))
 
 $(TILE)/final.gds: $(TILE)/final.def $(TILE)/stream.stamp
 	$(KLAYOUT) -rd lefs="$(TECH_LEF) $(CELL_LEFS)" -rd def_file=$(TILE)/final.def \
@@ -226,6 +228,10 @@ TOP_VIEW_DIR   = $(TILE)
 TOP_VIEW_FILES = $(TILE_VIEWS)
 endif
 TOP_LATE = DESIGN=rast OUT=$(TOP) TILE_VIEWS=$(TOP_VIEW_DIR)
+# The routed repair and the finish always read the routed tile's views, which
+# sign-off reads: a top balanced to the clock-tree views' latency misses hold
+# on the final ones
+TOP_FINAL = DESIGN=rast OUT=$(TOP) TILE_VIEWS=$(TILE)
 
 .PHONY: top-synth top-floorplan top-pdn top-global top-place top-check
 .PHONY: top-cts top-grt top-route top-eco top-final top-gds top
@@ -277,7 +283,7 @@ $(TOP)/placed.stamp: flow/place.tcl flow/reports.tcl flow/cell_report.py $(LOAD)
 $(TOP)/placed.odb: $(TOP)/global.odb $(TOP)/placed.stamp
 	$(TOP_RUN) $(OPENROAD) -log $(TOP)/place.log flow/place.tcl
 
-$(eval $(call late_stages,rast,$(TOP),$(TOP_SET),$(TOP_LATE),$(TOP_VIEW_FILES),flow/rast_clock_hold.tcl flow/rast_clock_hang.tcl))
+$(eval $(call late_stages,rast,$(TOP),$(TOP_SET),$(TOP_LATE),$(TOP_VIEW_FILES),flow/rast_clock_hold.tcl flow/rast_clock_hang.tcl,$(TOP_FINAL),$(TILE_VIEWS)))
 
 # KLayout reads a relative LEF path from the DEF's folder, and an unread tile
 # LEF only leaves a dummy macro with a warning, so the path is made absolute
