@@ -323,7 +323,7 @@ chain pins stood on the west edge: ``axi_awaddr[8]`` reached
 
 Both levels have M1 and M2 rails on every row, M5 straps (0.12 um, 2.16 um
 pitch) and M6 straps (0.288 um, 4.32 um pitch). The tile's supply pins are its
-M6 straps. The top adds M7 straps (0.544 um, 10.8 um pitch) and a mesh of M8
+M6 straps. The top adds M7 straps (0.544 um, 5.4 um pitch; 10.8 um up to run r24, when an 8.36 um wide 128x64 SRAM could lie between two ``VDD`` straps and the IR miss lay at those SRAMs) and a mesh of M8
 and M9 straps (2.0 um, the kit's widest, at a 12.5 um pitch). M7 meets the
 strip's M6 straps and the M6 pins of every tile, and the M5 straps meet the
 SRAMs' M4 supply pins. The M6-to-M7 and M8-to-M9 via arrays use a cut pitch
@@ -379,8 +379,8 @@ The tree is built by ``flow/cts.tcl`` from the placed database, with the slow
 and fast corners loaded together. Clock wires are estimated on M5, because
 the platform's default clock wire (51 ohm/um) is almost three times M5's
 resistance. The tree uses ``BUFx4``, ``BUFx8`` and ``BUFx12f`` buffers with a
-``BUFx12f`` root, clusters of at most 12 flops within 15 um in the tile (16
-within 25 um at the top), and a clock-path slew limit of 70 ps at SS, which
+``BUFx12f`` root, clusters of at most 12 flops within 15 um at both levels (at
+the top 16 within 25 um up to run r24, which spread one leaf over 103 um), and a clock-path slew limit of 70 ps at SS, which
 keeps the typical clock-pin slew under sign-off's 60 ps. The stage clock
 gates split the tile's tree into seven subtrees, which the builder balances
 by delay inserted at their roots.
@@ -437,9 +437,11 @@ buffers left without a load, and still lowered the hold misses from 2,315 to
 
 Once the tree exists, the constraints are read again, so that the port
 budgets count from the mean arrival of the built tree. Setup is repaired
-first, then hold at FF with a margin of 8 ps in the tile (10 ps at the top),
+first, then hold at FF with a margin of 20 ps in the tile (10 ps at the top),
 which covers the few picoseconds by which a tile's hold is worse in flat
-timing than alone.
+timing than alone and most of the 26 ps by which routing moved the tile's
+subtrees apart after an 8 ps margin (run r26, hold -17.7 ps before the
+routed repair).
 
 Hold on the shift paths is repaired in a second session
 (``flow/hold_shift.tcl``) under the ``shift`` constraints. There,
@@ -475,17 +477,29 @@ Hold is not repaired against the global routes, because the hold
 repair of the tile against global-route parasitics had not ended its first
 pass after 27 minutes. The hold misses that routing leaves are repaired on
 the routed database by ``flow/eco.tcl``, against parasitics extracted by
-OpenRCX, with 15 ps of margin against the 8 ps of the clock tree, because
-the block is routed again afterwards and its clock wires move with it. The
+OpenRCX, with 25 ps of margin in the tile (15 ps at the top), because the
+block is routed again afterwards and its clock wires move with it: the
+tile's reroute of run r26 took 14 ps of a 15 ps margin back. Slew is
+repaired there and at global routing with a margin of 10%
+(``slew_margin``), since seven pins of that tile ended up to 7.3 ps over
+the 320 ps limit after the reroute. The
 repair runs inside an incremental global routing (``global_route
 -start_incremental`` and ``-end_incremental``): without it the first cell
 that the setup repair resized crashed the session in the global router's
 database callback (run r26). The detailed router of the installed release routes every net on each call, and
 a first version of the stage that kept the old wires and gave new guides to
 the changed nets ended the router's first pass with 1,121,241 markers on the
-tile (run r15). The stage therefore removes every signal wire and runs a new
-global routing, which may end with a few congested cells, and a full detailed
-routing. With ``ROUTED_REPAIR=0`` the stage passes the routed database to the
+tile (run r15). With ``eco_reroute`` set to ``full`` the stage therefore removes every
+signal wire and runs a new global routing, which may end with a few
+congested cells, and a full detailed routing. With ``incremental`` (set by ``ECO_REROUTE``, outside the stage's stamp, for
+trials only) it removes only the wires of the nets on cells that the repair
+added, resized or moved (r15's attempt had kept those too) and lets the
+router connect them again among the kept wires. That does not work with the
+installed router either: on a copy of the tile's routed database of run
+r27, with 6,456 such nets, the first pass had 614,888 markers at 30% and
+the trial was stopped. ``full`` is the default and the only mode in use. At the top the repair and the finish read
+the routed tile's views, also where the tree and routing started from the
+views of the tile's clock-tree database (``TOP_TREE_VIEWS=cts``). With ``ROUTED_REPAIR=0`` the stage passes the routed database to the
 finish unchanged. The setting enters the stage's stamp, so the next default
 run repeats the stage. It serves a first sign-off run of a level whose
 second routing does not fit in the time at hand, and a run record says when
