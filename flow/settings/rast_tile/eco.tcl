@@ -4,9 +4,11 @@
 # ============================================================================
 
 # The reroute after the repair moves the clock wires too: in r26 it took
-# 14 ps of the 15 ps margin back and left five shift links 1.42 ps short,
-# so the routed repair leaves 25 ps
-set eco_hold_margin      25
+# 14 ps of the 15 ps margin back and left five shift links 1.42 ps short.
+# A margin of 25 ps took 1,745 hold buffers in r27, after which the reroute
+# was at 20,533 markers after its sixth pass (r26: 28 passes to none) and
+# was stopped; 18 ps is used
+set eco_hold_margin      18
 
 # After its 1,520 hold buffers the tile's reroute ended its 12 passes at
 # 10 markers, down from 12 two passes before (run r19). The unrepaired
