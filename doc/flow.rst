@@ -477,9 +477,11 @@ Hold is not repaired against the global routes, because the hold
 repair of the tile against global-route parasitics had not ended its first
 pass after 27 minutes. The hold misses that routing leaves are repaired on
 the routed database by ``flow/eco.tcl``, against parasitics extracted by
-OpenRCX, with 25 ps of margin in the tile (15 ps at the top), because the
+OpenRCX, with 18 ps of margin in the tile (15 ps at the top), because the
 block is routed again afterwards and its clock wires move with it: the
-tile's reroute of run r26 took 14 ps of a 15 ps margin back. Slew is
+tile's reroute of run r26 took 14 ps of a 15 ps margin back. A margin of
+25 ps took 1,745 hold buffers in run r27, and the reroute after them stood
+at 20,533 markers after six passes and was stopped. Slew is
 repaired there and at global routing with a margin of 10%
 (``slew_margin``), since seven pins of that tile ended up to 7.3 ps over
 the 320 ps limit after the reroute. The
