@@ -39,6 +39,7 @@ r23    rast         global placement     n/r         n/r       not run     not r
 r24    rast         sign-off             -231.2      -40,972   -114.7      0         9      16,032
 r25    rast_tile    sign-off             3.3         0         -1.1        0         0      4,979
 r26    rast_tile    sign-off             6.9         0         -1.4        0         0      4,933
+r27    rast_tile    sign-off             6.6         0         -0.55       0         0      4,957
 =====  ===========  ===================  ==========  ========  ==========  ========  =====  ===========
 
 2. Records
@@ -95,4 +96,8 @@ r26    rast_tile    sign-off             6.9         0         -1.4        0    
 * ``r26_tile_chains_by_leaf.rst``: the tile rebuilt by make with its chains
   stitched by clock leaf, the routed repair's crash in the setup repair and
   its fix, and its sign-off run.
+* ``r27_tile_new_machine.rst``: the tile rebuilt by make on a new machine
+  with larger hold margins; routed repairs at 25 and 18 ps stopped in their
+  reroute, the incremental reroute trial failed, and the unrepaired tile
+  misses sign-off hold by 0.55 ps on 4 shift links.
 * ``signoff_r8.rst``: the sign-off run of the routed tile.
