@@ -21,7 +21,11 @@ tile built by `make tile` from a clean checkout, with registers moved off
 the clock tree's branch nets, passes every clock item but misses hold by
 1.06 ps on two shift links (run r25); rebuilt with its chains stitched by
 clock leaf, it misses hold by 1.42 ps on five shift links and slew by 7 ps
-on seven pins (run r26). The
+on seven pins (run r26). Rebuilt by `make tile` on a new machine with a
+20 ps hold margin at the clock tree and slew repaired with 10% in hand, it
+passes every sign-off check but hold, which it misses by 0.55 ps on four
+shift links without the routed repair, whose reroute did not converge in
+the time at hand (run r27). The
 top, on a die of 540.5 x 225.5 um, was placed and routed again in run r24
 with its AXI pins beside the profile store, each scan chain's ports under
 the chain, no cell in the channels between tiles, the chains stitched again
@@ -44,7 +48,7 @@ sign-off run of the routed tile and CI; the model figure is from
 | Item | Target | Measured | Run | Commit |
 |---|---|---|---|---|
 | Core clock, tile | 909 ps at SS, 5% OCV | sign-off +2.8 ps (r21); +7.1 ps unrepaired (r18) | r21, r18 | 0f26d08 |
-| Hold, tile | met at FF | +5.3 ps at sign-off after 1,520 repair buffers (r21); -1.06 ps on 2 shift links in the clean-checkout tile, before the scan reorder (r25) | r21, r25 | 0f26d08, 847a073 |
+| Hold, tile | met at FF | +5.3 ps at sign-off after 1,520 repair buffers (r21); -0.55 ps on 4 shift links in the tile built on a new machine, without the routed repair (r27) | r21, r27 | 0f26d08, 1784cec |
 | Routing and DRC, tile | clean | 0 router markers after 17 passes, routing, DRC and LVS checks passed (r21) | r21 | 0f26d08 |
 | Clocks, tile | port skew 45.5 ps, clock slew 60 ps at TT | r21: port skew 50.7 ps on 2 of 416 port registers, slew 86.3 ps on 2 of 2,269 clock pins; r25, with registers moved off branch nets: port skew 25.7 ps, slew 25.6 ps, every item passed | r21, r25 | 0f26d08, 847a073 |
 | Power, tile | for IR | 14.00 mW in the workload at TT | r21 | 0f26d08 |
@@ -131,20 +135,20 @@ sign-off run of the routed tile and CI; the model figure is from
   without a load (26 in the tile), since removing them crashed the timer
   (r26); they serve no function and are to be removed in a stage of their
   own.
-- The tile that the flow now builds (r26) misses hold at FF by 1.42 ps on
-  five shift links, after the reroute took back 14 ps of the routed
-  repair's margin, and slew at SS on seven pins by up to 7.3 ps (rows
-  `rast_tile:slack`, `rast_tile:electrical`). The top of r24 still holds the
-  tile of r21, which meets hold and slew but misses port skew (50.7 ps) and
-  clock-pin slew (86.3 ps) on two registers left on branch nets of its tree;
-  that tile is to be replaced once a new tile passes.
+- The tile that the flow now builds (r27) misses sign-off hold at FF by
+  0.55 ps on four shift links. Its routed repair was not applied: at 25 ps
+  and at 18 ps of margin (1,745 and 663 buffers) the full reroute after it
+  had not converged after six and four passes and was stopped, and a trial
+  that removed only the changed nets' wires failed in the router (614,888
+  markers in its first pass). Repairing hold against the global routes,
+  with a margin for what detailed routing moves, is the next step (r27,
+  section 3). The top of r28 holds this tile; r24 held the tile of r21.
 - The routed repair's setup repair crashed OpenROAD at its first resize
   until it was run inside an incremental global routing (r26, commit
   8afe484); the top's routed repair has not been run with that change.
-- The routed repair needs 1,520 hold buffers in the tile, because the clock
-  tree's 8 ps hold margin does not cover the 17 ps by which routing still
-  moves the subtrees apart. A larger margin at the clock tree, where the
-  buffers are placed before routing, is the next step.
+- The clock tree's hold margin in the tile is now 20 ps, which left 12
+  endpoints and -7.0 ps after routing (r27) instead of -17.7 ps (r26), at
+  the cost of 2,386 hold buffers at the tree (707 in r26).
 - The top's own logic is far above the planned 16,000 cells (`signoff/pending`,
   `rast:size`). Mapped by the first ABC pass alone, the top places with 10,142
   fewer cells and better timing (run r7); the synthesis script, shared with
