@@ -85,7 +85,10 @@ $(2)/route.stamp: flow/detail_route.tcl $(LOAD) $(3)/route.tcl FORCE
 $(2)/routed.odb: $(2)/grt.odb $(2)/route.stamp
 	$(4) $$(OPENROAD) -log $(2)/detail_route.log flow/detail_route.tcl
 
-$(2)/eco.stamp: STAMP_SETTING = ROUTED_REPAIR=$$(ROUTED_REPAIR)
+# private: a target-specific variable is otherwise inherited by every
+# prerequisite, and at the top those include the tile's views, so the
+# setting entered the tile's stamps and make routed the tile again (r28)
+$(2)/eco.stamp: private STAMP_SETTING = ROUTED_REPAIR=$$(ROUTED_REPAIR)
 $(2)/eco.stamp: flow/eco.tcl flow/route_globally.tcl $(LOAD) $(3)/cts.tcl $(3)/route.tcl $(3)/eco.tcl $(8) FORCE
 	$$(stamp)
 $(2)/eco.odb: $(2)/routed.odb $(2)/eco.stamp
