@@ -40,6 +40,7 @@ r24    rast         sign-off             -231.2      -40,972   -114.7      0    
 r25    rast_tile    sign-off             3.3         0         -1.1        0         0      4,979
 r26    rast_tile    sign-off             6.9         0         -1.4        0         0      4,933
 r27    rast_tile    sign-off             6.6         0         -0.55       0         0      4,957
+r28    rast         sign-off             -192.0      -41,871   -125.3      0         4      16,231
 =====  ===========  ===================  ==========  ========  ==========  ========  =====  ===========
 
 2. Records
@@ -100,4 +101,7 @@ r27    rast_tile    sign-off             6.6         0         -0.55       0    
   with larger hold margins; routed repairs at 25 and 18 ps stopped in their
   reroute, the incremental reroute trial failed, and the unrepaired tile
   misses sign-off hold by 0.55 ps on 4 shift links.
+* ``r28_top_new_machine.rst``: the top rebuilt by make on a new machine
+  with smaller clock clusters and denser M7 straps; the clock detours that
+  global routing makes round the strip, and its sign-off run.
 * ``signoff_r8.rst``: the sign-off run of the routed tile.

@@ -10,7 +10,7 @@ radix-4 Booth weight products. The top (`rast`) holds the primitive FIFO, line
 setup, the stamp walker, the collector, the coverage FIFO, the output queue,
 the AXI4-Lite slave and eleven SRAM macros.
 
-![Routed top after fill, run r24](runs/top_final_r24.png)
+![Routed top after fill, run r28](runs/top_final_r28.png)
 
 The design is **not signed off**. Both levels are placed at full size on the
 designed floorplan and meet the placement timing target (tile r8, top r14).
@@ -34,8 +34,13 @@ bumps. Against r22, setup went from -1,621 ps to -231 ps, hold from -497 ps
 to -115 ps and the static drop from 6.1% (r22 with the right feed points) to
 2.5%; the sign-off run of r24 passes LVS, grid, macros, equivalence and the
 function checks, and still misses slack, electrical, clocks and IR, all
-without the routed repair, which r24 did not run. The misses and their
-causes are listed in `signoff/pending` and in the run record. RTL freeze is
+without the routed repair, which r24 did not run. Rebuilt by make on a new
+machine with smaller clock clusters and denser M7 straps (run r28), the top
+repeats r24's placement to the digit; its timing misses come from the clock
+tree, whose gated branches the global router sends round the crowded strip
+(one branch net of the column generator 75 um longer than estimated, its
+leaves up to 200 ps late). The misses and their causes are listed in
+`signoff/pending` and in the run records. RTL freeze is
 declared below.
 
 ## Targets and results
@@ -52,19 +57,19 @@ sign-off run of the routed tile and CI; the model figure is from
 | Routing and DRC, tile | clean | 0 router markers after 17 passes, routing, DRC and LVS checks passed (r21) | r21 | 0f26d08 |
 | Clocks, tile | port skew 45.5 ps, clock slew 60 ps at TT | r21: port skew 50.7 ps on 2 of 416 port registers, slew 86.3 ps on 2 of 2,269 clock pins; r25, with registers moved off branch nets: port skew 25.7 ps, slew 25.6 ps, every item passed | r21, r25 | 0f26d08, 847a073 |
 | Power, tile | for IR | 14.00 mW in the workload at TT | r21 | 0f26d08 |
-| Core clock, top | 909 ps at SS, 5% OCV | sign-off -231.2 ps, 766 endpoints (routed, no routed repair; r22: -1,621.3 ps); after the tree -80.4 ps | r24 | b759a6c |
-| Hold, top | met at FF | sign-off -114.7 ps, 1,445 endpoints at FF (r22: -496.9 ps); met with its margin after the tree | r24 | b759a6c |
-| Global routing, top | no overflow | 0 overflow in 13 min 22 s | r24 | b759a6c |
-| Routing, top | clean | 9 shorts at three tile pins after 12 passes (r22: 0 markers); LVS passed, DRC passed on the windows that it samples | r24 | b759a6c |
-| Static IR, top | 2% per rail | 2.45% VDD, 2.51% VSS, worst at the coverage FIFO SRAMs (r22: 6.10% with its own grid's feed points) | r24 | b759a6c |
-| Flat timing, both levels | setup at SS, hold at FF | setup -231.2 ps, hold -114.7 ps (r22: -1,850.5 ps, -486.1 ps) | r24 | b759a6c |
-| Clock skew, top | port registers within 45 ps of the mean | sign-off port skew 129.8 ps on 138 of 625 port registers (r22: 62.2 ps on 16); clock-pin slew 241.9 ps on 337 pins | r24 | b759a6c |
+| Core clock, top | 909 ps at SS, 5% OCV | sign-off -192.0 ps, 697 endpoints (routed, no routed repair; r24: -231.2 ps); after the tree -102.1 ps; 130 ps of the worst path is clock skew | r28 | f42a581 |
+| Hold, top | met at FF | sign-off -125.3 ps, 2,004 endpoints at FF (r24: -114.7 ps); met with its margin after the tree, -115.2 ps at global routing behind a detoured clock branch | r28 | f42a581 |
+| Global routing, top | no overflow | 0 overflow, routing proper 9 min 27 s | r28 | f42a581 |
+| Routing, top | clean | 4 markers after 12 passes, 3 of them shorts at one tile pin (r24: 9); LVS passed, DRC passed on the windows that it samples | r28 | f42a581 |
+| Static IR, top | 2% per rail | 2.08% VDD, 2.05% VSS, worst at the coverage FIFO SRAMs (r24, M7 at 10.8 um: 2.45%, 2.51%) | r28 | f42a581 |
+| Flat timing, both levels | setup at SS, hold at FF | setup -192.0 ps, hold -125.3 ps (r24: -231.2 ps, -114.7 ps) | r28 | f42a581 |
+| Clock skew, top | port registers within 45 ps of the mean | sign-off port skew 93.2 ps on 6 of 627 port registers (r24: 129.8 ps on 138); clock-pin slew 161.8 ps on 243 pins (r24: 241.9 ps on 337) | r28 | f42a581 |
 | Sustained workload | at least 7 stamps per clock | 7.965 stamps per clock | bench `workload` | 9a08a04 |
 | Backpressure run | bit-exact, ready low 27-33% | bit-exact, 30.47% low | bench `backpressure` | 9a08a04 |
 | Distance accuracy | within 1/64 pixel | worst 0.0029 pixel over 7.6 M samples | model tests | 9a08a04 |
 | Tile size | about 26,000 cells | 36,065 after synthesis | r0 | 3fca53e |
 | Top size | about 16,000 cells of its own | 85,091 after synthesis (70,239 logic); 78,926 in the routed netlist, buffers and ties aside | r14, r22 | 4f323f3, 0f26d08 |
-| SLVT share | at most 35% of cells | top 4.2%, tile 3.4% routed | r24, r21 | b759a6c, 0f26d08 |
+| SLVT share | at most 35% of cells | top 4.1%, tile 4.2% routed | r28, r27 | f42a581, 1784cec |
 | Tile starting utilization | 58% | 57.97% at the floorplan | r8 | ac87ab3 |
 | Outline | 2.4:1, long edge south | 540.540 x 225.450 um | r14 | 4f323f3 |
 | Scan chains | at most 2,000 flops | tile 4 x 567 or 568, top 8 x 1,805 or 1,806 and 355; all 41 shift through the routed netlists, with the top's chains stitched again by clock leaf | r8, r9, r24 | ac87ab3, 644e3ec, b759a6c |
@@ -127,10 +132,20 @@ sign-off run of the routed tile and CI; the model figure is from
   cells are within the limit on `VDD`. Denser M7 straps and an SRAM grid of
   its own are the next step (r24, section 6). r22's first figure of 10.60%
   came from feed points of an earlier outline; `make bumps` now catches that.
-- `make signoff` has not been run from a clean checkout end to end. The
-  tile was built by make in a clean clone (r25, r26), the top was not: the
-  top's stages of r24 were started by hand with the committed scripts, so
-  their make stamps were not written.
+- `make signoff` has not been run from a clean checkout end to end as one
+  command. On a new machine (r27, r28) every level was rebuilt from an
+  empty `build/` by make targets: the tile to GDS and views, the top to
+  detailed routing. The top's finish and GDS were run by hand with the
+  committed scripts, after `make top ROUTED_REPAIR=0` had begun to route the
+  tile again: the routed-repair setting leaked into the tile's stamps
+  through the top's eco stamp, which lists the tile's views (fixed in
+  69d79d6, not yet run again).
+- Top clock detours: against the global routes, the walker's gated clock
+  branches take detours round the crowded strip, so that leaves arrive up
+  to 200 ps late, which sets both the worst setup and the worst hold paths
+  (r28, section 3). Holding the clocks to M5 to M7 did not converge in
+  global routing. Clock routes that the overflow removal leaves alone, or
+  gated trees placed away from the crowded strip, are the next step.
 - The scan reorder leaves the buffers that fed only a scan input in place,
   without a load (26 in the tile), since removing them crashed the timer
   (r26); they serve no function and are to be removed in a stage of their
