@@ -462,7 +462,13 @@ the layers above by 15%, and stops on any overflow. Clock nets are kept to M4
 and above (M4 to M6 in the tile, M4 to M7 at the top), so that the routed tree
 matches its M5 estimate. Routed on every layer, 81% of the tile's clock wire
 lay on M2 and M3 and one product leaf arrived 37 ps later than at the clock
-tree (run r17). Slew, capacitance and setup are then repaired against the
+tree (run r17). At the top the routes of some gated clock branches do not
+keep to their estimate: in run r28 one 16-load branch net of the walker's
+column generator went 75 um round the crowded strip (50 fF of wire against
+22.5 fF at the clock tree), and its leaves arrived up to 200 ps late, which
+set the top's worst setup and hold paths. Holding the top's clocks to M5 to
+M7 did not converge within 30 of the router's extra iterations and was
+dropped. Slew, capacitance and setup are then repaired against the
 global routes, each followed by an incremental route. Against global routes
 the resizer legalizes each buffer it inserts at the default reach of 500
 sites by 100 rows, and a long-wire buffer of the top that landed inside a
