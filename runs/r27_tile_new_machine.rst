@@ -134,6 +134,9 @@ and GDS (12 minutes, beside the top's detailed routing)::
   The flow's own final report gave -7.0 ps on 12 endpoints with both
   corners in one session. The row ``rast_tile:slack`` carries the new
   figure.
+- Run again after the row was removed (``-j 8 --record``, 10 minutes), the
+  tile gave ``SIGNOFF OPEN rast_tile (not signed off): 25 passed; open:
+  slack``, with the same figures.
 - ``clocks``, ``routing``, ``drc`` (36 of 84 windows, its sample), ``lvs``,
   ``ir`` and every function check passed.
 

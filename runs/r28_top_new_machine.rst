@@ -193,8 +193,13 @@ corner. The check lines::
 
 ``lock``, ``design`` and ``goals`` passed as well. The run took 37
 minutes. ``levels`` failed on the tile's own report, which then still said
-FAIL on the stale ``rast_tile:electrical`` row (run r27, section 4); see
-section 8. The misses, now the rows of ``signoff/pending``:
+FAIL on the stale ``rast_tile:electrical`` row (run r27, section 4). With
+that row removed, ``signoff run signoff/rast_tile.toml -j 8 --record`` gave
+the tile SIGNOFF OPEN (25 passed; open: slack), and ``signoff run
+signoff/rast.toml --only levels`` (its own ``--out``) then gave ``levels``
+OPEN: "build/signoff/rast_tile/report.json says OPEN". No check of the top
+fails; it stays open on size, routing, IR, slack, clocks, electrical and
+levels. The misses, now the rows of ``signoff/pending``:
 
 ====================  =====================================================
 Check                 Figure (r24 in brackets)
@@ -262,6 +267,3 @@ routed netlist passed.
   do (run r27, section 3).
 - The tile's east-side pins at the core's east edge: ``u_tile_7``'s
   ``st_axial`` pins have now been shorted in two runs at the same spot.
-- ``signoff run signoff/rast_tile.toml`` was run again after the stale
-  row was removed, so that the top's ``levels`` check reads the tile's
-  present verdict; see the run table.
