@@ -110,7 +110,10 @@ sign-off run of the routed tile and CI; the model figure is from
   every clock item passes, port skew 26.1 ps and clock-pin slew 28.2 ps
   (r25, r26; `rast_tile:clocks` removed).
 - The tile built by make from a clean checkout to GDS, views and sign-off
-  (r25, r26).
+  (r25, r26), and again on a new machine from an empty `build/` (r27).
+- The tile's slew: repaired with 10% in hand at global routing, no pin is
+  over the limit (r27; `rast_tile:electrical` removed). The tile's sign-off
+  is OPEN on hold alone (25 checks passed).
 
 ## Open items
 
