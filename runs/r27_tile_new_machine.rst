@@ -92,6 +92,13 @@ The full reroute is what makes the routed repair slow and what takes its
 margin back: every clock wire is routed again. Repairing hold against the
 global routes, with a margin that covers what detailed routing still moves,
 is the next step; it would leave the routed repair a few endpoints or none.
+In a scratch session on this tile's clock-tree database (not committed),
+the global-route stage followed by ``repair_timing -hold -hold_margin 10``
+against the global routes found 134 endpoints under the margin (hold
+-2.8 ps, 5 endpoints), placed 140 hold buffers in 11 seconds and left hold
+at +10.0 ps and setup at -0.2 ps. The flow's note that such a repair ran
+27 minutes without ending its first pass (run r18's tile) does not hold
+for this tile. Whether its margin survives detailed routing was not run.
 
 4. Sign-off
 ===========

@@ -159,8 +159,9 @@ sign-off run of the routed tile and CI; the model figure is from
   had not converged after six and four passes and was stopped, and a trial
   that removed only the changed nets' wires failed in the router (614,888
   markers in its first pass). Repairing hold against the global routes,
-  with a margin for what detailed routing moves, is the next step (r27,
-  section 3). The top of r28 holds this tile; r24 held the tile of r21.
+  with a margin for what detailed routing moves, is the next step: in a
+  scratch session it placed 140 buffers in 11 seconds for a 10 ps margin
+  on this tile (r27, section 3); it has not been routed. The top of r28 holds this tile; r24 held the tile of r21.
 - The routed repair's setup repair crashed OpenROAD at its first resize
   until it was run inside an incremental global routing (r26, commit
   8afe484); the top's routed repair has not been run with that change.
