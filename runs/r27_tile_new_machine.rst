@@ -96,9 +96,9 @@ In a scratch session on this tile's clock-tree database (not committed),
 the global-route stage followed by ``repair_timing -hold -hold_margin 10``
 against the global routes found 134 endpoints under the margin (hold
 -2.8 ps, 5 endpoints), placed 140 hold buffers in 11 seconds and left hold
-at +10.0 ps and setup at -0.2 ps. The flow's note that such a repair ran
-27 minutes without ending its first pass (run r18's tile) does not hold
-for this tile. Whether its margin survives detailed routing was not run.
+at +10.0 ps and setup at -0.2 ps. The flow document's note that such a
+repair of an earlier tile had not ended its first pass after 27 minutes
+does not hold for this tile. Whether its margin survives detailed routing was not run.
 
 4. Sign-off
 ===========
