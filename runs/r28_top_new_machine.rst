@@ -10,10 +10,12 @@ targets in a fresh checkout, beside the tile of r27: ``make top-synth``,
 ``make top-place THREADS=6`` (against the placed tile's estimated views),
 ``make top-grt TOP_TREE_VIEWS=cts THREADS=6`` (the tree built against the
 views of the tile's clock-tree database, so that it could start while the
-tile was routed), ``make top-route TOP_TREE_VIEWS=cts THREADS=8`` and
-``make top ROUTED_REPAIR=0 TOP_TREE_VIEWS=cts THREADS=8``. The finish read
-the routed tile's views (commit f42a581: the routed repair and the finish
-of the top always read them). Flow changes against r24, each from a figure
+tile was routed) and ``make top-route TOP_TREE_VIEWS=cts THREADS=8``. The
+last stages (the routed database taken unrepaired, the finish and the GDS)
+were run by hand with the committed scripts on twelve threads, after
+``make top ROUTED_REPAIR=0`` had been stopped (section 4). The finish read
+the routed tile's views, as the Makefile now has it (commit f42a581: the
+routed repair and the finish of the top always read them). Flow changes against r24, each from a figure
 of r24:
 
 - Clusters of at most 12 flops within 15 um in the top's tree, as in the
