@@ -50,8 +50,7 @@ Hold buffers, shift                         284             365
 Cells after the tree                        n/r             117,279
 ==========================================  ==============  ==============
 
-The smaller clusters gave 58 clock nets to the builder and more leaves;
-hold repair met its 10 ps margin on placement parasitics in both modes.
+Hold repair met its 10 ps margin on placement parasitics in both modes.
 
 3. Global Routing and the Clock Detours
 =======================================
