@@ -266,5 +266,12 @@ routed netlist passed.
   slow and moves the clock wires; hold repaired against the global routes,
   with a margin for what detailed routing moves, would leave it little to
   do (run r27, section 3).
+- Hold repair against the global routes, which took 11 seconds on the
+  tile (run r27, section 3), is slow at the top while the detours stand: in
+  a scratch session on this run's clock-tree database (not committed), the
+  global-route stage gave the same hold figure as the flow's (-115.2 ps on
+  1,634 endpoints), and ``repair_timing -hold -hold_margin 10`` found 2,893
+  endpoints under the margin and had not ended its first iteration after
+  17 minutes on twelve threads; it was stopped.
 - The tile's east-side pins at the core's east edge: ``u_tile_7``'s
   ``st_axial`` pins have now been shorted in two runs at the same spot.
