@@ -497,15 +497,15 @@ that the setup repair resized crashed the session in the global router's
 database callback (run r26). The detailed router of the installed release routes every net on each call, and
 a first version of the stage that kept the old wires and gave new guides to
 the changed nets ended the router's first pass with 1,121,241 markers on the
-tile (run r15). With ``eco_reroute`` set to ``full`` the stage therefore removes every
-signal wire and runs a new global routing, which may end with a few
-congested cells, and a full detailed routing. With ``incremental`` (set by ``ECO_REROUTE``, outside the stage's stamp, for
-trials only) it removes only the wires of the nets on cells that the repair
-added, resized or moved (r15's attempt had kept those too) and lets the
-router connect them again among the kept wires. That does not work with the
-installed router either: on a copy of the tile's routed database of run
-r27, with 6,456 such nets, the first pass had 614,888 markers at 30% and
-the trial was stopped. ``full`` is the default and the only mode in use. At the top the repair and the finish read
+tile (run r15). The stage therefore removes every signal wire and runs a new global
+routing, which may end with a few congested cells, and a full detailed
+routing. A trial that removed only the wires of the nets on cells that the
+repair added, resized or moved failed the same way: on a copy of the tile's
+routed database of run r27, with 6,456 such nets, the first pass had
+614,888 markers at 30% and the trial was stopped; its option was taken out
+again. At the top the repair and the finish read the routed tile's views,
+also where the tree and routing started from the views of the tile's
+clock-tree database (``TOP_TREE_VIEWS=cts``). At the top the repair and the finish read
 the routed tile's views, also where the tree and routing started from the
 views of the tile's clock-tree database (``TOP_TREE_VIEWS=cts``). With ``ROUTED_REPAIR=0`` the stage passes the routed database to the
 finish unchanged. The setting enters the stage's stamp, so the next default

@@ -43,12 +43,9 @@ if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0} {
 # Legalization may move every cell, since with the placed cells locked the
 # tile's hold buffers went up to 37 um from their nets and its global
 # routing ended with 9,467 overflows
-proc cell_key {inst} {
-  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
 set cells_before [dict create]
 foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [cell_key $inst]
+  dict set cells_before [$inst getName] 1
 }
 
 # The repair runs inside an incremental global routing. Without it, the
@@ -63,68 +60,39 @@ if {[worst_slack -max] < 0} {
 }
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement -max_displacement {500 600}
-
-# The signal nets of every cell that the repair added, resized or moved
+global_route -end_incremental -allow_congestion
 set added [dict create]
-set touched [dict create]
-set changed 0
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} {
+  if {![dict exists $cells_before [$inst getName]]} {
     dict incr added [[$inst getMaster] getName]
-  } elseif {[dict get $cells_before $name] eq [cell_key $inst]} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [lsearch {POWER GROUND} [$net getSigType]] < 0} {
-      dict set touched [$net getName] $net
-    }
   }
 }
 check_placement
 puts "ECO cells added: $added"
-puts "ECO cells added, resized or moved: $changed, on [dict size $touched] signal nets"
-
-# With eco_reroute incremental, only those nets lose their wires and the
-# router, which keeps every other wire, connects them again
-if {$eco_reroute eq "incremental"} {
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-}
-global_route -end_incremental -allow_congestion
 
 # ============================================================================
 # Reroute
 # ============================================================================
 
-# With eco_reroute full, every signal wire is removed and the whole block
-# is routed again from a new global routing: a routed database read back
-# with new guides on a few nets once left the router with over a million
-# markers.
-if {$eco_reroute eq "full"} {
-  foreach net [$block getNets] {
-    if {[lsearch {POWER GROUND} [$net getSigType]] >= 0} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
+# The detailed router of this release does not route a few nets among wires
+# that it reads back: with new guides on a few nets it reached over a million
+# markers (r15), and with only the changed nets' wires removed 614,888 in its
+# first pass (r27). So every signal wire is removed and the whole block is
+# routed again from a new global routing.
+foreach net [$block getNets] {
+  if {[lsearch {POWER GROUND} [$net getSigType]] >= 0} {
+    continue
   }
-
-  # The hold buffers leave a few global-routing cells over capacity (tile: 5
-  # of 975,437 after 200 iterations), which the detailed router resolves
-  source flow/route_globally.tcl
-  route_globally $out/eco_congestion.rpt -allow_congestion
-} elseif {$eco_reroute ne "incremental"} {
-  error "eco_reroute is $eco_reroute, not full or incremental"
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
 }
+
+# The hold buffers leave a few global-routing cells over capacity (tile: 5
+# of 975,437 after 200 iterations), which the detailed router resolves
+source flow/route_globally.tcl
+route_globally $out/eco_congestion.rpt -allow_congestion
 detailed_route \
   -output_drc $out/eco_drc.rpt \
   -droute_end_iter $eco_route_iterations \

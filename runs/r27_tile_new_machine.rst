@@ -75,7 +75,7 @@ Outcome                            stopped      stopped      stopped
   needed 28 passes. It was stopped.
 - On a copy of the routed database, the same repair with only the wires of
   the 6,456 nets on added, resized or moved cells removed
-  (``ECO_REROUTE=incremental``, four threads) had 614,888 markers at 30% of
+  (``ECO_REROUTE=incremental``, an option taken out again after this run; four threads) had 614,888 markers at 30% of
   the router's first pass, the failure of r15 again, and was stopped. The
   installed router does not route a few nets among wires that it read back
   from the database.

@@ -11,7 +11,3 @@ set eco_hold_margin      15
 # seventh pass to its twelfth; the tile's reroute needed 17 passes (r21).
 # The reroute after the routed repair is allowed 40.
 set eco_route_iterations 40
-
-# full: every signal wire is removed and the block routed again;
-# incremental: only the nets of added, resized or moved cells
-set eco_reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "full"}]

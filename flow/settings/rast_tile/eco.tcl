@@ -15,7 +15,3 @@ set eco_hold_margin      18
 # route had reached none in 9 passes (run r18), so the router's later
 # passes, which rip up in wider windows, are given room.
 set eco_route_iterations 40
-
-# full: every signal wire is removed and the block routed again;
-# incremental: only the nets of added, resized or moved cells
-set eco_reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "full"}]
