@@ -117,23 +117,23 @@ sign-off run of the routed tile and CI; the model figure is from
 
 ## Open items
 
-- The top's sign-off run of r24 fails routing and leaves slack,
-  electrical, clocks and IR open (rows `rast:routing`, `rast:slack`,
-  `rast:electrical`, `rast:clocks`, `rast:ir`). The routed repair was not run
-  on the top: it routes the whole top again, about 2.5 hours, and is the next
-  step, with 40 reroute passes allowed.
-- Routing: the detailed router stalled at 9 shorts where three nets meet tile
-  pins on a tile's east side (r24, section 5); r22 had none.
-- Slack: setup -231.2 ps on 766 endpoints, from the walker's broadcast plan
-  to the tile-input registers and inside line setup; hold -114.7 ps at FF on
-  1,445 endpoints (r24).
-- Clocks: the top's tree builder leaves some leaf nets spread over up to
-  103 um between the coverage FIFO banks (clock-pin slew 241.9 ps at TT),
-  and port registers up to 130 ps from their mean. Smaller clusters are the
-  next step (r24, section 6).
-- IR: 2.45% on `VDD` and 2.51% on `VSS` against 2%, at the 128x64 SRAMs; the
-  cells are within the limit on `VDD`. Denser M7 straps and an SRAM grid of
-  its own are the next step (r24, section 6). r22's first figure of 10.60%
+- The top's sign-off run of r28 fails no check and leaves size, routing,
+  IR, slack, clocks, electrical and levels open (rows `rast:size`,
+  `rast:routing`, `rast:ir`, `rast:slack`, `rast:clocks`,
+  `rast:electrical`; `levels` follows the tile's own OPEN). The routed
+  repair was not run on the top: it routes the whole top again.
+- Routing: 4 markers, 3 of them shorts of `st_axial[218]` where a pin on
+  `u_tile_7`'s east side meets the core's east edge, the same spot as in r24
+  (r28, section 4).
+- Slack: setup -192.0 ps on 697 endpoints, 130 ps of the worst path being
+  clock skew; hold -125.3 ps at FF on 2,004 endpoints (r28). Both worst
+  paths sit behind the clock detours below.
+- Clocks: with clusters of 12 flops within 15 um, clock-pin slew 161.8 ps at
+  TT on 243 pins and port skew 93.2 ps on 6 of 627 port registers (r28;
+  r24: 241.9 ps on 337 pins, 129.8 ps on 138 registers).
+- IR: 2.08% on `VDD` and 2.05% on `VSS` against 2%, at the 128x64 SRAMs,
+  with M7 straps at 5.4 um (r28; r24: 2.45% and 2.51%). An SRAM grid of its
+  own is the next step; it was not tried. r22's first figure of 10.60%
   came from feed points of an earlier outline; `make bumps` now catches that.
 - `make signoff` has not been run from a clean checkout end to end as one
   command. On a new machine (r27, r28) every level was rebuilt from an
