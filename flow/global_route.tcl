@@ -48,9 +48,6 @@ global_route -start_incremental
 detailed_placement -max_displacement {2000 1000}
 global_route -end_incremental -congestion_report_file $out/grt_congestion_design.rpt
 
-# Hold is repaired at the clock tree only. Against global-route parasitics
-# the hold repair of the tile ran for 27 minutes without ending its first
-# pass.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_tns -digits 1
@@ -61,6 +58,21 @@ if {$grt_setup_repair} {
   global_route -end_incremental -congestion_report_file $out/grt_congestion_timing.rpt
 } else {
   puts "setup repair at global route skipped (grt_setup_repair 0)"
+}
+
+# Hold against global-route parasitics, with a margin for the detailed
+# routing after it (tile r27: -2.8 ps here, -7.0 ps routed). A level whose
+# margin is 0 repairs hold at the clock tree only.
+if {$grt_hold_margin > 0} {
+  estimate_parasitics -global_routing
+  puts "Before the hold repair: hold [format %.1f [worst_slack -min]] ps,\
+    [sta::endpoint_violation_count min] endpoints"
+  repair_within_reach [list repair_timing -hold -hold_margin $grt_hold_margin]
+  global_route -start_incremental
+  detailed_placement -max_displacement {2000 1000}
+  global_route -end_incremental -congestion_report_file $out/grt_congestion_hold.rpt
+} else {
+  puts "hold repair at global route skipped (grt_hold_margin 0)"
 }
 
 # ASAP7 states no antenna rules, so this finds nothing by construction

@@ -17,6 +17,11 @@ set route_congestion_iterations  200
 # 7 pins up to 7.3 ps over the 320 ps limit at SS after its reroute
 set slew_margin                  10
 set grt_setup_repair             1
+# Hold is repaired at global route with this margin (ps), so that the
+# routed repair and its full reroute have little or nothing to do: in r27
+# hold fell from -2.8 ps at global route to -7.0 ps routed, and the routed
+# repair of 663 buffers did not converge in its reroute
+set grt_hold_margin              10
 # Each flavour fills its own rows
 set fill_cells                   {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L
                                   DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L
