@@ -22,6 +22,9 @@ set grt_setup_repair             1
 # hold fell from -2.8 ps at global route to -7.0 ps routed, and the routed
 # repair of 663 buffers did not converge in its reroute
 set grt_hold_margin              10
+# Clock nets keep the full routing's guides (the tile's clock nets ran
+# close to their estimate in r27); the top routes them again alone
+set clock_preroute               0
 # Each flavour fills its own rows
 set fill_cells                   {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L
                                   DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L
