@@ -58,11 +58,15 @@ LOAD = flow/kit.tcl flow/load.tcl
 # first sign-off run when there is no time for the repair's second routing
 ROUTED_REPAIR ?= 1
 
-# $(call late_stages,LEVEL,DIR,SETTINGS,RUN,VIEWS,SCRIPTS,FINAL_RUN,FINAL_VIEWS):
+# $(call late_stages,LEVEL,DIR,SETTINGS,RUN,VIEWS,SCRIPTS,FINAL_RUN,FINAL_VIEWS,GRT_AFTER):
 # clock tree, shift-mode hold, global and detailed routing, the repair on the
-# routed database, fill and extraction. The repair and the finish run with
-# FINAL_RUN and read FINAL_VIEWS, which at the top are the routed tile's
-# views even where the tree was built from those of the tile's clock tree.
+# routed database, fill and extraction. The global routing with its repairs,
+# the routed repair and the finish run with FINAL_RUN and read FINAL_VIEWS,
+# which at the top are the routed tile's views even where the tree was built
+# from those of the tile's clock tree: the routed tile's clock reaches its
+# registers up to 37 ps later at SS than its clock-tree views say. GRT_AFTER
+# is a script run on the global-route database after its stage, at the top
+# the clock nets' second routing (flow/route_clocks.tcl).
 # The views that the level reads count by content, like its sources.
 define late_stages
 $(2)/cts.stamp: flow/cts.tcl flow/clock_sinks.tcl flow/clock_buffers.tcl flow/clock_gates.tcl flow/scan_reorder.tcl $(6) flow/reports.tcl $(LOAD) $(3)/cts.tcl constraints/$(1).func.sdc $(5) FORCE
@@ -75,10 +79,11 @@ $(2)/shift.stamp: flow/hold_shift.tcl $(LOAD) $(3)/cts.tcl constraints/$(1).shif
 $(2)/cts.odb: $(2)/cts_func.odb $(2)/shift.stamp
 	$(4) FROM=cts_func TO=cts $$(OPENROAD) -log $(2)/hold_shift.log flow/hold_shift.tcl
 
-$(2)/grt.stamp: flow/global_route.tcl flow/route_globally.tcl flow/reports.tcl $(LOAD) $(3)/route.tcl FORCE
+$(2)/grt.stamp: flow/global_route.tcl flow/route_globally.tcl flow/reports.tcl $(LOAD) $(3)/route.tcl $(8) $(9) FORCE
 	$$(stamp)
 $(2)/grt.odb: $(2)/cts.odb $(2)/grt.stamp
-	$(4) $$(OPENROAD) -log $(2)/global_route.log flow/global_route.tcl
+	$(7) $$(OPENROAD) -log $(2)/global_route.log flow/global_route.tcl
+	$(if $(9),$(7) $$(OPENROAD) -log $(2)/route_clocks.log $(9))
 
 $(2)/route.stamp: flow/detail_route.tcl $(LOAD) $(3)/route.tcl FORCE
 	$$(stamp)
@@ -220,8 +225,8 @@ TOP_RTL  = $(call design_files,design.json)
 TOP_SET  = flow/settings/rast
 TOP_RUN  = DESIGN=rast OUT=$(TOP) TILE_VIEWS=$(ESTIMATE)
 
-# The top's clock tree and routing read the routed tile's views, or with
-# TOP_TREE_VIEWS=cts those of the tile's clock-tree database
+# The top's clock tree and detailed routing read the routed tile's views, or
+# with TOP_TREE_VIEWS=cts those of the tile's clock-tree database
 TOP_TREE_VIEWS ?= final
 ifeq ($(TOP_TREE_VIEWS),cts)
 TOP_VIEW_DIR   = $(TILE)/cts_views
@@ -231,9 +236,9 @@ TOP_VIEW_DIR   = $(TILE)
 TOP_VIEW_FILES = $(TILE_VIEWS)
 endif
 TOP_LATE = DESIGN=rast OUT=$(TOP) TILE_VIEWS=$(TOP_VIEW_DIR)
-# The routed repair and the finish always read the routed tile's views, which
-# sign-off reads: a top balanced to the clock-tree views' latency misses hold
-# on the final ones
+# The global routing's repairs, the routed repair and the finish always read
+# the routed tile's views, which sign-off reads: a top balanced to the
+# clock-tree views' latency misses hold on the final ones
 TOP_FINAL = DESIGN=rast OUT=$(TOP) TILE_VIEWS=$(TILE)
 
 .PHONY: top-synth top-floorplan top-pdn top-global top-place top-check
@@ -286,7 +291,7 @@ $(TOP)/placed.stamp: flow/place.tcl flow/reports.tcl flow/cell_report.py $(LOAD)
 $(TOP)/placed.odb: $(TOP)/global.odb $(TOP)/placed.stamp
 	$(TOP_RUN) $(OPENROAD) -log $(TOP)/place.log flow/place.tcl
 
-$(eval $(call late_stages,rast,$(TOP),$(TOP_SET),$(TOP_LATE),$(TOP_VIEW_FILES),flow/rast_clock_hold.tcl flow/rast_clock_hang.tcl,$(TOP_FINAL),$(TILE_VIEWS)))
+$(eval $(call late_stages,rast,$(TOP),$(TOP_SET),$(TOP_LATE),$(TOP_VIEW_FILES),flow/rast_clock_hold.tcl flow/rast_clock_hang.tcl,$(TOP_FINAL),$(TILE_VIEWS),flow/route_clocks.tcl))
 
 # KLayout reads a relative LEF path from the DEF's folder, and an unread tile
 # LEF only leaves a dummy macro with a warning, so the path is made absolute

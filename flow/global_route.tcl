@@ -75,42 +75,6 @@ if {$grt_hold_margin > 0} {
   puts "hold repair at global route skipped (grt_hold_margin 0)"
 }
 
-# Clock nets routed again on their own, on a grid that holds no other net,
-# and their guides put in place of those of the full routing. In the full
-# routing the extra iterations that remove overflow move clock nets like any
-# other: in r28, 199 of the top's 2,023 clock nets ran over 20 um beyond
-# their pins' bounding box in the guides, one walker branch 75 um up and back,
-# and the top's registers' clock arrivals at the slow corner spread from
-# 450-550 ps at the tree to 475-650 ps at global route. The signal nets keep
-# their guides. Their parasitics come from the merged guides read back, since
-# a routing of some nets leaves the others without routes in the session.
-proc route_clocks_alone {} {
-  global out route_congestion_iterations
-  set block [ord::get_db_block]
-  set count 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
-      grt::add_net_to_route $net
-      incr count
-    }
-  }
-  puts "Clock nets routed again on their own: $count"
-  global_route -congestion_iterations $route_congestion_iterations \
-    -congestion_report_file $out/grt_congestion_clocks.rpt
-  write_guides $out/grt_merged.guide
-  read_guides $out/grt_merged.guide
-  file delete $out/grt_merged.guide
-}
-if {$clock_preroute} {
-  estimate_parasitics -global_routing
-  puts "Clock nets in the full routing: setup [format %.1f [worst_slack -max]] ps,\
-    hold [format %.1f [worst_slack -min]] ps"
-  route_clocks_alone
-  estimate_parasitics -global_routing
-  puts "Clock nets routed alone: setup [format %.1f [worst_slack -max]] ps,\
-    hold [format %.1f [worst_slack -min]] ps"
-}
-
 # ASAP7 states no antenna rules, so this finds nothing by construction
 check_antennas -report_file $out/grt_antennas.rpt
 

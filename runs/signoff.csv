@@ -21,15 +21,15 @@ rast_tile,bench_ready_low_pct,30.47
 rast_tile,bench_stamps_per_clock,7.965
 rast_tile,bench_workload_end_ns,3639.2
 rast_tile,bench_workload_start_ns,454
-rast_tile,cell_area_um2,4956.97
+rast_tile,cell_area_um2,4967.17
 rast_tile,core_area_um2,7348.32
 rast_tile,die_area_um2,7762.16
 rast_tile,excepted_endpoints,0
 rast_tile,exceptions,2
-rast_tile,hold_slack_ns,-0.000551
+rast_tile,hold_slack_ns,0.006876
 rast_tile,period_ns,0.90909
-rast_tile,power_mw,14.017
-rast_tile,setup_slack_ns,0.006602
+rast_tile,power_mw,14.0315
+rast_tile,setup_slack_ns,0.00845
 rast_tile,synth_cells,36065
 rast_tile,timed_endpoints,9164
-rast_tile,wire_length_um,247031
+rast_tile,wire_length_um,251172

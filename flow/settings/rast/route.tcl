@@ -24,8 +24,6 @@ set grt_setup_repair             0
 # first iteration after 17 minutes with 2,893 endpoints (r28, a scratch
 # session), so the top repairs hold at the clock tree only
 set grt_hold_margin              0
-# Clock nets are routed again alone after the repairs (global_route.tcl)
-set clock_preroute               1
 # Each flavour fills its own rows
 set fill_cells                   {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L
                                   DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L

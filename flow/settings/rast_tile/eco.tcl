@@ -15,3 +15,8 @@ set eco_hold_margin      18
 # route had reached none in 9 passes (run r18), so the router's later
 # passes, which rip up in wider windows, are given room.
 set eco_route_iterations 40
+
+# Drivers of pins within this margin (%) of the kit's Liberty slew limit
+# are swapped to a faster flavour when the routed block meets timing
+set eco_slew_limit       320.0
+set eco_slew_swap_margin 3

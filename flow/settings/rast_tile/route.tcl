@@ -9,8 +9,11 @@ set route_layer_adjustments      {M2 0.30 M3 0.25 M4 0.20 M5 0.15 M6 0.15}
 # arrived 37 ps later than at the clock tree, so clocks keep to M4 and up.
 set clock_routing_layers         M4-M6
 # The detailed router's later passes stalled at 157 markers for an hour
-# on the tile, so it stops after 12
-set route_iterations             12
+# on the tile (r17), so it stopped after 12; in r29 it ended its twelfth
+# pass at 1 marker (an M3 spacing of net10007 to VSS, which sign-off's
+# routing check failed), falling 31, 4, 1 over its last three, so the
+# passes that rip up in wider windows get room up to 20
+set route_iterations             20
 set route_congestion_iterations  200
 # Slew is repaired with 10% in hand at global route and in the routed
 # repair, since the routing after each moves wires: the tile of r26 left
@@ -22,9 +25,6 @@ set grt_setup_repair             1
 # hold fell from -2.8 ps at global route to -7.0 ps routed, and the routed
 # repair of 663 buffers did not converge in its reroute
 set grt_hold_margin              10
-# Clock nets keep the full routing's guides (the tile's clock nets ran
-# close to their estimate in r27); the top routes them again alone
-set clock_preroute               0
 # Each flavour fills its own rows
 set fill_cells                   {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L
                                   DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L
