@@ -37,9 +37,12 @@ GDS               ``flow/stream.py``         ``final.gds``      ``tile-gds``
 Views             ``flow/abstract.tcl``      LEF and Liberty    ``tile-views``
 ================  =========================  =================  ====================
 
-The routed repair extracts the routed database and passes it on unchanged
-if setup and hold are met. Otherwise it repairs slew, setup and hold,
-legalizes and routes the whole block again in up to 20 passes.
+The routed repair extracts the routed database. If setup and hold are met,
+it passes the database on from its file with at most some threshold-voltage
+swaps for slew (section 8). Otherwise it repairs slew, setup and hold,
+legalizes and routes the whole block again in up to 40 passes. At the top
+the global-routing target also runs ``flow/route_clocks.tcl`` on its
+database (section 8).
 
 The top has the same targets with the prefix ``top-``. Outputs go to
 ``build/rast_tile/`` and ``build/rast/``. Each stage depends on a stamp that
@@ -468,7 +471,17 @@ column generator went 75 um round the crowded strip (50 fF of wire against
 22.5 fF at the clock tree), and its leaves arrived up to 200 ps late, which
 set the top's worst setup and hold paths. Holding the top's clocks to M5 to
 M7 did not converge within 30 of the router's extra iterations and was
-dropped. Slew, capacitance and setup are then repaired against the
+dropped. Since run r30 the top's global-routing target runs
+``flow/route_clocks.tcl`` after the stage: it routes the clock nets again on
+a grid that holds no other net (``set_nets_to_route`` through
+``grt::add_net_to_route``) and writes the database with their new guides in
+place of those of the full routing; the signal nets keep theirs, and the
+detailed router reads the guides. Loaded from that database, the clock nets
+give no wire parasitics to ``estimate_parasitics -global_routing`` (wire
+capacitance 0.00 on every clock net in r30, a limitation not traced), so
+the stage's timing reports, made before the step, stand for global
+routing, and the step reports only the clock arrivals at the registers,
+from its own session, where the clock nets have their routes. Slew, capacitance and setup are then repaired against the
 global routes, each followed by an incremental route. Against global routes
 the resizer legalizes each buffer it inserts at the default reach of 500
 sites by 100 rows, and a long-wire buffer of the top that landed inside a
@@ -479,9 +492,15 @@ the tile runs it, and the top skips it, since against global routes it found
 1,547 violating endpoints and had not ended its first iteration after 25
 minutes (run r20); the top's setup is then judged on extracted parasitics,
 and the stage logs the worst and total setup slack before any setup repair.
-Hold is not repaired against the global routes, because the hold
-repair of the tile against global-route parasitics had not ended its first
-pass after 27 minutes. The hold misses that routing leaves are repaired on
+Hold is repaired against the global routes where a level sets a margin
+(``grt_hold_margin``): 10 ps in the tile, where in run r27 hold fell from
+-2.8 ps at global routing to -7.0 ps routed. In run r29 this took 140
+buffers on 134 endpoints in seconds and the routed tile met hold by 4.1 ps.
+The top sets no margin: at r28's global routing the repair had not ended
+its first iteration after 17 minutes (2,893 endpoints), and on r30's
+database with the routed tile's views it stood at -73.9 ps after 1,610
+iterations and 25 minutes, its total stuck at -4,630.9 ps, and was stopped
+(run record r30). The hold misses that routing leaves are repaired on
 the routed database by ``flow/eco.tcl``, against parasitics extracted by
 OpenRCX, with 18 ps of margin in the tile (15 ps at the top), because the
 block is routed again afterwards and its clock wires move with it: the
@@ -503,18 +522,29 @@ routing. A trial that removed only the wires of the nets on cells that the
 repair added, resized or moved failed the same way: on a copy of the tile's
 routed database of run r27, with 6,456 such nets, the first pass had
 614,888 markers at 30% and the trial was stopped; its option was taken out
-again. At the top the repair and the finish read the routed tile's views,
-also where the tree and routing started from the views of the tile's
-clock-tree database (``TOP_TREE_VIEWS=cts``). At the top the repair and the finish read
-the routed tile's views, also where the tree and routing started from the
-views of the tile's clock-tree database (``TOP_TREE_VIEWS=cts``). With ``ROUTED_REPAIR=0`` the stage passes the routed database to the
+again. At the top the global routing's repairs, the routed repair and the finish
+read the routed tile's views, also where the tree started from the views of
+the tile's clock-tree database (``TOP_TREE_VIEWS=cts``): the routed tile's
+clock reaches its registers up to 37 ps later at SS than those views say.
+A routed block that meets setup and hold is taken from its database file,
+not from the session: extraction drops the router's patches from the
+session's copy, and the tile of run r29, first written from there, had
+10,231 M2 minimum-area markers and 15,636 V1 enclosure errors at sign-off.
+Before that, the drivers of pins within 3% of the kit's 320 ps slew limit
+at SS are swapped to the next faster threshold flavour of the same cell
+(R to L, L to SL), which keeps footprint and pins and so needs no new
+wiring; in r29 one flop, ``index_profile[144]_reg``, was swapped, and the
+two pins that sign-off had read at 321.4 and 320.4 ps passed. With ``ROUTED_REPAIR=0`` the stage passes the routed database to the
 finish unchanged. The setting enters the stage's stamp, so the next default
 run repeats the stage. It serves a first sign-off run of a level whose
 second routing does not fit in the time at hand, and a run record says when
 it was used. ASAP7 states
 no antenna rules, so the antenna check finds nothing by construction.
 ``flow/detail_route.tcl`` runs the detailed router for at most 12
-iterations and stops if a net is left unrouted. The repair's reroute of the
+iterations at the top and 20 in the tile, and stops if a net is left
+unrouted. The tile's first routing of r29 ended its twelfth pass at one
+M3 spacing marker (31, 4 and 1 over the last three passes), which
+sign-off's routing check failed. The repair's reroute of the
 tile runs up to 40 passes (``eco_route_iterations``): its reroute ended 12
 passes at 10 markers (run r19) and reached none after 17 (run r21). The
 top's reroute is allowed 40 passes too, since its first routing of r24

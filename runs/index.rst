@@ -41,6 +41,7 @@ r25    rast_tile    sign-off             3.3         0         -1.1        0    
 r26    rast_tile    sign-off             6.9         0         -1.4        0         0      4,933
 r27    rast_tile    sign-off             6.6         0         -0.55       0         0      4,957
 r28    rast         sign-off             -192.0      -41,871   -125.3      0         4      16,231
+r29    rast_tile    sign-off             8.45        0         6.88        0         0      4,967
 =====  ===========  ===================  ==========  ========  ==========  ========  =====  ===========
 
 2. Records
@@ -104,4 +105,8 @@ r28    rast         sign-off             -192.0      -41,871   -125.3      0    
 * ``r28_top_new_machine.rst``: the top rebuilt by make on a new machine
   with smaller clock clusters and denser M7 straps; the clock detours that
   global routing makes round the strip, and its sign-off run.
+* ``r29_tile_grt_hold.rst``: the tile with hold repaired at global routing,
+  the routed repair's fault when timing is met (patches lost to
+  extraction), slew by threshold-voltage swap, 20 routing passes, and its
+  sign-off run: SIGNOFF PASS.
 * ``signoff_r8.rst``: the sign-off run of the routed tile.

@@ -26,10 +26,10 @@ rast_tile,core_area_um2,7348.32
 rast_tile,die_area_um2,7762.16
 rast_tile,excepted_endpoints,0
 rast_tile,exceptions,2
-rast_tile,hold_slack_ns,0.006876
+rast_tile,hold_slack_ns,0.006875
 rast_tile,period_ns,0.90909
 rast_tile,power_mw,14.0315
-rast_tile,setup_slack_ns,0.00845
+rast_tile,setup_slack_ns,0.008451
 rast_tile,synth_cells,36065
 rast_tile,timed_endpoints,9164
-rast_tile,wire_length_um,251172
+rast_tile,wire_length_um,251173
