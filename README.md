@@ -12,7 +12,8 @@ the AXI4-Lite slave and eleven SRAM macros.
 
 ![Routed top after fill, run r28](runs/top_final_r28.png)
 
-The design is **not signed off**. Both levels are placed at full size on the
+The design is **not signed off**: the sample tile is (SIGNOFF PASS, run
+r29), the top is not. Both levels are placed at full size on the
 designed floorplan and meet the placement timing target (tile r8, top r14).
 The tile is routed to GDS, and its sign-off run gives SIGNOFF OPEN with
 25 checks passed: setup and hold met, routing, DRC and LVS clean (run r21).
@@ -25,7 +26,12 @@ on seven pins (run r26). Rebuilt by `make tile` on a new machine with a
 20 ps hold margin at the clock tree and slew repaired with 10% in hand, it
 passes every sign-off check but hold, which it misses by 0.55 ps on four
 shift links without the routed repair, whose reroute did not converge in
-the time at hand (run r27). The
+the time at hand (run r27). With hold repaired against the global routes
+(10 ps margin, 140 buffers), the routed tile meets setup and hold without a
+routed repair, and after two faults of the routed-repair stage were fixed
+and detailed routing was given 20 passes, `signoff run` gives
+**SIGNOFF PASS rast_tile** with 26 checks passed: setup +8.45 ps, hold
++6.88 ps (run r29). The
 top, on a die of 540.5 x 225.5 um, was placed and routed again in run r24
 with its AXI pins beside the profile store, each scan chain's ports under
 the chain, no cell in the channels between tiles, the chains stitched again
@@ -52,9 +58,10 @@ sign-off run of the routed tile and CI; the model figure is from
 
 | Item | Target | Measured | Run | Commit |
 |---|---|---|---|---|
-| Core clock, tile | 909 ps at SS, 5% OCV | sign-off +2.8 ps (r21); +7.1 ps unrepaired (r18) | r21, r18 | 0f26d08 |
-| Hold, tile | met at FF | +5.3 ps at sign-off after 1,520 repair buffers (r21); -0.55 ps on 4 shift links in the tile built on a new machine, without the routed repair (r27) | r21, r27 | 0f26d08, 1784cec |
-| Routing and DRC, tile | clean | 0 router markers after 17 passes, routing, DRC and LVS checks passed (r21) | r21 | 0f26d08 |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed | r29 | f80eb72 |
+| Core clock, tile | 909 ps at SS, 5% OCV | sign-off +8.45 ps (r29); +2.8 ps (r21) | r29, r21 | f80eb72, 0f26d08 |
+| Hold, tile | met at FF | sign-off +6.88 ps, hold repaired at global routing and no routed repair (r29); -0.55 ps on 4 shift links in r27 | r29, r27 | f80eb72, 1784cec |
+| Routing and DRC, tile | clean | 0 router markers after 15 passes; routing, DRC (its sampled windows) and LVS checks passed (r29) | r29 | f80eb72 |
 | Clocks, tile | port skew 45.5 ps, clock slew 60 ps at TT | r21: port skew 50.7 ps on 2 of 416 port registers, slew 86.3 ps on 2 of 2,269 clock pins; r25, with registers moved off branch nets: port skew 25.7 ps, slew 25.6 ps, every item passed | r21, r25 | 0f26d08, 847a073 |
 | Power, tile | for IR | 14.00 mW in the workload at TT | r21 | 0f26d08 |
 | Core clock, top | 909 ps at SS, 5% OCV | sign-off -192.0 ps, 697 endpoints (routed, no routed repair; r24: -231.2 ps); after the tree -102.1 ps; 130 ps of the worst path is clock skew | r28 | f42a581 |
@@ -112,8 +119,14 @@ sign-off run of the routed tile and CI; the model figure is from
 - The tile built by make from a clean checkout to GDS, views and sign-off
   (r25, r26), and again on a new machine from an empty `build/` (r27).
 - The tile's slew: repaired with 10% in hand at global routing, no pin is
-  over the limit (r27; `rast_tile:electrical` removed). The tile's sign-off
-  is OPEN on hold alone (25 checks passed).
+  over the limit (r27; `rast_tile:electrical` removed).
+- The tile's sign-off: SIGNOFF PASS, 26 checks, setup +8.45 ps and hold
+  +6.88 ps, with hold repaired at global routing (r29; `rast_tile:slack`
+  removed). Its first sign-off run found that the routed repair, when
+  timing is met, wrote its database after extraction, which drops the
+  router's patches (10,231 M2 minimum-area markers); it now writes from the
+  routed database's file, with threshold-voltage swaps for pins near the
+  slew limit (one flop in r29).
 
 ## Open items
 
@@ -153,15 +166,13 @@ sign-off run of the routed tile and CI; the model figure is from
   without a load (26 in the tile), since removing them crashed the timer
   (r26); they serve no function and are to be removed in a stage of their
   own.
-- The tile that the flow now builds (r27) misses sign-off hold at FF by
-  0.55 ps on four shift links. Its routed repair was not applied: at 25 ps
-  and at 18 ps of margin (1,745 and 663 buffers) the full reroute after it
-  had not converged after six and four passes and was stopped, and a trial
-  that removed only the changed nets' wires failed in the router (614,888
-  markers in its first pass). Repairing hold against the global routes,
-  with a margin for what detailed routing moves, is the next step: in a
-  scratch session it placed 140 buffers in 11 seconds for a 10 ps margin
-  on this tile (r27, section 3); it has not been routed. The top of r28 holds this tile; r24 held the tile of r21.
+- The routed repair's full reroute does not converge in the time at hand
+  at either level (tile r27: 20,533 markers after six passes at 25 ps,
+  9,852 after four at 18 ps; an incremental trial failed at 614,888
+  markers). The signed-off tile of r29 needed no routed repair, since hold
+  is now repaired at global routing; the top's hold cannot be repaired
+  there (runs r28, r30), so the top's hold still has no working repair
+  after routing.
 - The routed repair's setup repair crashed OpenROAD at its first resize
   until it was run inside an incremental global routing (r26, commit
   8afe484); the top's routed repair has not been run with that change.
