@@ -476,12 +476,14 @@ dropped. Since run r30 the top's global-routing target runs
 a grid that holds no other net (``set_nets_to_route`` through
 ``grt::add_net_to_route``) and writes the database with their new guides in
 place of those of the full routing; the signal nets keep theirs, and the
-detailed router reads the guides. Loaded from that database, the clock nets
-give no wire parasitics to ``estimate_parasitics -global_routing`` (wire
-capacitance 0.00 on every clock net in r30, a limitation not traced), so
-the stage's timing reports, made before the step, stand for global
-routing, and the step reports only the clock arrivals at the registers,
-from its own session, where the clock nets have their routes. Slew, capacitance and setup are then repaired against the
+detailed router reads the guides. The step writes its database from its
+own session. A first version read the merged guides back with
+``read_guides`` inside the global-route stage; loaded from that database,
+every clock net gave 0.00 fF of wire to ``estimate_parasitics
+-global_routing``, so its slack figures were void (run r30). Written as
+now, the clock nets keep their wire. The global-route stage's reports are
+made before the step, on the full routing; the step reports the
+registers' clock arrivals before and after it. Slew, capacitance and setup are then repaired against the
 global routes, each followed by an incremental route. Against global routes
 the resizer legalizes each buffer it inserts at the default reach of 500
 sites by 100 rows, and a long-wire buffer of the top that landed inside a

@@ -13,10 +13,12 @@
 # full routing; the signal nets keep theirs. The detailed router reads the
 # guides.
 #
-# Not solved: loaded from the written database, the clock nets' routes give
-# no wire parasitics (report_net: wire capacitance 0.00 on every clock net of
-# the top in r30), so slack on this database's global routes is not read;
-# the global-route stage's reports, made before this step, stand for it.
+# The database is written straight from this session. A first version read
+# the merged guides back with read_guides in the global-route session, and on
+# that database every clock net of the top gave 0.00 fF of wire to
+# estimate_parasitics -global_routing (r30, commit 605d389); written as
+# here, the clock nets keep their wire (clk 15.1 fF, clknet_0_clk_regs
+# 13.5 fF).
 
 set ::clock_tree_built 1
 source flow/load.tcl

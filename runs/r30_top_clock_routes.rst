@@ -33,18 +33,22 @@ not valid: loaded from that database, every clock net of the top gave
 against 15.1, 14.4 and 40.8 fF on r28's global-route database). Register
 clock arrivals at SS fell from about 600 ps to about 300 ps, where the
 clock-tree database's placement estimate and r28's sign-off put them at
-about 500 to 650 ps. Why the clock nets lose their wire there was not
-traced. Three scratch sessions on that database are void with it: a hold
+about 500 to 650 ps. The cause is the round trip through
+``write_guides`` and ``read_guides`` in the session: the database that the
+present step writes straight from its session, loaded the same way, gives
+``clk`` 15.1 fF and ``clknet_0_clk_regs`` 13.5 fF of wire (and a tile
+database written so keeps its clock wire too). Three scratch sessions on
+the first database are void with it: a hold
 repair against global routes (which stood at -73.9 ps after 1,610
 iterations and 25 minutes and was stopped), a trial that swapped the
 top's 15 SLVT clock buffers to LVT, and the path reports that pointed to a
 120 ps skew between the register tree and the sideband's gated subtree.
 
 The step was then moved into a script of its own, run by the
-global-routing target after the stage. The stage's reports come from the
-full routing; the step reports the clock arrivals at the registers from
-its own session, where the clock nets have their routes and the signal
-nets do not matter to them.
+global-routing target after the stage, which writes the database from its
+own session without the round trip. The stage's reports come from the full
+routing; the step reports the clock arrivals at the registers before and
+after it.
 
 Two findings stand without those figures:
 
@@ -64,4 +68,96 @@ Two findings stand without those figures:
 3. Global Routing
 =================
 
-(Figures follow.)
+The full global routing ended without overflow after 32 extra iterations
+(r28: 17) in 18 minutes, beside the tile's global routing and detailed
+routing; the design repair then resized 39 cells and added 162 buffers on
+95 nets for slew. The stage's reports, on the full routing's parasitics and
+the routed tile's views:
+
+==================================  ==============  ==============
+Figure (full routing)               r28             r30
+==================================  ==============  ==============
+Setup WNS at SS (ps)                -161.5          -209.6
+Setup TNS (ps)                      -32,846.8       -36,291.8
+Setup failing endpoints             654             810
+Hold WNS (ps)                       -115.2          -162.9
+==================================  ==============  ==============
+
+r28's figures read the tile's clock-tree views, r30's its routed views,
+whose registers see the clock up to 37 ps later at SS; the routing itself
+also differs (32 extra iterations against 17).
+
+``flow/route_clocks.tcl`` then routed the 2,023 clock nets again on their
+own (5 s, no overflow, 89,311 um of wire). Clock arrivals at the 14,461
+``clk`` sinks at SS, in the step's own session (8 of them are the tiles'
+clock pins, at 322 to 375 ps; the tiles' own registers come later):
+
+=============  ==================  ==================
+Arrival (ps)   full routing        clocks alone
+=============  ==================  ==================
+475 to 500     0                   707
+500 to 525     46                  3,682
+525 to 550     4,574               5,803
+550 to 575     3,773               3,848
+575 to 600     1,858               349
+600 to 625     1,446               59
+625 to 650     1,111               5
+650 to 700     1,384               0
+700 to 775     261                 0
+Range          332.5 to 757.7      321.9 to 640.1
+=============  ==================  ==================
+
+With the clocks routed alone, 97.1% of the sinks' arrivals lie within
+100 ps (475 to 575 ps), against 525 to 775 ps in the full routing. The
+guides that the detailed routing reads are those of the second routing for
+the clock nets and of the first for every other net; the signal nets' guides
+do not allow for the clock wires, which take 1.65% of the routing resources.
+
+4. Slack on the Global Routes with the Clocks Routed Alone
+==========================================================
+
+The database that the step wrote was read in two scratch sessions, one
+corner each, as sign-off reads (``estimate_parasitics -global_routing``,
+the routed tile's views; ``report_net`` gives the clock nets their wire,
+``clk`` 15.1 fF):
+
+==================================  ==============  ==============
+Figure                              full routing    clocks alone
+==================================  ==============  ==============
+Setup WNS at SS (ps)                -209.6          -174.2
+Setup TNS at SS (ps)                -36,291.8       -24,734.5
+Setup failing endpoints at SS       810             783
+Hold WNS at FF (ps)                 -162.9          -6.2
+Hold failing endpoints at FF        n/r             43
+Hold WNS at SS (ps)                 n/r             +6.5
+==================================  ==============  ==============
+
+The full routing's figures are the stage's own reports, with the slow and
+the fast corner in one session. With the clocks routed alone, hold is
+within 6.2 ps at FF on 43 endpoints (TNS -76.4 ps), against -125.3 ps at
+r28's sign-off. Setup is set by logic depth and one port budget, not by
+the clock:
+
+- ``st_axial[107]_reg/D``, -163.5 ps, and the other ``st_axial`` bits of
+  the stamp broadcast: 27 cells, all SLVT, from
+  ``u_walker.u_broadcast.plan_slot_select[9]_reg``, about 1,000 ps of
+  logic in a 909 ps period, launched at 494.1 ps and captured at 456.5 ps.
+- ``u_out_queue.u_head_gate.u_icg/ENA``, -174.2 ps: ``cov_ready`` with
+  its 450 ps input budget, counted from the mean clock latency (585.6 ps),
+  two wire buffers (91.2 ps on one), an OR3 and the clock gate's enable,
+  timed against the gate's own clock pin at 283.4 ps.
+
+Both call for RTL or constraint changes (a register in the broadcast
+path, and ``cov_ready`` registered ahead of the gate's enable); neither is
+made in this run.
+
+5. Detailed Routing
+===================
+
+The detailed routing was started by hand at 20:38 with the command that
+make runs (``THREADS=8 DESIGN=rast OUT=build/rast
+TILE_VIEWS=build/rast_tile/cts_views openroad ... flow/detail_route.tcl``):
+``make top-route`` would have run the global routing again, since the
+tile's views had been written again by r29's second routing after the
+top's global routing had read them (their Liberty files differ; the LEF is
+the same). The routing is in progress as this section is written.
