@@ -156,12 +156,24 @@ sign-off run of the routed tile and CI; the model figure is from
   tile again: the routed-repair setting leaked into the tile's stamps
   through the top's eco stamp, which lists the tile's views (fixed in
   69d79d6, not yet run again).
-- Top clock detours: against the global routes, the walker's gated clock
+- Top clock detours: against the full global routing, the gated clock
   branches take detours round the crowded strip, so that leaves arrive up
-  to 200 ps late, which sets both the worst setup and the worst hold paths
-  (r28, section 3). Holding the clocks to M5 to M7 did not converge in
-  global routing. Clock routes that the overflow removal leaves alone, or
-  gated trees placed away from the crowded strip, are the next step.
+  to 200 ps late (r28, section 3). Since r30 the top's global-routing
+  target routes the clock nets again alone (`flow/route_clocks.tcl`) and
+  gives the detailed router their new guides: 97.1% of the clock sinks'
+  arrivals at SS then lie within 475-575 ps (full routing: 525-775 ps), and
+  on those global routes hold at FF is -6.2 ps on 43 endpoints (full
+  routing -162.9 ps). Setup there is -174.2 ps at SS, set by about 1,000 ps
+  of logic in the walker's stamp broadcast into `st_axial` and by
+  `cov_ready`'s 450 ps input budget into the output queue's clock-gate
+  enable; both call for RTL or constraint changes, not yet made (r30,
+  section 4). r30's detailed routing, finish and sign-off were run by hand
+  with the committed scripts, since make would have run its global routing
+  again after the tile's views were written again by r29.
+- The top's clock tree mixes threshold flavours: 15 buffers at the root of
+  `clk` are SLVT, the other 1,951 LVT, from the tree stage's repairs; a
+  subtree behind each keeps its balance at one corner only (r30,
+  section 2). Not changed.
 - The scan reorder leaves the buffers that fed only a scan input in place,
   without a load (26 in the tile), since removing them crashed the timer
   (r26); they serve no function and are to be removed in a stage of their
