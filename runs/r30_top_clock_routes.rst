@@ -160,4 +160,41 @@ TILE_VIEWS=build/rast_tile/cts_views openroad ... flow/detail_route.tcl``):
 ``make top-route`` would have run the global routing again, since the
 tile's views had been written again by r29's second routing after the
 top's global routing had read them (their Liberty files differ; the LEF is
-the same). The routing is in progress as this section is written.
+the same).
+
+It ran its 12 passes in 2 h 15 min on eight threads (peak 29.9 GB) and
+ended with 89 markers, against 4 in r28: 55,468, 12,472, 9,265, 623, 181,
+159, 146, 143, 138, 127, 91, 89, 89 (r28: 52,895, 12,350, 9,134, 439, 54,
+19, 15, 15, then 4). 88 of the 89 lie in one spot, x = 100 to 200 um and
+y = 25 to 50 um, 67 of them on M6 (41 shorts, 27 metal spacings, 10 cut
+spacings and 11 others); 38 name a clock net. r28's shorts at
+``u_tile_7``'s east pin are gone. The likely cause, not confirmed by a
+congestion map: the signal nets' guides were made without the clock wires,
+which the second routing then laid through that spot. A routing of the
+signal nets that counts the clock nets' routes is the next step.
+
+6. Finish
+=========
+
+The last stages ran by hand with the committed scripts (the routed
+database taken unrepaired with ``ROUTED_REPAIR=0``, the finish and the
+GDS stream, twelve threads), reading the routed tile of r29. Fill placed
+187,579 cells. The flow's final report, both corners in one session:
+
+==================================  ==================  ==================
+Figure                              r28                 r30
+==================================  ==================  ==================
+Router markers at the end           4 after 12 passes   89 after 12 passes
+Setup WNS at SS, final (ps)         -192.0              -204.5
+Setup failing endpoints             697                 883
+Setup TNS (ps)                      -41,871.0           -34,117.6
+Hold WNS, final (ps)                -125.3              -23.1
+Hold failing endpoints              2,002               609
+Hold TNS (ps)                       -32,805.2           -3,674.8
+Pins over the slew limit            n/r                 47
+==================================  ==================  ==================
+
+The worst slew is 526.0 ps at the scan-enable pins of the output queue's
+registers (``u_out_queue.gen_place[0].word_q[251]_reg/SE``) and at the
+``load_slew10191`` buffer. The top after fill is shown in
+``top_final_r30.png``.
