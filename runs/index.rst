@@ -42,6 +42,7 @@ r26    rast_tile    sign-off             6.9         0         -1.4        0    
 r27    rast_tile    sign-off             6.6         0         -0.55       0         0      4,957
 r28    rast         sign-off             -192.0      -41,871   -125.3      0         4      16,231
 r29    rast_tile    sign-off             8.45        0         6.88        0         0      4,967
+r30    rast         sign-off             -204.5      -34,118   -21.6       0         89     n/r
 =====  ===========  ===================  ==========  ========  ==========  ========  =====  ===========
 
 2. Records
@@ -109,4 +110,7 @@ r29    rast_tile    sign-off             8.45        0         6.88        0    
   the routed repair's fault when timing is met (patches lost to
   extraction), slew by threshold-voltage swap, 20 routing passes, and its
   sign-off run: SIGNOFF PASS.
+* ``r30_top_clock_routes.rst``: the top with its clock nets routed again
+  alone after global routing; hold from -125.3 to -21.6 ps, 89 router
+  markers in one spot and LVS shorts, and its sign-off run.
 * ``signoff_r8.rst``: the sign-off run of the routed tile.

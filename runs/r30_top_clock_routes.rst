@@ -198,3 +198,62 @@ The worst slew is 526.0 ps at the scan-enable pins of the output queue's
 registers (``u_out_queue.gen_place[0].word_q[251]_reg/SE``) and at the
 ``load_slew10191`` buffer. The top after fill is shown in
 ``top_final_r30.png``.
+
+7. Sign-off
+===========
+
+``signoff run signoff/rast.toml -j 10 --record`` on the final database and
+GDS, with the tile of r29 as the hardened block, in both modes at every
+corner. The check lines up to the time of writing (``routing`` and ``drc``,
+the last two, were still running)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        15 of 15 items passed, 29 s
+    OPEN  size         1 of 2 items passed, 39 s
+    PASS  placement    4 of 4 items passed, 49 s
+    PASS  grid         7 of 7 items passed, 94 s
+    PASS  structure    7 of 7 items passed, 106 s
+    PASS  equiv        6 of 6 items passed, 118 s
+    PASS  crossings    2 of 2 items passed, 120 s
+    PASS  coverage     3 of 3 items passed, 148 s
+    PASS  parasitics   3 of 3 items passed, 414 s
+    OPEN  electrical   7 of 13 items passed, 415 s
+    OPEN  slack        28 of 36 items passed, 420 s
+    PASS  corners      11 of 11 items passed, 423 s
+    PASS  gatesim      22 of 22 items passed, 477 s
+    PASS  macros       15 of 15 items passed, 479 s
+    PASS  mutants      2 of 2 items passed, 500 s
+    PASS  power        4 of 4 items passed, 556 s
+    FAIL  lvs          6 of 7 items passed, 746 s
+    PASS  rtl          7 of 7 items passed, 761 s
+    PASS  exceptions   3 of 3 items passed, 837 s
+    OPEN  clocks       14 of 16 items passed, 838 s
+    PASS  constrained  19 of 19 items passed, 838 s
+    PASS  sdc          21 of 21 items passed, 838 s
+    OPEN  ir           0 of 2 items passed, 1082 s
+
+- ``lvs`` FAILS on 16 shorts, the router's shorts of section 5 (for
+  example ``VDD`` to ``u_sideband.gen_stage[6].origin_q[95]``, and clock
+  nets of the sideband's gated subtrees to signal nets). r28's LVS passed.
+  No pending row stands for it.
+- ``slack``: setup -204.5 ps at SS on 881 endpoints, worst
+  ``u_walker.u_broadcast.plan_unit_minor[3]_reg`` to ``st_axial[107]_reg``
+  (section 4); output setup -82.8 ps on ``cov_valid``; hold -21.6 ps at FF
+  on 458 endpoints (r28: -125.3 ps on 2,004), worst a shift link into
+  ``st_axial[151]_reg/SI``, and -9.0 ps at SS on 2 tile inputs
+  (``u_tile_7/op_profile[148]``).
+- ``clocks``: port skew passes (r28: 93.2 ps on 6 registers); clock-pin
+  slew 195.1 ps at TT on 151 pins (r28: 161.8 ps on 243).
+- ``electrical``: 47 pins over the slew limit at SS, worst 502.7 ps at the
+  output queue's scan-enable pins.
+- ``ir``: 2.07% on ``VDD`` and 2.04% on ``VSS`` against 2%.
+- Own checks (``make own-checks THREADS=4 OWN_FROM=build``): flat timing
+  FAILS (setup -204.5 ps at SS on 931 endpoints, hold -21.6 ps at FF on
+  404); four-state, threshold-flavour share (top 4.1% SLVT), tile
+  utilization, tile row, bumps and the tile's scan shift pass; the top's
+  scan shift and the clock reports were still running at the time of
+  writing.
+
+The pending rows of ``rast:slack``, ``rast:electrical``, ``rast:clocks``,
+``rast:ir``, ``rast:routing`` and ``flat_timing`` carry r30's figures.

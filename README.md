@@ -10,7 +10,7 @@ radix-4 Booth weight products. The top (`rast`) holds the primitive FIFO, line
 setup, the stamp walker, the collector, the coverage FIFO, the output queue,
 the AXI4-Lite slave and eleven SRAM macros.
 
-![Routed top after fill, run r28](runs/top_final_r28.png)
+![Routed top after fill, run r30](runs/top_final_r30.png)
 
 The design is **not signed off**: the sample tile is (SIGNOFF PASS, run
 r29), the top is not. Both levels are placed at full size on the
@@ -45,7 +45,12 @@ machine with smaller clock clusters and denser M7 straps (run r28), the top
 repeats r24's placement to the digit; its timing misses come from the clock
 tree, whose gated branches the global router sends round the crowded strip
 (one branch net of the column generator 75 um longer than estimated, its
-leaves up to 200 ps late). The misses and their causes are listed in
+leaves up to 200 ps late). With the clock nets routed again alone after
+global routing (run r30), sign-off hold at FF went from -125.3 ps on 2,004
+endpoints to -21.6 ps on 458 and port skew passes, but the detailed routing
+ended at 89 markers in one spot, 16 of them shorts that fail LVS, and
+setup stays at -204.5 ps, set by logic depth in the walker's stamp
+broadcast. The misses and their causes are listed in
 `signoff/pending` and in the run records. RTL freeze is
 declared below.
 
