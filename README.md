@@ -69,13 +69,13 @@ sign-off run of the routed tile and CI; the model figure is from
 | Routing and DRC, tile | clean | 0 router markers after 15 passes; routing, DRC (its sampled windows) and LVS checks passed (r29) | r29 | f80eb72 |
 | Clocks, tile | port skew 45.5 ps, clock slew 60 ps at TT | r21: port skew 50.7 ps on 2 of 416 port registers, slew 86.3 ps on 2 of 2,269 clock pins; r25, with registers moved off branch nets: port skew 25.7 ps, slew 25.6 ps, every item passed | r21, r25 | 0f26d08, 847a073 |
 | Power, tile | for IR | 14.00 mW in the workload at TT | r21 | 0f26d08 |
-| Core clock, top | 909 ps at SS, 5% OCV | sign-off -192.0 ps, 697 endpoints (routed, no routed repair; r24: -231.2 ps); after the tree -102.1 ps; 130 ps of the worst path is clock skew | r28 | f42a581 |
-| Hold, top | met at FF | sign-off -125.3 ps, 2,004 endpoints at FF (r24: -114.7 ps); met with its margin after the tree, -115.2 ps at global routing behind a detoured clock branch | r28 | f42a581 |
+| Core clock, top | 909 ps at SS, 5% OCV | sign-off -204.5 ps, 881 endpoints (routed, no routed repair; r28: -192.0 ps), set by about 1,000 ps of logic in the stamp broadcast | r30 | 14cf996 |
+| Hold, top | met at FF | sign-off -21.6 ps, 458 endpoints at FF, with the clock nets routed again alone (r28: -125.3 ps on 2,004) | r30 | 14cf996 |
 | Global routing, top | no overflow | 0 overflow, routing proper 9 min 27 s | r28 | f42a581 |
-| Routing, top | clean | 4 markers after 12 passes, 3 of them shorts at one tile pin (r24: 9); LVS passed, DRC passed on the windows that it samples | r28 | f42a581 |
-| Static IR, top | 2% per rail | 2.08% VDD, 2.05% VSS, worst at the coverage FIFO SRAMs (r24, M7 at 10.8 um: 2.45%, 2.51%) | r28 | f42a581 |
-| Flat timing, both levels | setup at SS, hold at FF | setup -192.0 ps, hold -125.3 ps (r24: -231.2 ps, -114.7 ps) | r28 | f42a581 |
-| Clock skew, top | port registers within 45 ps of the mean | sign-off port skew 93.2 ps on 6 of 627 port registers (r24: 129.8 ps on 138); clock-pin slew 161.8 ps on 243 pins (r24: 241.9 ps on 337) | r28 | f42a581 |
+| Routing, top | clean | 89 markers after 12 passes, 88 in one spot; LVS fails on 16 shorts (r28: 4 markers, LVS passed) | r30 | 14cf996 |
+| Static IR, top | 2% per rail | 2.07% VDD, 2.04% VSS, worst at the coverage FIFO SRAMs (r28: 2.08%, 2.05%) | r30 | 14cf996 |
+| Flat timing, both levels | setup at SS, hold at FF | setup -204.5 ps, hold -21.6 ps (r28: -192.0 ps, -125.3 ps) | r30 | 14cf996 |
+| Clock skew, top | port registers within 45 ps of the mean | port skew passes (r28: 93.2 ps on 6 of 627); clock-pin slew 195.1 ps on 151 pins (r28: 161.8 ps on 243) | r30 | 14cf996 |
 | Sustained workload | at least 7 stamps per clock | 7.965 stamps per clock | bench `workload` | 9a08a04 |
 | Backpressure run | bit-exact, ready low 27-33% | bit-exact, 30.47% low | bench `backpressure` | 9a08a04 |
 | Distance accuracy | within 1/64 pixel | worst 0.0029 pixel over 7.6 M samples | model tests | 9a08a04 |
@@ -135,8 +135,10 @@ sign-off run of the routed tile and CI; the model figure is from
 
 ## Open items
 
-- The top's sign-off run of r28 fails no check and leaves size, routing,
-  IR, slack, clocks, electrical and levels open (rows `rast:size`,
+- The top's sign-off run of r30 fails LVS on 16 router shorts (no
+  pending row stands for it) and leaves size, routing, IR, slack, clocks
+  and electrical open. The run of r28 failed no check and left size,
+  routing, IR, slack, clocks, electrical and levels open (rows `rast:size`,
   `rast:routing`, `rast:ir`, `rast:slack`, `rast:clocks`,
   `rast:electrical`; `levels` follows the tile's own OPEN). The routed
   repair was not run on the top: it routes the whole top again.
