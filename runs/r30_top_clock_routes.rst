@@ -204,8 +204,7 @@ registers (``u_out_queue.gen_place[0].word_q[251]_reg/SE``) and at the
 
 ``signoff run signoff/rast.toml -j 10 --record`` on the final database and
 GDS, with the tile of r29 as the hardened block, in both modes at every
-corner. The check lines up to the time of writing (``routing`` and ``drc``,
-the last two, were still running)::
+corner (34 min)::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  design       14 of 14 items passed, 1 s
@@ -232,7 +231,18 @@ the last two, were still running)::
     PASS  constrained  19 of 19 items passed, 838 s
     PASS  sdc          21 of 21 items passed, 838 s
     OPEN  ir           0 of 2 items passed, 1082 s
+    OPEN  routing      4 of 19 items passed, 1972 s
+    FAIL  drc          3 of 7 items passed, 2064 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF FAIL rast (not signed off): 21 passed; failed: drc, lvs; open: size, routing, ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
+- ``drc`` FAILS on the same spot, in the windows that it samples (253 of
+  1,265): one M4 bend, two M6 spacings, five V5 and three V6 spacings, all
+  at x = 125 to 135 um, y = 28 to 33 um, above the coverage FIFO's fourth
+  SRAM (``u_cov_fifo.gen_macro[3]``). ``routing`` is open there too (the
+  router's markers, among them clock nets of the sideband's and the output
+  queue's gated subtrees).
 - ``lvs`` FAILS on 16 shorts, the router's shorts of section 5 (for
   example ``VDD`` to ``u_sideband.gen_stage[6].origin_q[95]``, and clock
   nets of the sideband's gated subtrees to signal nets). r28's LVS passed.
@@ -251,9 +261,12 @@ the last two, were still running)::
 - Own checks (``make own-checks THREADS=4 OWN_FROM=build``): flat timing
   FAILS (setup -204.5 ps at SS on 931 endpoints, hold -21.6 ps at FF on
   404); four-state, threshold-flavour share (top 4.1% SLVT), tile
-  utilization, tile row, bumps and the tile's scan shift pass; the top's
-  scan shift and the clock reports were still running at the time of
-  writing.
+  utilization, tile row, bumps, and the scan shift through the tile's 4
+  and the top's 41 chains (32,949 flops) pass. The top's clock report at
+  SS on the extracted parasitics: ``clk`` registers 413.5 to 559.6 ps
+  (146.2 ps apart; r28: 432.9 to 634.5 ps, 201.5 ps), macros 510.0 to
+  585.4 ps, the tiles' registers 518.9 to 620.7 ps; ``aclk`` 456.1 to
+  482.0 ps.
 
 The pending rows of ``rast:slack``, ``rast:electrical``, ``rast:clocks``,
 ``rast:ir``, ``rast:routing`` and ``flat_timing`` carry r30's figures.

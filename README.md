@@ -135,8 +135,8 @@ sign-off run of the routed tile and CI; the model figure is from
 
 ## Open items
 
-- The top's sign-off run of r30 fails LVS on 16 router shorts (no
-  pending row stands for it) and leaves size, routing, IR, slack, clocks
+- The top's sign-off run of r30 fails LVS on 16 router shorts and DRC in the same spot (no
+  pending row stands for either) and leaves size, routing, IR, slack, clocks
   and electrical open. The run of r28 failed no check and left size,
   routing, IR, slack, clocks, electrical and levels open (rows `rast:size`,
   `rast:routing`, `rast:ir`, `rast:slack`, `rast:clocks`,
