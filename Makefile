@@ -66,7 +66,8 @@ ROUTED_REPAIR ?= 1
 # from those of the tile's clock tree: the routed tile's clock reaches its
 # registers up to 37 ps later at SS than its clock-tree views say. GRT_AFTER
 # is a script run on the global-route database after its stage, at the top
-# the clock nets' second routing (flow/route_clocks.tcl).
+# the clock nets' second routing (flow/route_clocks.tcl); if it fails, the
+# stage's database is removed, so that the next make runs both again.
 # The views that the level reads count by content, like its sources.
 define late_stages
 $(2)/cts.stamp: flow/cts.tcl flow/clock_sinks.tcl flow/clock_buffers.tcl flow/clock_gates.tcl flow/scan_reorder.tcl $(6) flow/reports.tcl $(LOAD) $(3)/cts.tcl constraints/$(1).func.sdc $(5) FORCE
@@ -83,7 +84,7 @@ $(2)/grt.stamp: flow/global_route.tcl flow/route_globally.tcl flow/reports.tcl $
 	$$(stamp)
 $(2)/grt.odb: $(2)/cts.odb $(2)/grt.stamp
 	$(7) $$(OPENROAD) -log $(2)/global_route.log flow/global_route.tcl
-	$(if $(9),$(7) $$(OPENROAD) -log $(2)/route_clocks.log $(9))
+	$(if $(9),$(7) $$(OPENROAD) -log $(2)/route_clocks.log $(9) || { rm -f $$@; exit 1; })
 
 $(2)/route.stamp: flow/detail_route.tcl $(LOAD) $(3)/route.tcl FORCE
 	$$(stamp)
@@ -209,7 +210,8 @@ $(TILE_VIEWS) &: $(TILE)/final.odb $(TILE)/final.spef $(TILE)/abstract.stamp $(E
 
 # Views of the tile's clock-tree database, from which the top's clock tree
 # can start while the tile is routed (TOP_TREE_VIEWS=cts). Their clock
-# latency rests on placement parasitics.
+# latency rests on placement parasitics. The top's global routing waits for
+# the routed tile's views.
 TILE_CTS_VIEWS = $(TILE)/cts_views/rast_tile.lef $(TILE)/cts_views/rast_tile_ss.lib \
                  $(TILE)/cts_views/rast_tile_tt.lib $(TILE)/cts_views/rast_tile_ff.lib
 $(TILE_CTS_VIEWS) &: $(TILE)/cts.odb $(TILE)/abstract.stamp $(ESTIMATE)/rast_tile.lef
