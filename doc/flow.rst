@@ -499,10 +499,11 @@ Hold is repaired against the global routes where a level sets a margin
 -2.8 ps at global routing to -7.0 ps routed. In run r29 this took 140
 buffers on 134 endpoints in seconds and the routed tile met hold by 4.1 ps.
 The top sets no margin: at r28's global routing the repair had not ended
-its first iteration after 17 minutes (2,893 endpoints), and on r30's
-database with the routed tile's views it stood at -73.9 ps after 1,610
-iterations and 25 minutes, its total stuck at -4,630.9 ps, and was stopped
-(run record r30). The hold misses that routing leaves are repaired on
+its first iteration after 17 minutes (2,893 endpoints). A second trial,
+in run r30, ran on a database whose clock nets had lost their wire
+parasitics and is void (run record r30). With the clock nets routed again
+alone, hold on the top's global routes was -6.2 ps at FF on 43 endpoints
+(r30), so a repair there has little to do; it has not been tried. The hold misses that routing leaves are repaired on
 the routed database by ``flow/eco.tcl``, against parasitics extracted by
 OpenRCX, with 18 ps of margin in the tile (15 ps at the top), because the
 block is routed again afterwards and its clock wires move with it: the

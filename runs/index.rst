@@ -42,7 +42,7 @@ r26    rast_tile    sign-off             6.9         0         -1.4        0    
 r27    rast_tile    sign-off             6.6         0         -0.55       0         0      4,957
 r28    rast         sign-off             -192.0      -41,871   -125.3      0         4      16,231
 r29    rast_tile    sign-off             8.45        0         6.88        0         0      4,967
-r30    rast         sign-off             -204.5      -34,118   -21.6       0         89     n/r
+r30    rast         sign-off             -204.5      -34,118   -21.6       0         89     16,233
 =====  ===========  ===================  ==========  ========  ==========  ========  =====  ===========
 
 2. Records

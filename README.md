@@ -67,24 +67,24 @@ sign-off run of the routed tile and CI; the model figure is from
 | Core clock, tile | 909 ps at SS, 5% OCV | sign-off +8.45 ps (r29); +2.8 ps (r21) | r29, r21 | f80eb72, 0f26d08 |
 | Hold, tile | met at FF | sign-off +6.88 ps, hold repaired at global routing and no routed repair (r29); -0.55 ps on 4 shift links in r27 | r29, r27 | f80eb72, 1784cec |
 | Routing and DRC, tile | clean | 0 router markers after 15 passes; routing, DRC (its sampled windows) and LVS checks passed (r29) | r29 | f80eb72 |
-| Clocks, tile | port skew 45.5 ps, clock slew 60 ps at TT | r21: port skew 50.7 ps on 2 of 416 port registers, slew 86.3 ps on 2 of 2,269 clock pins; r25, with registers moved off branch nets: port skew 25.7 ps, slew 25.6 ps, every item passed | r21, r25 | 0f26d08, 847a073 |
-| Power, tile | for IR | 14.00 mW in the workload at TT | r21 | 0f26d08 |
-| Core clock, top | 909 ps at SS, 5% OCV | sign-off -204.5 ps, 881 endpoints (routed, no routed repair; r28: -192.0 ps), set by about 1,000 ps of logic in the stamp broadcast | r30 | 14cf996 |
-| Hold, top | met at FF | sign-off -21.6 ps, 458 endpoints at FF, with the clock nets routed again alone (r28: -125.3 ps on 2,004) | r30 | 14cf996 |
-| Global routing, top | no overflow | 0 overflow, routing proper 9 min 27 s | r28 | f42a581 |
-| Routing, top | clean | 89 markers after 12 passes, 88 in one spot; LVS fails on 16 shorts (r28: 4 markers, LVS passed) | r30 | 14cf996 |
-| Static IR, top | 2% per rail | 2.07% VDD, 2.04% VSS, worst at the coverage FIFO SRAMs (r28: 2.08%, 2.05%) | r30 | 14cf996 |
-| Flat timing, both levels | setup at SS, hold at FF | setup -204.5 ps, hold -21.6 ps (r28: -192.0 ps, -125.3 ps) | r30 | 14cf996 |
-| Clock skew, top | port registers within 45 ps of the mean | port skew passes (r28: 93.2 ps on 6 of 627); clock-pin slew 195.1 ps on 151 pins (r28: 161.8 ps on 243) | r30 | 14cf996 |
+| Clocks, tile | port skew 45.5 ps, clock slew 60 ps at TT | every clocks item passed at sign-off (r29, and r25 with registers moved off branch nets); own report: insertion 216.1 to 298.9 ps at SS, 82.8 ps apart (r29); r21: port skew 50.7 ps on 2 of 416 port registers | r29, r25, r21 | f80eb72, 847a073, 0f26d08 |
+| Power, tile | for IR | 14.03 mW in the workload at TT | r29 | f80eb72 |
+| Core clock, top | 909 ps at SS, 5% OCV | sign-off -204.5 ps, 881 endpoints (routed, no routed repair; r28: -192.0 ps), set by about 1,000 ps of logic in the stamp broadcast | r30 | f80eb72 |
+| Hold, top | met at FF | sign-off -21.6 ps, 458 endpoints at FF, with the clock nets routed again alone (r28: -125.3 ps on 2,004) | r30 | f80eb72 |
+| Global routing, top | no overflow | 0 overflow after 32 extra iterations, 18 min beside the tile's routing; the clock nets' second routing 5 s, no overflow | r30 | f80eb72 |
+| Routing, top | clean | 89 markers after 12 passes, 88 in one spot; LVS fails on 16 shorts (r28: 4 markers, LVS passed) | r30 | f80eb72 |
+| Static IR, top | 2% per rail | 2.07% VDD, 2.04% VSS, worst at the coverage FIFO SRAMs (r28: 2.08%, 2.05%) | r30 | f80eb72 |
+| Flat timing, both levels | setup at SS, hold at FF | setup -204.5 ps, hold -21.6 ps (r28: -192.0 ps, -125.3 ps) | r30 | f80eb72 |
+| Clock skew, top | port registers within 45 ps of the mean | port skew passes (r28: 93.2 ps on 6 of 627); clock-pin slew 195.1 ps on 151 pins (r28: 161.8 ps on 243) | r30 | f80eb72 |
 | Sustained workload | at least 7 stamps per clock | 7.965 stamps per clock | bench `workload` | 9a08a04 |
 | Backpressure run | bit-exact, ready low 27-33% | bit-exact, 30.47% low | bench `backpressure` | 9a08a04 |
 | Distance accuracy | within 1/64 pixel | worst 0.0029 pixel over 7.6 M samples | model tests | 9a08a04 |
 | Tile size | about 26,000 cells | 36,065 after synthesis | r0 | 3fca53e |
 | Top size | about 16,000 cells of its own | 85,091 after synthesis (70,239 logic); 78,926 in the routed netlist, buffers and ties aside | r14, r22 | 4f323f3, 0f26d08 |
-| SLVT share | at most 35% of cells | top 4.1%, tile 4.2% routed | r28, r27 | f42a581, 1784cec |
+| SLVT share | at most 35% of cells | top 4.1%, tile 4.2% routed | r30, r29 | f80eb72 |
 | Tile starting utilization | 58% | 57.97% at the floorplan | r8 | ac87ab3 |
 | Outline | 2.4:1, long edge south | 540.540 x 225.450 um | r14 | 4f323f3 |
-| Scan chains | at most 2,000 flops | tile 4 x 567 or 568, top 8 x 1,805 or 1,806 and 355; all 41 shift through the routed netlists, with the top's chains stitched again by clock leaf | r8, r9, r24 | ac87ab3, 644e3ec, b759a6c |
+| Scan chains | at most 2,000 flops | tile 4 x 567 or 568, top 8 x 1,805 or 1,806 and 355; all 41 shift through the routed netlists (r30), with the top's chains stitched again by clock leaf | r8, r9, r24, r30 | ac87ab3, 644e3ec, b759a6c, f80eb72 |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30 (the other argued equivalent), 20 of 20 | bench | 9a08a04 |
 | Coverage | 90% lines and branches | 99.60% lines, 99.17% branches | bench | 9a08a04 |
 | Static IR | 3% per rail (tile 1%) | tile 0.15% (VSS), 1.03 mV | r8 | ac87ab3 |
@@ -189,9 +189,12 @@ sign-off run of the routed tile and CI; the model figure is from
   at either level (tile r27: 20,533 markers after six passes at 25 ps,
   9,852 after four at 18 ps; an incremental trial failed at 614,888
   markers). The signed-off tile of r29 needed no routed repair, since hold
-  is now repaired at global routing; the top's hold cannot be repaired
-  there (runs r28, r30), so the top's hold still has no working repair
-  after routing.
+  is now repaired at global routing. At the top that repair had not ended
+  its first iteration after 17 minutes against r28's global routes (a
+  second trial in r30 ran on a database whose clock nets had no wire and
+  is void); with the clocks routed alone, hold there is -6.2 ps on 43
+  endpoints (r30), so it is the next step, not yet tried. The top's hold
+  has no working repair after routing yet.
 - The routed repair's setup repair crashed OpenROAD at its first resize
   until it was run inside an incremental global routing (r26, commit
   8afe484); the top's routed repair has not been run with that change.
