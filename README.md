@@ -135,34 +135,40 @@ sign-off run of the routed tile and CI; the model figure is from
 
 ## Open items
 
-- The top's sign-off run of r30 fails LVS on 16 router shorts and DRC in the same spot (no
-  pending row stands for either) and leaves size, routing, IR, slack, clocks
-  and electrical open. The run of r28 failed no check and left size,
-  routing, IR, slack, clocks, electrical and levels open (rows `rast:size`,
+- The top's sign-off run of r30 fails LVS on 16 router shorts and DRC on
+  the same spot (no pending row stands for either), and leaves size,
+  routing, IR, slack, clocks and electrical open (rows `rast:size`,
   `rast:routing`, `rast:ir`, `rast:slack`, `rast:clocks`,
-  `rast:electrical`; `levels` follows the tile's own OPEN). The routed
-  repair was not run on the top: it routes the whole top again.
-- Routing: 4 markers, 3 of them shorts of `st_axial[218]` where a pin on
-  `u_tile_7`'s east side meets the core's east edge, the same spot as in r24
-  (r28, section 4).
-- Slack: setup -192.0 ps on 697 endpoints, 130 ps of the worst path being
-  clock skew; hold -125.3 ps at FF on 2,004 endpoints (r28). Both worst
-  paths sit behind the clock detours below.
-- Clocks: with clusters of 12 flops within 15 um, clock-pin slew 161.8 ps at
-  TT on 243 pins and port skew 93.2 ps on 6 of 627 port registers (r28;
-  r24: 241.9 ps on 337 pins, 129.8 ps on 138 registers).
-- IR: 2.08% on `VDD` and 2.05% on `VSS` against 2%, at the 128x64 SRAMs,
-  with M7 straps at 5.4 um (r28; r24: 2.45% and 2.51%). An SRAM grid of its
-  own is the next step; it was not tried. r22's first figure of 10.60%
-  came from feed points of an earlier outline; `make bumps` now catches that.
+  `rast:electrical`; own check: `flat_timing`). `levels` passes now that
+  the tile is signed off. The routed repair was not run on the top: it
+  routes the whole top again.
+- Routing: 89 markers after 12 passes, 88 in one spot above the fourth
+  coverage FIFO SRAM (x 125 to 135 um, y 28 to 33 um), 38 naming a clock
+  net, where the clock nets' second global routing laid wires that the
+  signal nets' guides did not allow for (r30, section 5). Routing the
+  signal nets with the clock routes counted is the next step. r28's
+  shorts at `u_tile_7`'s east pin are gone in r30.
+- Slack: setup -204.5 ps at SS on 881 endpoints, set by the stamp
+  broadcast's logic depth; output setup -82.8 ps on `cov_valid`; hold
+  -21.6 ps at FF on 458 endpoints (r30; r28: -192.0 ps and -125.3 ps).
+- Clocks: clock-pin slew 195.1 ps at TT on 151 pins; port skew passes
+  (r30; r28: 161.8 ps on 243 pins, port skew 93.2 ps on 6 registers).
+- Electrical: 47 pins over the slew limit at SS, worst 502.7 ps at the
+  output queue's scan-enable pins (r30).
+- IR: 2.07% on `VDD` and 2.04% on `VSS` against 2%, at the 128x64 SRAMs,
+  with M7 straps at 5.4 um (r30; r28: 2.08% and 2.05%; r24: 2.45% and
+  2.51%). An SRAM grid of its own is the next step; it was not tried. r22's
+  first figure of 10.60% came from feed points of an earlier outline;
+  `make bumps` now catches that.
 - `make signoff` has not been run from a clean checkout end to end as one
   command. On a new machine (r27, r28) every level was rebuilt from an
-  empty `build/` by make targets: the tile to GDS and views, the top to
-  detailed routing. The top's finish and GDS were run by hand with the
-  committed scripts, after `make top ROUTED_REPAIR=0` had begun to route the
-  tile again: the routed-repair setting leaked into the tile's stamps
-  through the top's eco stamp, which lists the tile's views (fixed in
-  69d79d6, not yet run again).
+  empty `build/` by make targets. r29 ran by `make tile` from the tile's
+  clock-tree database. The top's last stages in r28 and its detailed
+  routing, finish and GDS in r30 were run by hand with the committed
+  scripts (in r30 because make would have run the top's global routing
+  again after r29 wrote the tile's views again). The fix that keeps the
+  routed-repair setting out of the tile's stamps (69d79d6) has not been
+  exercised by a full `make top`.
 - Top clock detours: against the full global routing, the gated clock
   branches take detours round the crowded strip, so that leaves arrive up
   to 200 ps late (r28, section 3). Since r30 the top's global-routing
@@ -174,9 +180,7 @@ sign-off run of the routed tile and CI; the model figure is from
   of logic in the walker's stamp broadcast into `st_axial` and by
   `cov_ready`'s 450 ps input budget into the output queue's clock-gate
   enable; both call for RTL or constraint changes, not yet made (r30,
-  section 4). r30's detailed routing, finish and sign-off were run by hand
-  with the committed scripts, since make would have run its global routing
-  again after the tile's views were written again by r29.
+  section 4).
 - The top's clock tree mixes threshold flavours: 15 buffers at the root of
   `clk` are SLVT, the other 1,951 LVT, from the tree stage's repairs; a
   subtree behind each keeps its balance at one corner only (r30,
