@@ -30,7 +30,8 @@ after the step, against -161.5 and -115.2 ps before it. Those figures are
 not valid: loaded from that database, every clock net of the top gave
 0.00 fF of wire capacitance to ``estimate_parasitics -global_routing``
 (``report_net`` on ``clk``, ``clknet_0_clk_regs`` and a walker branch,
-against 15.1, 14.4 and 40.8 fF on r28's global-route database). Register
+against 15.1, 14.4 and 40.8 fF on a global-route database of r28's tree
+written in a scratch session of r28). Register
 clock arrivals at SS fell from about 600 ps to about 300 ps, where the
 clock-tree database's placement estimate and r28's sign-off put them at
 about 500 to 650 ps. The cause is the round trip through
@@ -53,7 +54,7 @@ after it.
 Two findings stand without those figures:
 
 - The top's clock tree mixes threshold flavours: 15 buffers at the root of
-  ``clk`` (``clkbuf_0_clk``, ``delaybuf_44`` to ``delaybuf_48``,
+  ``clk`` (``clkbuf_0_clk``, ``delaybuf_45`` to ``delaybuf_48``,
   ``clkbuf_1_0_0_clk`` and others, BUFx12f and BUFx16f) are SLVT, the
   other 1,951 are LVT. They were SLVT already in the clock-tree stage's
   database after its repairs (``cts_func.odb``). A subtree behind SLVT
