@@ -65,9 +65,10 @@ ROUTED_REPAIR ?= 1
 # which at the top are the routed tile's views even where the tree was built
 # from those of the tile's clock tree: the routed tile's clock reaches its
 # registers up to 37 ps later at SS than its clock-tree views say. GRT_AFTER
-# is a script run on the global-route database after its stage, at the top
-# the clock nets' second routing (flow/route_clocks.tcl); if it fails, the
-# stage's database is removed, so that the next make runs both again.
+# lists scripts run in turn on the global-route database after its stage, at
+# the top the clock nets' second routing (flow/route_clocks.tcl) and the
+# signal nets' routing around it (flow/route_signals.tcl); if one fails, the
+# stage's database is removed, so that the next make runs them all again.
 # The views that the level reads count by content, like its sources.
 define late_stages
 $(2)/cts.stamp: flow/cts.tcl flow/clock_sinks.tcl flow/clock_buffers.tcl flow/clock_gates.tcl flow/scan_reorder.tcl $(6) flow/reports.tcl $(LOAD) $(3)/cts.tcl constraints/$(1).func.sdc $(5) FORCE
@@ -84,7 +85,7 @@ $(2)/grt.stamp: flow/global_route.tcl flow/route_globally.tcl flow/reports.tcl $
 	$$(stamp)
 $(2)/grt.odb: $(2)/cts.odb $(2)/grt.stamp
 	$(7) $$(OPENROAD) -log $(2)/global_route.log flow/global_route.tcl
-	$(if $(9),$(7) $$(OPENROAD) -log $(2)/route_clocks.log $(9) || { rm -f $$@; exit 1; })
+	$(foreach script,$(9),$(7) $$(OPENROAD) -log $(2)/$(basename $(notdir $(script))).log $(script) || { rm -f $$@; exit 1; };)
 
 $(2)/route.stamp: flow/detail_route.tcl $(LOAD) $(3)/route.tcl FORCE
 	$$(stamp)
@@ -293,7 +294,7 @@ $(TOP)/placed.stamp: flow/place.tcl flow/reports.tcl flow/cell_report.py $(LOAD)
 $(TOP)/placed.odb: $(TOP)/global.odb $(TOP)/placed.stamp
 	$(TOP_RUN) $(OPENROAD) -log $(TOP)/place.log flow/place.tcl
 
-$(eval $(call late_stages,rast,$(TOP),$(TOP_SET),$(TOP_LATE),$(TOP_VIEW_FILES),flow/rast_clock_hold.tcl flow/rast_clock_hang.tcl,$(TOP_FINAL),$(TILE_VIEWS),flow/route_clocks.tcl))
+$(eval $(call late_stages,rast,$(TOP),$(TOP_SET),$(TOP_LATE),$(TOP_VIEW_FILES),flow/rast_clock_hold.tcl flow/rast_clock_hang.tcl,$(TOP_FINAL),$(TILE_VIEWS),flow/route_clocks.tcl flow/route_signals.tcl))
 
 # KLayout reads a relative LEF path from the DEF's folder, and an unread tile
 # LEF only leaves a dummy macro with a warning, so the path is made absolute
