@@ -66,9 +66,10 @@ ROUTED_REPAIR ?= 1
 # from those of the tile's clock tree: the routed tile's clock reaches its
 # registers up to 37 ps later at SS than its clock-tree views say. GRT_AFTER
 # lists scripts run in turn on the global-route database after its stage, at
-# the top the clock nets' second routing (flow/route_clocks.tcl) and the
-# signal nets' routing around it (flow/route_signals.tcl); if one fails, the
-# stage's database is removed, so that the next make runs them all again.
+# the top the clock nets' second routing (flow/route_clocks.tcl), the
+# signal nets' routing around it (flow/route_signals.tcl) and the hold
+# repair (flow/repair_hold.tcl); if one fails, the stage's database is
+# removed, so that the next make runs them all again.
 # The views that the level reads count by content, like its sources.
 define late_stages
 $(2)/cts.stamp: flow/cts.tcl flow/clock_sinks.tcl flow/clock_buffers.tcl flow/clock_gates.tcl flow/scan_reorder.tcl $(6) flow/reports.tcl $(LOAD) $(3)/cts.tcl constraints/$(1).func.sdc $(5) FORCE
@@ -294,7 +295,7 @@ $(TOP)/placed.stamp: flow/place.tcl flow/reports.tcl flow/cell_report.py $(LOAD)
 $(TOP)/placed.odb: $(TOP)/global.odb $(TOP)/placed.stamp
 	$(TOP_RUN) $(OPENROAD) -log $(TOP)/place.log flow/place.tcl
 
-$(eval $(call late_stages,rast,$(TOP),$(TOP_SET),$(TOP_LATE),$(TOP_VIEW_FILES),flow/rast_clock_hold.tcl flow/rast_clock_hang.tcl,$(TOP_FINAL),$(TILE_VIEWS),flow/route_clocks.tcl flow/route_signals.tcl))
+$(eval $(call late_stages,rast,$(TOP),$(TOP_SET),$(TOP_LATE),$(TOP_VIEW_FILES),flow/rast_clock_hold.tcl flow/rast_clock_hang.tcl,$(TOP_FINAL),$(TILE_VIEWS),flow/route_clocks.tcl flow/route_signals.tcl flow/repair_hold.tcl))
 
 # KLayout reads a relative LEF path from the DEF's folder, and an unread tile
 # LEF only leaves a dummy macro with a warning, so the path is made absolute

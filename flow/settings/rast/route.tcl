@@ -20,10 +20,13 @@ set route_congestion_iterations  200
 # 7 pins up to 7.3 ps over the 320 ps limit at SS after its reroute
 set slew_margin                  10
 set grt_setup_repair             0
-# Against global-route parasitics the top's hold repair had not ended its
-# first iteration after 17 minutes with 2,893 endpoints (r28, a scratch
-# session), so the top repairs hold at the clock tree only
+# Against the full routing's parasitics the top's hold repair had not ended
+# its first iteration after 17 minutes with 2,893 endpoints (r28, a scratch
+# session), so the top repairs hold after the clock and signal nets' second
+# routings instead (flow/repair_hold.tcl), with the tile's margin: there
+# 1,355 buffers took 2 minutes (r31)
 set grt_hold_margin              0
+set late_hold_margin             10
 # Each flavour fills its own rows
 set fill_cells                   {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L
                                   DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L
