@@ -160,20 +160,21 @@ module rast_walker_broadcast
   end
 
   // Distance change from a row to the row that lies a given number of rows
-  // further, with at most two shifted terms
-  function automatic logic signed [WALK_AXIAL_W-1:0] rows_ahead(
+  // further, as two shifted terms and a carry-in for a three-operand adder
+  // (-step is the inverted step plus the carry-in)
+  function automatic logic [2*WALK_AXIAL_W:0] rows_ahead_terms(
     input int                             rows,
     input logic signed [WALK_AXIAL_W-1:0] step
   );
     case (rows)
-      1:       return step;
-      2:       return step <<< 1;
-      3:       return (step <<< 1) + step;
-      4:       return step <<< 2;
-      5:       return (step <<< 2) + step;
-      6:       return (step <<< 2) + (step <<< 1);
-      7:       return (step <<< 3) - step;
-      8:       return step <<< 3;
+      1:       return {step, WALK_AXIAL_W'(0), 1'b0};
+      2:       return {step <<< 1, WALK_AXIAL_W'(0), 1'b0};
+      3:       return {step <<< 1, step, 1'b0};
+      4:       return {step <<< 2, WALK_AXIAL_W'(0), 1'b0};
+      5:       return {step <<< 2, step, 1'b0};
+      6:       return {step <<< 2, step <<< 1, 1'b0};
+      7:       return {step <<< 3, ~step, 1'b1};
+      8:       return {step <<< 3, WALK_AXIAL_W'(0), 1'b0};
       default: return '0;
     endcase
   endfunction
@@ -184,9 +185,12 @@ module rast_walker_broadcast
 
   // Slot k lies k rows beyond the base of its column. The row steps of a beat
   // stay below 2^31, so the axial sum adds them into the low 31 bits and
-  // passes only a carry of -1, 0 or +1 to the high bits. The perp bases of a
-  // swapped line stay one unit low, so inverting the floor gives exactly the
-  // floor of the negated distance.
+  // passes only a carry of -1, 0 or +1 to the high bits, whose three results
+  // are formed beside the low sum. The perp bases of a swapped line stay one
+  // unit low, so inverting the floor gives exactly the floor of the negated
+  // distance.
+  localparam int SUM_W = LOW_W + 3;
+
   logic [TILES-1:0][ST_PERP_W-1:0]  slot_perp;
   logic [TILES-1:0][ST_AXIAL_W-1:0] slot_axial;
   logic [TILES-1:0][ORIGIN_W-1:0]   slot_origin;
@@ -197,8 +201,13 @@ module rast_walker_broadcast
     logic [STAMP_COORD_W-1:0]       base_row;
     logic [STAMP_COORD_W-1:0]       slot_column;
     logic [STAMP_COORD_W-1:0]       row;
+    logic [2*WALK_AXIAL_W:0]        major_terms;
+    logic [2*WALK_AXIAL_W:0]        minor_terms;
     logic signed [WALK_PERP_W-1:0]  perp_sum;
-    logic signed [LOW_W+2:0]        axial_low;
+    logic [SUM_W-1:0]               axial_low;
+    logic [HIGH_W-1:0]              high_base;
+    logic [HIGH_W-1:0]              high_up;
+    logic [HIGH_W-1:0]              high_down;
     logic [HIGH_W-1:0]              axial_high;
 
     always_comb begin
@@ -217,11 +226,42 @@ module rast_walker_broadcast
       end
     end
 
-    assign perp_sum   = base_perp + WALK_PERP_W'(rows_ahead(slot, step_major));
-    assign axial_low  = (LOW_W + 3)'(base_axial[LOW_W-1:0])
-                      + (LOW_W + 3)'(rows_ahead(slot, step_minor));
-    assign axial_high = base_axial[WALK_AXIAL_W-1:LOW_W] + HIGH_W'($signed(axial_low[LOW_W+2:LOW_W]));
-    assign row        = base_row + STAMP_COORD_W'(slot);
+    assign major_terms = rows_ahead_terms(slot, step_major);
+    assign minor_terms = rows_ahead_terms(slot, step_minor);
+
+    rast_tile_add3 #(
+      .WIDTH (WALK_PERP_W)
+    ) u_perp_add (
+      .first    (base_perp),
+      .second   (major_terms[WALK_AXIAL_W+1 +: WALK_PERP_W]),
+      .third    (major_terms[1 +: WALK_PERP_W]),
+      .carry_in (major_terms[0]),
+      .sum      (perp_sum)
+    );
+
+    rast_tile_add3 #(
+      .WIDTH (SUM_W)
+    ) u_axial_add (
+      .first    (SUM_W'(base_axial[LOW_W-1:0])),
+      .second   (minor_terms[WALK_AXIAL_W+1 +: SUM_W]),
+      .third    (minor_terms[1 +: SUM_W]),
+      .carry_in (minor_terms[0]),
+      .sum      (axial_low)
+    );
+
+    assign high_base = base_axial[WALK_AXIAL_W-1:LOW_W];
+    assign high_up   = high_base + 1'b1;
+    assign high_down = high_base - 1'b1;
+
+    always_comb begin
+      case (axial_low[SUM_W-1:LOW_W])
+        3'b001:  axial_high = high_up;
+        3'b111:  axial_high = high_down;
+        default: axial_high = high_base;
+      endcase
+    end
+
+    assign row = base_row + STAMP_COORD_W'(slot);
 
     assign slot_perp[slot]  = ST_PERP_W'($signed(perp_sum[WALK_PERP_W-1:DROP_W])) ^ {ST_PERP_W{swap}};
     assign slot_axial[slot] = {axial_high, axial_low[LOW_W-1:DROP_W]};
@@ -245,7 +285,9 @@ module rast_walker_broadcast
   logic signed [WALK_PERP_W-1:0]   partial_perp;
   logic signed [WALK_AXIAL_W-1:0]  partial_axial;
   logic [STAMP_COORD_W-1:0]        partial_row;
-  logic signed [LOW_W+2:0]         continue_axial_low;
+  logic [2*WALK_AXIAL_W:0]         continue_major_terms;
+  logic [2*WALK_AXIAL_W:0]         continue_minor_terms;
+  logic [SUM_W-1:0]                continue_axial_low;
 
   always_comb begin
     partial_perp  = '0;
@@ -261,14 +303,33 @@ module rast_walker_broadcast
     end
   end
 
-  assign continue_perp = partial_perp + WALK_PERP_W'(rows_ahead(TILES, step_major));
-  assign continue_row  = partial_row + STAMP_COORD_W'(TILES);
+  assign continue_major_terms = rows_ahead_terms(TILES, step_major);
+  assign continue_minor_terms = rows_ahead_terms(TILES, step_minor);
 
-  assign continue_axial_low = (LOW_W + 3)'(partial_axial[LOW_W-1:0])
-                            + (LOW_W + 3)'(rows_ahead(TILES, step_minor));
-  assign continue_axial     = {partial_axial[WALK_AXIAL_W-1:LOW_W]
-                               + HIGH_W'($signed(continue_axial_low[LOW_W+2:LOW_W])),
-                               continue_axial_low[LOW_W-1:0]};
+  rast_tile_add3 #(
+    .WIDTH (WALK_PERP_W)
+  ) u_continue_perp_add (
+    .first    (partial_perp),
+    .second   (continue_major_terms[WALK_AXIAL_W+1 +: WALK_PERP_W]),
+    .third    (continue_major_terms[1 +: WALK_PERP_W]),
+    .carry_in (continue_major_terms[0]),
+    .sum      (continue_perp)
+  );
+
+  rast_tile_add3 #(
+    .WIDTH (SUM_W)
+  ) u_continue_axial_add (
+    .first    (SUM_W'(partial_axial[LOW_W-1:0])),
+    .second   (continue_minor_terms[WALK_AXIAL_W+1 +: SUM_W]),
+    .third    (continue_minor_terms[1 +: SUM_W]),
+    .carry_in (continue_minor_terms[0]),
+    .sum      (continue_axial_low)
+  );
+
+  assign continue_row   = partial_row + STAMP_COORD_W'(TILES);
+  assign continue_axial = {partial_axial[WALK_AXIAL_W-1:LOW_W]
+                           + HIGH_W'($signed(continue_axial_low[SUM_W-1:LOW_W])),
+                           continue_axial_low[LOW_W-1:0]};
 
   assign operands_taken = plan_valid && plan_first;
   assign release_line   = plan_valid && plan_last;
