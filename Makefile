@@ -54,9 +54,13 @@ LOAD = flow/kit.tcl flow/load.tcl
 # Stages after placement, the same at both levels
 # ============================================================================
 
-# ROUTED_REPAIR=0 takes the routed database to the finish unrepaired, for a
-# first sign-off run when there is no time for the repair's second routing
-ROUTED_REPAIR ?= 1
+# ROUTED_REPAIR_<level>=0 takes that level's routed database to the finish
+# unrepaired. The top's repair reroutes the whole top and did not end in
+# the time of a run (r24, r28), so the top finishes unrepaired by default.
+# The setting is per level: on one shared variable, a top run without the
+# repair also set it for the tile and routed the signed-off tile again.
+ROUTED_REPAIR_rast_tile ?= 1
+ROUTED_REPAIR_rast      ?= 0
 
 # $(call late_stages,LEVEL,DIR,SETTINGS,RUN,VIEWS,SCRIPTS,FINAL_RUN,FINAL_VIEWS,GRT_AFTER):
 # clock tree, shift-mode hold, global and detailed routing, the repair on the
@@ -96,11 +100,11 @@ $(2)/routed.odb: $(2)/grt.odb $(2)/route.stamp
 # private: a target-specific variable is otherwise inherited by every
 # prerequisite, and at the top those include the tile's views, so the
 # setting entered the tile's stamps and make routed the tile again (r28)
-$(2)/eco.stamp: private STAMP_SETTING = ROUTED_REPAIR=$$(ROUTED_REPAIR)
+$(2)/eco.stamp: private STAMP_SETTING = ROUTED_REPAIR=$$(ROUTED_REPAIR_$(1))
 $(2)/eco.stamp: flow/eco.tcl flow/route_globally.tcl $(LOAD) $(3)/cts.tcl $(3)/route.tcl $(3)/eco.tcl $(8) FORCE
 	$$(stamp)
 $(2)/eco.odb: $(2)/routed.odb $(2)/eco.stamp
-	$(7) ROUTED_REPAIR=$$(ROUTED_REPAIR) $$(OPENROAD) -log $(2)/eco.log flow/eco.tcl
+	$(7) ROUTED_REPAIR=$$(ROUTED_REPAIR_$(1)) $$(OPENROAD) -log $(2)/eco.log flow/eco.tcl
 
 $(2)/finish.stamp: flow/finish.tcl flow/reports.tcl $(LOAD) $(3)/route.tcl $(8) FORCE
 	$$(stamp)

@@ -475,14 +475,27 @@ dropped. Since run r30 the top's global-routing target runs
 ``flow/route_clocks.tcl`` after the stage: it routes the clock nets again on
 a grid that holds no other net (``set_nets_to_route`` through
 ``grt::add_net_to_route``) and writes the database with their new guides in
-place of those of the full routing; the signal nets keep theirs, and the
-detailed router reads the guides. The step writes its database from its
+place of those of the full routing. The step writes its database from its
 own session. A first version read the merged guides back with
 ``read_guides`` inside the global-route stage; loaded from that database,
 every clock net gave 0.00 fF of wire to ``estimate_parasitics
 -global_routing``, so its slack figures were void (run r30). Written as
-now, the clock nets keep their wire. The global-route stage's reports are
-made before the step, on the full routing; the step reports the
+now, the clock nets keep their wire. In run r30 the signal nets kept the
+guides of the full routing, which had not allowed for the clock nets'
+new routes, and the detailed router ended with 88 markers where seven
+gated-clock root nets of the sideband crossed the signal guides on M6
+above the fourth coverage FIFO SRAM. Since run r31 ``flow/route_signals.tcl``
+follows in a session of its own: it puts a routing blockage on the
+guide's layer in every gcell that a clock guide crosses, as many tracks
+wide as the clock nets take there (two for a root net's double width and
+spacing), routes the signal nets again on their own and removes the
+blockages before it writes the database. The global router keeps its list
+of nets to route for the whole session, so the two routings cannot share
+one. In r31 this made 112,205 blockages over 163,896 gcell tracks (2% of
+the routing resources) and routed 116,325 signal nets without overflow in
+4 minutes. The clock nets keep the guides of their own routing, which the
+step checks. The global-route stage's reports are made before these
+steps, on the full routing; the clock step reports the
 registers' clock arrivals before and after it. Slew, capacitance and setup are then repaired against the
 global routes, each followed by an incremental route. Against global routes
 the resizer legalizes each buffer it inserts at the default reach of 500
@@ -498,12 +511,17 @@ Hold is repaired against the global routes where a level sets a margin
 (``grt_hold_margin``): 10 ps in the tile, where in run r27 hold fell from
 -2.8 ps at global routing to -7.0 ps routed. In run r29 this took 140
 buffers on 134 endpoints in seconds and the routed tile met hold by 4.1 ps.
-The top sets no margin: at r28's global routing the repair had not ended
-its first iteration after 17 minutes (2,893 endpoints). A second trial,
-in run r30, ran on a database whose clock nets had lost their wire
-parasitics and is void (run record r30). With the clock nets routed again
-alone, hold on the top's global routes was -6.2 ps at FF on 43 endpoints
-(r30), so a repair there has little to do; it has not been tried. The hold misses that routing leaves are repaired on
+The top sets no margin there: at r28's global routing the repair had not
+ended its first iteration after 17 minutes (2,893 endpoints), against
+routes whose clock branches had gone round the crowded strip. The top
+repairs hold instead after its clock and signal nets' second routings, in
+``flow/repair_hold.tcl``, with the tile's margin of 10 ps
+(``late_hold_margin``): in run r31 it inserted 1,355 buffers in 2 minutes,
+and hold at FF on the global routes went from -6.2 ps on 44 endpoints to
+-0.3 ps on 3 (one corner a session). That session loads the routes from
+the database's guides, and the global router's incremental routing does
+not load their usage, so the buffers' nets are routed without regard to
+the other nets' congestion; they are short nets beside their sinks. The hold misses that routing leaves are repaired on
 the routed database by ``flow/eco.tcl``, against parasitics extracted by
 OpenRCX, with 18 ps of margin in the tile (15 ps at the top), because the
 block is routed again afterwards and its clock wires move with it: the
@@ -537,11 +555,13 @@ Before that, the drivers of pins within 3% of the kit's 320 ps slew limit
 at SS are swapped to the next faster threshold flavour of the same cell
 (R to L, L to SL), which keeps footprint and pins and so needs no new
 wiring; in r29 one flop, ``index_profile[144]_reg``, was swapped, and the
-two pins that sign-off had read at 321.4 and 320.4 ps passed. With ``ROUTED_REPAIR=0`` the stage passes the routed database to the
-finish unchanged. The setting enters the stage's stamp, so the next default
-run repeats the stage. It serves a first sign-off run of a level whose
-second routing does not fit in the time at hand, and a run record says when
-it was used. ASAP7 states
+two pins that sign-off had read at 321.4 and 320.4 ps passed. With ``ROUTED_REPAIR_rast_tile=0`` or ``ROUTED_REPAIR_rast=0`` the stage
+passes that level's routed database to the finish unchanged. The setting
+enters the stage's stamp, so a change of it repeats the stage. The tile
+repairs by default; the top does not, since its repair routes the whole top
+again and that reroute did not end in the time of a run (r24, r28). Until
+run r31 one setting served both levels, and a top run without the repair
+would have routed the signed-off tile again with it. ASAP7 states
 no antenna rules, so the antenna check finds nothing by construction.
 ``flow/detail_route.tcl`` runs the detailed router for at most 12
 iterations at the top and 20 in the tile, and stops if a net is left
