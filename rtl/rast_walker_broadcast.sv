@@ -160,21 +160,20 @@ module rast_walker_broadcast
   end
 
   // Distance change from a row to the row that lies a given number of rows
-  // further, as two shifted terms and a carry-in for a three-operand adder
-  // (-step is the inverted step plus the carry-in)
-  function automatic logic [2*WALK_AXIAL_W:0] rows_ahead_terms(
+  // further, with at most two shifted terms
+  function automatic logic signed [WALK_AXIAL_W-1:0] rows_ahead(
     input int                             rows,
     input logic signed [WALK_AXIAL_W-1:0] step
   );
     case (rows)
-      1:       return {step, WALK_AXIAL_W'(0), 1'b0};
-      2:       return {step <<< 1, WALK_AXIAL_W'(0), 1'b0};
-      3:       return {step <<< 1, step, 1'b0};
-      4:       return {step <<< 2, WALK_AXIAL_W'(0), 1'b0};
-      5:       return {step <<< 2, step, 1'b0};
-      6:       return {step <<< 2, step <<< 1, 1'b0};
-      7:       return {step <<< 3, ~step, 1'b1};
-      8:       return {step <<< 3, WALK_AXIAL_W'(0), 1'b0};
+      1:       return step;
+      2:       return step <<< 1;
+      3:       return (step <<< 1) + step;
+      4:       return step <<< 2;
+      5:       return (step <<< 2) + step;
+      6:       return (step <<< 2) + (step <<< 1);
+      7:       return (step <<< 3) - step;
+      8:       return step <<< 3;
       default: return '0;
     endcase
   endfunction
@@ -189,8 +188,6 @@ module rast_walker_broadcast
   // are formed beside the low sum. The perp bases of a swapped line stay one
   // unit low, so inverting the floor gives exactly the floor of the negated
   // distance.
-  localparam int SUM_W = LOW_W + 3;
-
   logic [TILES-1:0][ST_PERP_W-1:0]  slot_perp;
   logic [TILES-1:0][ST_AXIAL_W-1:0] slot_axial;
   logic [TILES-1:0][ORIGIN_W-1:0]   slot_origin;
@@ -201,10 +198,8 @@ module rast_walker_broadcast
     logic [STAMP_COORD_W-1:0]       base_row;
     logic [STAMP_COORD_W-1:0]       slot_column;
     logic [STAMP_COORD_W-1:0]       row;
-    logic [2*WALK_AXIAL_W:0]        major_terms;
-    logic [2*WALK_AXIAL_W:0]        minor_terms;
     logic signed [WALK_PERP_W-1:0]  perp_sum;
-    logic [SUM_W-1:0]               axial_low;
+    logic signed [LOW_W+2:0]        axial_low;
     logic [HIGH_W-1:0]              high_base;
     logic [HIGH_W-1:0]              high_up;
     logic [HIGH_W-1:0]              high_down;
@@ -226,42 +221,23 @@ module rast_walker_broadcast
       end
     end
 
-    assign major_terms = rows_ahead_terms(slot, step_major);
-    assign minor_terms = rows_ahead_terms(slot, step_minor);
-
-    rast_tile_add3 #(
-      .WIDTH (WALK_PERP_W)
-    ) u_perp_add (
-      .first    (base_perp),
-      .second   (major_terms[WALK_AXIAL_W+1 +: WALK_PERP_W]),
-      .third    (major_terms[1 +: WALK_PERP_W]),
-      .carry_in (major_terms[0]),
-      .sum      (perp_sum)
-    );
-
-    rast_tile_add3 #(
-      .WIDTH (SUM_W)
-    ) u_axial_add (
-      .first    (SUM_W'(base_axial[LOW_W-1:0])),
-      .second   (minor_terms[WALK_AXIAL_W+1 +: SUM_W]),
-      .third    (minor_terms[1 +: SUM_W]),
-      .carry_in (minor_terms[0]),
-      .sum      (axial_low)
-    );
+    assign perp_sum   = base_perp + WALK_PERP_W'(rows_ahead(slot, step_major));
+    assign axial_low  = (LOW_W + 3)'(base_axial[LOW_W-1:0])
+                      + (LOW_W + 3)'(rows_ahead(slot, step_minor));
 
     assign high_base = base_axial[WALK_AXIAL_W-1:LOW_W];
     assign high_up   = high_base + 1'b1;
     assign high_down = high_base - 1'b1;
 
     always_comb begin
-      case (axial_low[SUM_W-1:LOW_W])
+      case (axial_low[LOW_W+2:LOW_W])
         3'b001:  axial_high = high_up;
         3'b111:  axial_high = high_down;
         default: axial_high = high_base;
       endcase
     end
 
-    assign row = base_row + STAMP_COORD_W'(slot);
+    assign row        = base_row + STAMP_COORD_W'(slot);
 
     assign slot_perp[slot]  = ST_PERP_W'($signed(perp_sum[WALK_PERP_W-1:DROP_W])) ^ {ST_PERP_W{swap}};
     assign slot_axial[slot] = {axial_high, axial_low[LOW_W-1:DROP_W]};
@@ -285,9 +261,7 @@ module rast_walker_broadcast
   logic signed [WALK_PERP_W-1:0]   partial_perp;
   logic signed [WALK_AXIAL_W-1:0]  partial_axial;
   logic [STAMP_COORD_W-1:0]        partial_row;
-  logic [2*WALK_AXIAL_W:0]         continue_major_terms;
-  logic [2*WALK_AXIAL_W:0]         continue_minor_terms;
-  logic [SUM_W-1:0]                continue_axial_low;
+  logic signed [LOW_W+2:0]         continue_axial_low;
 
   always_comb begin
     partial_perp  = '0;
@@ -303,33 +277,14 @@ module rast_walker_broadcast
     end
   end
 
-  assign continue_major_terms = rows_ahead_terms(TILES, step_major);
-  assign continue_minor_terms = rows_ahead_terms(TILES, step_minor);
+  assign continue_perp = partial_perp + WALK_PERP_W'(rows_ahead(TILES, step_major));
+  assign continue_row  = partial_row + STAMP_COORD_W'(TILES);
 
-  rast_tile_add3 #(
-    .WIDTH (WALK_PERP_W)
-  ) u_continue_perp_add (
-    .first    (partial_perp),
-    .second   (continue_major_terms[WALK_AXIAL_W+1 +: WALK_PERP_W]),
-    .third    (continue_major_terms[1 +: WALK_PERP_W]),
-    .carry_in (continue_major_terms[0]),
-    .sum      (continue_perp)
-  );
-
-  rast_tile_add3 #(
-    .WIDTH (SUM_W)
-  ) u_continue_axial_add (
-    .first    (SUM_W'(partial_axial[LOW_W-1:0])),
-    .second   (continue_minor_terms[WALK_AXIAL_W+1 +: SUM_W]),
-    .third    (continue_minor_terms[1 +: SUM_W]),
-    .carry_in (continue_minor_terms[0]),
-    .sum      (continue_axial_low)
-  );
-
-  assign continue_row   = partial_row + STAMP_COORD_W'(TILES);
-  assign continue_axial = {partial_axial[WALK_AXIAL_W-1:LOW_W]
-                           + HIGH_W'($signed(continue_axial_low[SUM_W-1:LOW_W])),
-                           continue_axial_low[LOW_W-1:0]};
+  assign continue_axial_low = (LOW_W + 3)'(partial_axial[LOW_W-1:0])
+                            + (LOW_W + 3)'(rows_ahead(TILES, step_minor));
+  assign continue_axial     = {partial_axial[WALK_AXIAL_W-1:LOW_W]
+                               + HIGH_W'($signed(continue_axial_low[LOW_W+2:LOW_W])),
+                               continue_axial_low[LOW_W-1:0]};
 
   assign operands_taken = plan_valid && plan_first;
   assign release_line   = plan_valid && plan_last;
