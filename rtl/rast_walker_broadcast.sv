@@ -184,10 +184,9 @@ module rast_walker_broadcast
 
   // Slot k lies k rows beyond the base of its column. The row steps of a beat
   // stay below 2^31, so the axial sum adds them into the low 31 bits and
-  // passes only a carry of -1, 0 or +1 to the high bits, whose three results
-  // are formed beside the low sum. The perp bases of a swapped line stay one
-  // unit low, so inverting the floor gives exactly the floor of the negated
-  // distance.
+  // passes only a carry of -1, 0 or +1 to the high bits. The perp bases of a
+  // swapped line stay one unit low, so inverting the floor gives exactly the
+  // floor of the negated distance.
   logic [TILES-1:0][ST_PERP_W-1:0]  slot_perp;
   logic [TILES-1:0][ST_AXIAL_W-1:0] slot_axial;
   logic [TILES-1:0][ORIGIN_W-1:0]   slot_origin;
@@ -200,9 +199,6 @@ module rast_walker_broadcast
     logic [STAMP_COORD_W-1:0]       row;
     logic signed [WALK_PERP_W-1:0]  perp_sum;
     logic signed [LOW_W+2:0]        axial_low;
-    logic [HIGH_W-1:0]              high_base;
-    logic [HIGH_W-1:0]              high_up;
-    logic [HIGH_W-1:0]              high_down;
     logic [HIGH_W-1:0]              axial_high;
 
     always_comb begin
@@ -224,19 +220,7 @@ module rast_walker_broadcast
     assign perp_sum   = base_perp + WALK_PERP_W'(rows_ahead(slot, step_major));
     assign axial_low  = (LOW_W + 3)'(base_axial[LOW_W-1:0])
                       + (LOW_W + 3)'(rows_ahead(slot, step_minor));
-
-    assign high_base = base_axial[WALK_AXIAL_W-1:LOW_W];
-    assign high_up   = high_base + 1'b1;
-    assign high_down = high_base - 1'b1;
-
-    always_comb begin
-      case (axial_low[LOW_W+2:LOW_W])
-        3'b001:  axial_high = high_up;
-        3'b111:  axial_high = high_down;
-        default: axial_high = high_base;
-      endcase
-    end
-
+    assign axial_high = base_axial[WALK_AXIAL_W-1:LOW_W] + HIGH_W'($signed(axial_low[LOW_W+2:LOW_W]));
     assign row        = base_row + STAMP_COORD_W'(slot);
 
     assign slot_perp[slot]  = ST_PERP_W'($signed(perp_sum[WALK_PERP_W-1:DROP_W])) ^ {ST_PERP_W{swap}};
