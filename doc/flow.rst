@@ -567,7 +567,9 @@ no antenna rules, so the antenna check finds nothing by construction.
 iterations at the top and 20 in the tile, and stops if a net is left
 unrouted. The tile's first routing of r29 ended its twelfth pass at one
 M3 spacing marker (31, 4 and 1 over the last three passes), which
-sign-off's routing check failed. The repair's reroute of the
+sign-off's routing check failed. The top of run r31, with its signal nets
+routed around the clock routes, reached no marker after 9 passes (r30:
+89 after 12). The repair's reroute of the
 tile runs up to 40 passes (``eco_route_iterations``): its reroute ended 12
 passes at 10 markers (run r19) and reached none after 17 (run r21). The
 top's reroute is allowed 40 passes too, since its first routing of r24

@@ -43,6 +43,7 @@ r27    rast_tile    sign-off             6.6         0         -0.55       0    
 r28    rast         sign-off             -192.0      -41,871   -125.3      0         4      16,231
 r29    rast_tile    sign-off             8.45        0         6.88        0         0      4,967
 r30    rast         sign-off             -204.5      -34,118   -21.6       0         89     16,233
+r31    rast         sign-off             -190.7      -37,770   -17.5       0         0      16,331
 r32    rast         detailed placement   -68.9       -14,129   not run     not run   n/a    n/r
 =====  ===========  ===================  ==========  ========  ==========  ========  =====  ===========
 
@@ -114,6 +115,9 @@ r32    rast         detailed placement   -68.9       -14,129   not run     not r
 * ``r30_top_clock_routes.rst``: the top with its clock nets routed again
   alone after global routing; hold from -125.3 to -21.6 ps, 89 router
   markers in one spot and LVS shorts, and its sign-off run.
+* ``r31_top_signal_routes.rst``: the top with its signal nets routed again
+  around the clock nets' own routes and hold repaired after them; no
+  router marker, LVS and DRC pass, and its sign-off run.
 * ``r32_top_synthesis_draws.rst``: two RTL changes for the top's setup
   misses, taken back after the top's flat synthesis moved by 100 to 200 ps
   with each, in logic that neither touched; the walker's issue path mapped

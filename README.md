@@ -10,7 +10,7 @@ radix-4 Booth weight products. The top (`rast`) holds the primitive FIFO, line
 setup, the stamp walker, the collector, the coverage FIFO, the output queue,
 the AXI4-Lite slave and eleven SRAM macros.
 
-![Routed top after fill, run r30](runs/top_final_r30.png)
+![Routed top after fill, run r31](runs/top_final_r31.png)
 
 The design is **not signed off**: the sample tile is (SIGNOFF PASS, run
 r29), the top is not. Both levels are placed at full size on the
@@ -48,9 +48,12 @@ tree, whose gated branches the global router sends round the crowded strip
 leaves up to 200 ps late). With the clock nets routed again alone after
 global routing (run r30), sign-off hold at FF went from -125.3 ps on 2,004
 endpoints to -21.6 ps on 458 and port skew passes, but the detailed routing
-ended at 89 markers in one spot, 16 of them shorts that fail LVS, and
-setup stays at -204.5 ps, set by logic depth in the walker's stamp
-broadcast. The misses and their causes are listed in
+ended at 89 markers in one spot, 16 of them shorts that fail LVS. With the
+signal nets then routed again around the clock routes and hold repaired
+after them (run r31), the detailed router reaches no marker and LVS, DRC
+and routing pass; sign-off leaves slack (setup -190.7 ps, set by logic
+depth in the walker and line setup; hold -17.5 ps), electrical, clocks, IR
+and size open. The misses and their causes are listed in
 `signoff/pending` and in the run records. RTL freeze is
 declared below.
 
@@ -69,22 +72,22 @@ sign-off run of the routed tile and CI; the model figure is from
 | Routing and DRC, tile | clean | 0 router markers after 15 passes; routing, DRC (its sampled windows) and LVS checks passed (r29) | r29 | f80eb72 |
 | Clocks, tile | port skew 45.5 ps, clock slew 60 ps at TT | every clocks item passed at sign-off (r29, and r25 with registers moved off branch nets); own report: insertion 216.1 to 298.9 ps at SS, 82.8 ps apart (r29); r21: port skew 50.7 ps on 2 of 416 port registers | r29, r25, r21 | f80eb72, 847a073, 0f26d08 |
 | Power, tile | for IR | 14.03 mW in the workload at TT | r29 | f80eb72 |
-| Core clock, top | 909 ps at SS, 5% OCV | sign-off -204.5 ps, 881 endpoints (routed, no routed repair; r28: -192.0 ps), set by about 1,000 ps of logic in the stamp broadcast | r30 | f80eb72 |
-| Hold, top | met at FF | sign-off -21.6 ps, 458 endpoints at FF, with the clock nets routed again alone (r28: -125.3 ps on 2,004) | r30 | f80eb72 |
-| Global routing, top | no overflow | 0 overflow after 32 extra iterations, 18 min beside the tile's routing; the clock nets' second routing 5 s, no overflow | r30 | f80eb72 |
-| Routing, top | clean | 89 markers after 12 passes, 88 in one spot; LVS fails on 16 shorts (r28: 4 markers, LVS passed) | r30 | f80eb72 |
-| Static IR, top | 2% per rail | 2.07% VDD, 2.04% VSS, worst at the coverage FIFO SRAMs (r28: 2.08%, 2.05%) | r30 | f80eb72 |
-| Flat timing, both levels | setup at SS, hold at FF | setup -204.5 ps, hold -21.6 ps (r28: -192.0 ps, -125.3 ps) | r30 | f80eb72 |
-| Clock skew, top | port registers within 45 ps of the mean | port skew passes (r28: 93.2 ps on 6 of 627); clock-pin slew 195.1 ps on 151 pins (r28: 161.8 ps on 243) | r30 | f80eb72 |
+| Core clock, top | 909 ps at SS, 5% OCV | sign-off -190.7 ps, 870 endpoints (routed, no routed repair; r30: -204.5 ps), set by about 1,000 ps of logic in the stamp broadcast | r31 | df02ef0 |
+| Hold, top | met at FF | sign-off -17.5 ps, 272 endpoints at FF, hold repaired after the second routings (r30: -21.6 ps on 458; r28: -125.3 ps on 2,004) | r31 | df02ef0 |
+| Global routing, top | no overflow | 0 overflow after 31 extra iterations in 18 min; the clock nets alone in 5 s and the signal nets around them in 4 min 20 s, each without overflow | r31 | df02ef0 |
+| Routing, top | clean | 0 markers after 9 passes; routing, DRC (its sampled windows) and LVS checks pass (r30: 89 markers, 16 LVS shorts) | r31 | df02ef0 |
+| Static IR, top | 2% per rail | 2.07% VDD, 2.04% VSS, worst at the coverage FIFO SRAMs (r28: 2.08%, 2.05%) | r31 | df02ef0 |
+| Flat timing, both levels | setup at SS, hold at FF | setup -190.7 ps, hold -16.2 ps (r30: -204.5 ps, -21.6 ps) | r31 | df02ef0 |
+| Clock skew, top | port registers within 45 ps of the mean | port skew passes (r28: 93.2 ps on 6 of 627); clock-pin slew 195.8 ps on 152 pins (r28: 161.8 ps on 243) | r31 | df02ef0 |
 | Sustained workload | at least 7 stamps per clock | 7.965 stamps per clock | bench `workload` | 9a08a04 |
 | Backpressure run | bit-exact, ready low 27-33% | bit-exact, 30.47% low | bench `backpressure` | 9a08a04 |
 | Distance accuracy | within 1/64 pixel | worst 0.0029 pixel over 7.6 M samples | model tests | 9a08a04 |
 | Tile size | about 26,000 cells | 36,065 after synthesis | r0 | 3fca53e |
 | Top size | about 16,000 cells of its own | 85,091 after synthesis (70,239 logic); 78,926 in the routed netlist, buffers and ties aside | r14, r22 | 4f323f3, 0f26d08 |
-| SLVT share | at most 35% of cells | top 4.1%, tile 4.2% routed | r30, r29 | f80eb72 |
+| SLVT share | at most 35% of cells | top 4.1%, tile 4.2% routed | r31, r29 | df02ef0, f80eb72 |
 | Tile starting utilization | 58% | 57.97% at the floorplan | r8 | ac87ab3 |
 | Outline | 2.4:1, long edge south | 540.540 x 225.450 um | r14 | 4f323f3 |
-| Scan chains | at most 2,000 flops | tile 4 x 567 or 568, top 8 x 1,805 or 1,806 and 355; all 41 shift through the routed netlists (r30), with the top's chains stitched again by clock leaf | r8, r9, r24, r30 | ac87ab3, 644e3ec, b759a6c, f80eb72 |
+| Scan chains | at most 2,000 flops | tile 4 x 567 or 568, top 8 x 1,805 or 1,806 and 355; all 41 shift through the routed netlists (r31), with the top's chains stitched again by clock leaf | r8, r9, r24, r31 | ac87ab3, 644e3ec, b759a6c, df02ef0 |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30 (the other argued equivalent), 20 of 20 | bench | 9a08a04 |
 | Coverage | 90% lines and branches | 99.60% lines, 99.17% branches | bench | 9a08a04 |
 | Static IR | 3% per rail (tile 1%) | tile 0.15% (VSS), 1.03 mV | r8 | ac87ab3 |
@@ -132,55 +135,60 @@ sign-off run of the routed tile and CI; the model figure is from
   router's patches (10,231 M2 minimum-area markers); it now writes from the
   routed database's file, with threshold-voltage swaps for pins near the
   slew limit (one flop in r29).
+- The top's routing, DRC and LVS: with the signal nets routed again around
+  the clock nets' own routes, the detailed router reached no marker after
+  9 passes, and sign-off's routing, DRC and LVS checks pass (r31;
+  `rast:routing` removed).
 
 ## Open items
 
-- The top's sign-off run of r30 fails LVS on 16 router shorts and DRC on
-  the same spot (no pending row stands for either), and leaves size,
-  routing, IR, slack, clocks and electrical open (rows `rast:size`,
-  `rast:routing`, `rast:ir`, `rast:slack`, `rast:clocks`,
-  `rast:electrical`; own check: `flat_timing`). `levels` passes now that
-  the tile is signed off. The routed repair was not run on the top: it
-  routes the whole top again.
-- Routing: 89 markers after 12 passes, 88 in one spot above the fourth
-  coverage FIFO SRAM (x 125 to 135 um, y 28 to 33 um), 38 naming a clock
-  net, where the clock nets' second global routing laid wires that the
-  signal nets' guides did not allow for (r30, section 5). Routing the
-  signal nets with the clock routes counted is the next step. r28's
-  shorts at `u_tile_7`'s east pin are gone in r30.
-- Slack: setup -204.5 ps at SS on 881 endpoints, set by the stamp
-  broadcast's logic depth; output setup -82.8 ps on `cov_valid`; hold
-  -21.6 ps at FF on 458 endpoints (r30; r28: -192.0 ps and -125.3 ps).
-- Clocks: clock-pin slew 195.1 ps at TT on 151 pins; port skew passes
-  (r30; r28: 161.8 ps on 243 pins, port skew 93.2 ps on 6 registers).
-- Electrical: 47 pins over the slew limit at SS, worst 502.7 ps at the
-  output queue's scan-enable pins (r30).
+- The top's sign-off run of r31 passes LVS, DRC and routing (its one
+  routing failure was the stale `rast:routing` row, since removed) and
+  leaves size, IR, slack, clocks and electrical open (rows `rast:size`,
+  `rast:ir`, `rast:slack`, `rast:clocks`, `rast:electrical`; own check:
+  `flat_timing`). The routed repair was not run on the top: it routes the
+  whole top again.
+- Slack: setup -190.7 ps at SS on 870 endpoints, set by logic depth in the
+  walker's stamp broadcast and issue path and in the line setup's
+  multipliers, and by the reset's path into the stall registers through a
+  wire with a 582 ps slew; hold -17.5 ps at FF on 272 endpoints, mostly
+  into the tiles' inputs and along operand shift links (r31; r30:
+  -204.5 ps and -21.6 ps). Two RTL changes for the broadcast and for
+  `cov_ready` were taken back: the top's flat synthesis moved by 100 to
+  200 ps with each, in logic that neither touched, and the walker's issue
+  path mapped on its own misses by 233 ps (r32). Keeping the walker and
+  line setup apart in synthesis, so that such changes can be judged, is the
+  next step.
+- Clocks: clock-pin slew 195.8 ps at TT on 152 pins; port skew passes
+  (r31; r28: 161.8 ps on 243 pins, port skew 93.2 ps on 6 registers).
+- Electrical: 102 pins over the slew limit at SS, worst 581.9 ps at
+  `wire29842/A` on the reset's way to the stall registers (r31; r30: 47,
+  502.7 ps). The signal nets' second global routing comes after the slew
+  repair and no slew repair follows it.
 - IR: 2.07% on `VDD` and 2.04% on `VSS` against 2%, at the 128x64 SRAMs,
-  with M7 straps at 5.4 um (r30; r28: 2.08% and 2.05%; r24: 2.45% and
-  2.51%). An SRAM grid of its own is the next step; it was not tried. r22's
-  first figure of 10.60% came from feed points of an earlier outline;
-  `make bumps` now catches that.
+  with M7 straps at 5.4 um (r31 as r30; r28: 2.08% and 2.05%; r24: 2.45%
+  and 2.51%). An SRAM grid of its own is the next step; it was not tried.
+  r22's first figure of 10.60% came from feed points of an earlier
+  outline; `make bumps` now catches that.
 - `make signoff` has not been run from a clean checkout end to end as one
   command. On a new machine (r27, r28) every level was rebuilt from an
   empty `build/` by make targets. r29 ran by `make tile` from the tile's
-  clock-tree database. The top's last stages in r28 and its detailed
-  routing, finish and GDS in r30 were run by hand with the committed
-  scripts (in r30 because make would have run the top's global routing
-  again after r29 wrote the tile's views again). The fix that keeps the
-  routed-repair setting out of the tile's stamps (69d79d6) has not been
-  exercised by a full `make top`.
-- Top clock detours: against the full global routing, the gated clock
-  branches take detours round the crowded strip, so that leaves arrive up
-  to 200 ps late (r28, section 3). Since r30 the top's global-routing
-  target routes the clock nets again alone (`flow/route_clocks.tcl`) and
-  gives the detailed router their new guides: 97.1% of the clock sinks'
-  arrivals at SS then lie within 475-575 ps (full routing: 525-775 ps), and
-  on those global routes hold at FF is -6.2 ps on 43 endpoints (full
-  routing -162.9 ps). Setup there is -174.2 ps at SS, set by about 1,000 ps
-  of logic in the walker's stamp broadcast into `st_axial` and by
-  `cov_ready`'s 450 ps input budget into the output queue's clock-gate
-  enable; both call for RTL or constraint changes, not yet made (r30,
-  section 4).
+  clock-tree database. r31 ran by make through detailed routing, except
+  its hold repair, which ran by hand on make's global-route database
+  before the stage's stamp was written; its last stages ran by hand with
+  the committed scripts, because one routed-repair setting then served
+  both levels. That setting is per level since commit 6008789, with the
+  top unrepaired by default; no make run has exercised it yet.
+- Top clock and signal routes: against the full global routing, the
+  gated clock branches take detours round the crowded strip, so that
+  leaves arrive up to 200 ps late (r28, section 3). Since r30 the clock
+  nets are routed again alone (`flow/route_clocks.tcl`), and since r31 the
+  signal nets again around them (`flow/route_signals.tcl`), which cost
+  23 ps of setup on the global routes (-197.3 ps against -174.2 ps) and
+  cleared the router's 88 markers. The global router keeps one list of
+  nets to route a session, so the two routings run in sessions of their
+  own, and the hold repair after them routes its buffers' nets without
+  the other nets' usage.
 - The top's clock tree mixes threshold flavours: 15 buffers at the root of
   `clk` are SLVT, the other 1,951 LVT, from the tree stage's repairs; a
   subtree behind each keeps its balance at one corner only (r30,
@@ -193,12 +201,10 @@ sign-off run of the routed tile and CI; the model figure is from
   at either level (tile r27: 20,533 markers after six passes at 25 ps,
   9,852 after four at 18 ps; an incremental trial failed at 614,888
   markers). The signed-off tile of r29 needed no routed repair, since hold
-  is now repaired at global routing. At the top that repair had not ended
-  its first iteration after 17 minutes against r28's global routes (a
-  second trial in r30 ran on a database whose clock nets had no wire and
-  is void); with the clocks routed alone, hold there is -6.2 ps on 43
-  endpoints (r30), so it is the next step, not yet tried. The top's hold
-  has no working repair after routing yet.
+  is repaired at global routing. The top repairs hold after its second
+  global routings (r31: 1,355 buffers, FF hold on the global routes from
+  -6.2 ps to -0.3 ps), and detailed routing takes about 17 ps of that back;
+  the top's hold has no repair after detailed routing yet.
 - The routed repair's setup repair crashed OpenROAD at its first resize
   until it was run inside an incremental global routing (r26, commit
   8afe484); the top's routed repair has not been run with that change.
