@@ -195,10 +195,9 @@ corner (33 min)::
   to 481.5 ps.
 
 The pending rows of ``rast:slack``, ``rast:electrical``, ``rast:clocks``,
-``rast:ir`` and ``flat_timing`` carry r31's figures; ``rast:routing`` is
-removed.
-``signoff run signoff/rast.toml --only routing`` with the row removed
-then passed (6 of 6 items, 14 min).
+``rast:ir`` and ``flat_timing`` carry r31's figures. ``rast:routing`` is
+removed, and ``signoff run signoff/rast.toml --only routing`` then passed
+(6 of 6 items, 14 min).
 
 5. What Is Left
 ===============
@@ -206,8 +205,11 @@ then passed (6 of 6 items, 14 min).
 - Setup at the top needs RTL work in the walker's issue and broadcast
   paths and in the line setup's multipliers, judged with the units kept
   apart in synthesis (run r32).
-- A slew repair after the signal nets' second routing, in the hold
-  repair's session, would take back the pins that it lengthened.
+- A slew repair after the signal nets' second routing. In a scratch
+  session on r31's global routes (both corners), ``repair_design`` with
+  10% in hand found 35 nets (56 buffers, 39 s) and left 10 pins over;
+  setup stayed at -197.3 ps and hold went from +7.9 ps to -15.7 ps on a
+  few shift links (TNS -26.2 ps). It is not in the flow.
 - Hold into the tiles' inputs and along the operand shift links, about
   17 ps at FF after detailed routing from -0.3 ps at global routing.
 - The static drop at the 128x64 SRAMs, unchanged.
