@@ -225,9 +225,13 @@ RTL freeze is declared on the RTL of commit 6a9a0b7, the last to change
 r22) call for no RTL change: their misses lie in the clock trees, the top's
 floorplan and pin placement, and repair. From here on an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
-The top's size miss (`rast:size`) is the one open item that may call for
-one, in line setup; the synthesis script is to be tried first, and an RTL
-change for it is to cite the size check's figure.
+The top's size miss (`rast:size`) may call for one, in line setup; the
+synthesis script is to be tried first, and an RTL change for it is to cite
+the size check's figure. The top's setup misses of r31 do call for RTL
+changes, in the walker's issue and broadcast paths and in the line setup's
+multipliers. Two such changes were written and taken back (r32), because
+the top's flat synthesis moved by 100 to 200 ps with each in logic that
+neither touched, so they could not be judged; the RTL is r31's.
 
 ## Using the repository
 
