@@ -101,7 +101,14 @@ Both worst endpoints are ``u_walker/u_broadcast/plan_axial[0][132]`` and
 made, but the walker's path from its column queue into the plan register
 then misses by 233 ps, where the flat draw of r31 gave -69.6 ps. The
 hierarchical netlist also renames every cell (``u_walker/u_broadcast/...``),
-which the flow's scripts and constraints would have to follow.
+which the flow's scripts and constraints would have to follow. Timed again
+with its full path, the worst one runs from the column queue's
+``head_select[0]`` through the window's counts into the packer, where the
+count sum gives each column's start slot, the start's two radix-4 digits
+pick shifted row steps, a four-operand sum forms the segment's axial base
+and its high bits are chosen by the carry, and then into
+``plan_axial[0][132]``: 31 cells and 1,098.4 ps with no wire, against
+882.1 ps required.
 
 5. Outcome
 ==========
