@@ -164,7 +164,8 @@ corner (33 min)::
     PASS  goals        3 of 3 items passed, 0 s
     SIGNOFF FAIL rast (not signed off): 23 passed; failed: routing; open: size, ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
 
-- ``lvs`` and ``drc`` pass (r30: 16 shorts and the marker spot).
+- ``lvs`` and ``drc`` pass (r30: 16 shorts and the marker spot); the DRC
+  deck ran on 253 of the die's 1,265 windows, as in r30.
 - ``routing`` fails on one item only: "nothing fails under the pending row
   rast:routing: remove the row". The row was removed after the run.
 - ``slack``: setup -190.7 ps at SS on 870 endpoints (TNS -37.77 ns), worst

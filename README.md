@@ -12,50 +12,19 @@ the AXI4-Lite slave and eleven SRAM macros.
 
 ![Routed top after fill, run r31](runs/top_final_r31.png)
 
-The design is **not signed off**: the sample tile is (SIGNOFF PASS, run
-r29), the top is not. Both levels are placed at full size on the
-designed floorplan and meet the placement timing target (tile r8, top r14).
-The tile is routed to GDS, and its sign-off run gives SIGNOFF OPEN with
-25 checks passed: setup and hold met, routing, DRC and LVS clean (run r21).
-Its open misses are two clock-pin slews and two port registers' skew. The
-tile built by `make tile` from a clean checkout, with registers moved off
-the clock tree's branch nets, passes every clock item but misses hold by
-1.06 ps on two shift links (run r25); rebuilt with its chains stitched by
-clock leaf, it misses hold by 1.42 ps on five shift links and slew by 7 ps
-on seven pins (run r26). Rebuilt by `make tile` on a new machine with a
-20 ps hold margin at the clock tree and slew repaired with 10% in hand, it
-passes every sign-off check but hold, which it misses by 0.55 ps on four
-shift links without the routed repair, whose reroute did not converge in
-the time at hand (run r27). With hold repaired against the global routes
-(10 ps margin, 140 buffers), the routed tile meets setup and hold without a
-routed repair, and after two faults of the routed-repair stage were fixed
-and detailed routing was given 20 passes, `signoff run` gives
-**SIGNOFF PASS rast_tile** with 26 checks passed: setup +8.45 ps, hold
-+6.88 ps (run r29). The
-top, on a die of 540.5 x 225.5 um, was placed and routed again in run r24
-with its AXI pins beside the profile store, each scan chain's ports under
-the chain, no cell in the channels between tiles, the chains stitched again
-by clock leaf after the tree, and a denser upper supply mesh with twice the
-bumps. Against r22, setup went from -1,621 ps to -231 ps, hold from -497 ps
-to -115 ps and the static drop from 6.1% (r22 with the right feed points) to
-2.5%; the sign-off run of r24 passes LVS, grid, macros, equivalence and the
-function checks, and still misses slack, electrical, clocks and IR, all
-without the routed repair, which r24 did not run. Rebuilt by make on a new
-machine with smaller clock clusters and denser M7 straps (run r28), the top
-repeats r24's placement to the digit; its timing misses come from the clock
-tree, whose gated branches the global router sends round the crowded strip
-(one branch net of the column generator 75 um longer than estimated, its
-leaves up to 200 ps late). With the clock nets routed again alone after
-global routing (run r30), sign-off hold at FF went from -125.3 ps on 2,004
-endpoints to -21.6 ps on 458 and port skew passes, but the detailed routing
-ended at 89 markers in one spot, 16 of them shorts that fail LVS. With the
-signal nets then routed again around the clock routes and hold repaired
-after them (run r31), the detailed router reaches no marker and LVS, DRC
-and routing pass; sign-off leaves slack (setup -190.7 ps, set by logic
-depth in the walker and line setup; hold -17.5 ps), electrical, clocks, IR
-and size open. The misses and their causes are listed in
-`signoff/pending` and in the run records. RTL freeze is
-declared below.
+The design is **not signed off**. The sample tile is: `signoff run` gives
+**SIGNOFF PASS rast_tile** with 26 checks passed, setup +8.45 ps at SS and
+hold +6.88 ps at FF (run r29). The top, on a die of 540.5 x 225.5 um with
+the eight tiles as hardened blocks, routes without a router marker and
+passes LVS, DRC (on the 253 of 1,265 windows that it samples), routing,
+grid, macros, equivalence and the function checks (run r31). It misses setup by 190.7 ps at SS and hold by 17.5 ps at FF,
+the slew limit on 102 pins, the clock-pin slew, the static drop (2.07%
+against 2%) and the size estimate. Its setup misses come from logic depth
+in the walker and the line setup; the RTL changes that they call for could
+not be judged on the top's flat synthesis, which moved by 100 to 200 ps
+with any change (run r32). The misses and their causes are listed in
+`signoff/pending` and in the run records, and `runs/index.rst` holds the
+history of both levels. RTL freeze is declared below.
 
 ## Targets and results
 
