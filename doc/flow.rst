@@ -41,8 +41,9 @@ The routed repair extracts the routed database. If setup and hold are met,
 it passes the database on from its file with at most some threshold-voltage
 swaps for slew (section 8). Otherwise it repairs slew, setup and hold,
 legalizes and routes the whole block again in up to 40 passes. At the top
-the global-routing target also runs ``flow/route_clocks.tcl`` on its
-database (section 8).
+the global-routing target also runs ``flow/route_clocks.tcl``,
+``flow/route_signals.tcl`` and ``flow/repair_hold.tcl`` on its database,
+in that order (section 8).
 
 The top has the same targets with the prefix ``top-``. Outputs go to
 ``build/rast_tile/`` and ``build/rast/``. Each stage depends on a stamp that
