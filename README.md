@@ -158,6 +158,12 @@ sign-off run of the routed tile and CI; the model figure is from
   nets to route a session, so the two routings run in sessions of their
   own, and the hold repair after them routes its buffers' nets without
   the other nets' usage.
+- The global router's layer settings (clock layers and capacity
+  adjustments) stand in four scripts: `flow/route_globally.tcl`,
+  `flow/route_clocks.tcl`, `flow/route_signals.tcl` and
+  `flow/repair_hold.tcl`. Moving them into one would change the inputs of
+  the signed-off tile's global-route and repair stages and rebuild the
+  tile, so they were left as they are.
 - The top's clock tree mixes threshold flavours: 15 buffers at the root of
   `clk` are SLVT, the other 1,951 LVT, from the tree stage's repairs; a
   subtree behind each keeps its balance at one corner only (r30,
