@@ -39,9 +39,9 @@ The findings of the first review are listed in the following table.
      - Output stage of three places against a four-clock read loop gives 0.75
        words per clock, about six stamps per clock.
      - High
-     - Output queue of at least five places, reads issued from its registered
-       occupancy, ``cov_ready`` only on its head register's data selects
-       (7.4).
+     - Output queue of four places read directly at the port, reads issued
+       from its registered occupancy, ``cov_ready`` only on the read pointer
+       and the copies of the read select (7.4).
      - ``workload`` run (``FIGURE stamps_per_clock``). RTL assertion that the
        coverage FIFO is read every clock while it holds a word and
        ``cov_ready`` stays high.
@@ -144,8 +144,9 @@ These cases were found by reading the plan and the requirements.
        queue's state sits behind clock gates that only ``cov_ready`` opens,
        so the reset never clears it and a stale word is offered after reset.
      - High
-     - The output queue's clock gates open on registered state and are
-       forced open while the core reset is asserted (7.4).
+     - The output queue's pointers and read selects run on the free clock and
+       are cleared by the core reset. Only its places sit behind clock gates,
+       which open on the FIFO's read data valid (7.4).
      - ``core_reset`` run, with ``cov_ready`` low from before the reset until
        after it.
    * - 15

@@ -31,7 +31,7 @@ Sample tile (x8)          tile   16 sample distances, 32 lookups, 16 products
 Sideband delay line       top    Origins, mask, line ID and last flag
 Collector                 top    Assembles the 471-bit coverage word
 Coverage FIFO             top    128 words of 512 bits in eight 128x64 macros
-Output queue              top    Registered ``cov_`` outputs, five places
+Output queue              top    Four places, ``cov_`` read from them
 AXI4-Lite slave           top    Register file, profile staging and commit
 ========================  =====  ===============================================
 
@@ -463,15 +463,19 @@ another line.
 7.4 Coverage FIFO and output queue
 ----------------------------------
 
-The coverage FIFO holds 128 words. The output queue has at least five places,
-as many as the read loop has clocks or more, so that the FIFO is read every
-clock while it holds a word and ``cov_ready`` is high. The FIFO read is issued
-from the queue's registered occupancy, never from ``cov_ready``.
-``cov_ready`` drives only the data selects of the output queue's head
-register, never a clock-gate enable, because a gate's clock pin lies ahead of
-its registers in the clock tree. The head's clock gate opens on registered
-state alone and is forced open while the core reset is asserted, so that a
-reset clears the queue while ``cov_ready`` is held low.
+The coverage FIFO holds 128 words. The output queue has four places, as many
+as the read loop needs, so that the FIFO is read every clock while it holds a
+word and ``cov_ready`` is high. A read issued in clock k fills its place at
+edge k+3, and the place is shown at the port from then on. The FIFO read is
+issued from the queue's registered occupancy, never from ``cov_ready``.
+
+The ``cov_`` outputs are read from the place at the queue's head through an
+AND-OR select of four places. Eight copies of the one-hot read select drive
+one slice of the word each, and ``cov_valid`` is set while a place is filled.
+``cov_ready`` therefore reaches only the read pointer and the select copies,
+about 35 flops. A head register loaded under ``cov_ready`` needed it at all
+471 data selects or at the head's clock gate, and missed the 450 ps input
+budget by 121 to 132 ps at SS in runs r31 and r33.
 
 8. Profiles and Configuration
 =============================
@@ -556,6 +560,11 @@ seen it makes the core write the same row again with the same data, which is
 not visible at the ports. The staging words and the profile store are not
 reset. A primitive offered in the first clock after ``rst_n`` rises is
 accepted one clock later, because ``prim_ready`` is a register.
+
+``rst_n`` is registered once for each unit: the primitive FIFO, line setup,
+profile store, stall copies, walker, the tiles, sideband, collector, coverage
+FIFO and output queue. The ten registers take the pin at the same edge, so
+every unit leaves reset in the same clock.
 
 10. Accuracy
 ============

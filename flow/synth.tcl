@@ -70,6 +70,13 @@ set liberty_args {}
 foreach file [kit_liberty SS $synth_abc_flavours] {
   lappend liberty_args -liberty $file
 }
+# A module with a delay target of its own is mapped first, against it
+if {[info exists synth_abc_module_targets]} {
+  foreach {module target} $synth_abc_module_targets {
+    abc -script $::env(FLOW_HOME)/scripts/abc_$synth_abc_script.script \
+      {*}$liberty_args {*}$dont_use_args -constr $constraint_file -D $target $module $module\$*
+  }
+}
 abc -script $::env(FLOW_HOME)/scripts/abc_$synth_abc_script.script \
   {*}$liberty_args {*}$dont_use_args -constr $constraint_file -D $clock_period
 

@@ -56,11 +56,35 @@ module rast
   // Reset registers
   // ==========================================================================
 
-  logic core_rst_n_q;
-  logic axi_rst_n_q;
+  // Each unit takes its own copy of the core reset register, so that the
+  // reset of one unit is placed beside it. One shared register reached the
+  // profile store's address through about 500 ps of buffer tree (run r33).
+  // The keep on each process stops synthesis from merging the copies.
+  localparam int RESET_PRIM_FIFO     = 0;
+  localparam int RESET_SETUP         = 1;
+  localparam int RESET_PROFILE_STORE = 2;
+  localparam int RESET_STALL         = 3;
+  localparam int RESET_WALKER        = 4;
+  localparam int RESET_TILES         = 5;
+  localparam int RESET_SIDEBAND      = 6;
+  localparam int RESET_COLLECTOR     = 7;
+  localparam int RESET_COV_FIFO      = 8;
+  localparam int RESET_OUT_QUEUE     = 9;
+  localparam int RESET_COPIES        = 10;
 
-  always_ff @(posedge clk) begin
-    core_rst_n_q <= rst_n;
+  logic [RESET_COPIES-1:0] core_rst_n_q;
+  logic                    axi_rst_n_q;
+
+  for (genvar copy = 0; copy < RESET_COPIES; copy++) begin : g_core_reset
+    (* keep *)
+    logic rst_n_q;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      rst_n_q <= rst_n;
+    end
+
+    assign core_rst_n_q[copy] = rst_n_q;
   end
 
   always_ff @(posedge aclk) begin
@@ -87,7 +111,7 @@ module rast
 
   rast_prim_fifo u_prim_fifo (
     .clk            (clk),
-    .rst_n          (core_rst_n_q),
+    .rst_n          (core_rst_n_q[RESET_PRIM_FIFO]),
     .rst_n_pin      (rst_n),
     .prim_valid     (prim_valid),
     .prim_ready     (prim_ready),
@@ -113,7 +137,7 @@ module rast
 
   rast_setup u_setup (
     .clk                  (clk),
-    .rst_n                (core_rst_n_q),
+    .rst_n                (core_rst_n_q[RESET_SETUP]),
     .scan_en              (scan_en),
     .in_valid             (fifo_valid),
     .in_ready             (fifo_ready),
@@ -135,7 +159,7 @@ module rast
 
   rast_profile_store u_profile_store (
     .clk             (clk),
-    .rst_n           (core_rst_n_q),
+    .rst_n           (core_rst_n_q[RESET_PROFILE_STORE]),
     .scan_en         (scan_en),
     .rd_en           (prof_rd_en),
     .rd_addr         (prof_rd_addr),
@@ -193,7 +217,7 @@ module rast
 
   rast_stall u_stall (
     .clk          (clk),
-    .rst_n        (core_rst_n_q),
+    .rst_n        (core_rst_n_q[RESET_STALL]),
     .almost_full  (almost_full),
     .stall_tile   (stall_tile),
     .stall_walker (stall_walker)
@@ -215,7 +239,7 @@ module rast
 
   rast_walker u_walker (
     .clk          (clk),
-    .rst_n        (core_rst_n_q),
+    .rst_n        (core_rst_n_q[RESET_WALKER]),
     .stall        (stall_walker),
     .scan_en      (scan_en),
     .in_valid     (line_valid),
@@ -241,7 +265,7 @@ module rast
 
   rast_tile u_tile_0 (
     .clk           (clk),
-    .rst_n         (core_rst_n_q),
+    .rst_n         (core_rst_n_q[RESET_TILES]),
     .stall         (stall_tile[0]),
     .op_ux         (op.ux),
     .op_uy         (op.uy),
@@ -260,7 +284,7 @@ module rast
 
   rast_tile u_tile_1 (
     .clk           (clk),
-    .rst_n         (core_rst_n_q),
+    .rst_n         (core_rst_n_q[RESET_TILES]),
     .stall         (stall_tile[1]),
     .op_ux         (op.ux),
     .op_uy         (op.uy),
@@ -279,7 +303,7 @@ module rast
 
   rast_tile u_tile_2 (
     .clk           (clk),
-    .rst_n         (core_rst_n_q),
+    .rst_n         (core_rst_n_q[RESET_TILES]),
     .stall         (stall_tile[2]),
     .op_ux         (op.ux),
     .op_uy         (op.uy),
@@ -298,7 +322,7 @@ module rast
 
   rast_tile u_tile_3 (
     .clk           (clk),
-    .rst_n         (core_rst_n_q),
+    .rst_n         (core_rst_n_q[RESET_TILES]),
     .stall         (stall_tile[3]),
     .op_ux         (op.ux),
     .op_uy         (op.uy),
@@ -317,7 +341,7 @@ module rast
 
   rast_tile u_tile_4 (
     .clk           (clk),
-    .rst_n         (core_rst_n_q),
+    .rst_n         (core_rst_n_q[RESET_TILES]),
     .stall         (stall_tile[4]),
     .op_ux         (op.ux),
     .op_uy         (op.uy),
@@ -336,7 +360,7 @@ module rast
 
   rast_tile u_tile_5 (
     .clk           (clk),
-    .rst_n         (core_rst_n_q),
+    .rst_n         (core_rst_n_q[RESET_TILES]),
     .stall         (stall_tile[5]),
     .op_ux         (op.ux),
     .op_uy         (op.uy),
@@ -355,7 +379,7 @@ module rast
 
   rast_tile u_tile_6 (
     .clk           (clk),
-    .rst_n         (core_rst_n_q),
+    .rst_n         (core_rst_n_q[RESET_TILES]),
     .stall         (stall_tile[6]),
     .op_ux         (op.ux),
     .op_uy         (op.uy),
@@ -374,7 +398,7 @@ module rast
 
   rast_tile u_tile_7 (
     .clk           (clk),
-    .rst_n         (core_rst_n_q),
+    .rst_n         (core_rst_n_q[RESET_TILES]),
     .stall         (stall_tile[7]),
     .op_ux         (op.ux),
     .op_uy         (op.uy),
@@ -407,7 +431,7 @@ module rast
 
   rast_sideband u_sideband (
     .clk          (clk),
-    .rst_n        (core_rst_n_q),
+    .rst_n        (core_rst_n_q[RESET_SIDEBAND]),
     .stall        (stall_walker),
     .scan_en      (scan_en),
     .beat_valid   (beat_valid),
@@ -435,7 +459,7 @@ module rast
 
   rast_collector u_collector (
     .clk         (clk),
-    .rst_n       (core_rst_n_q),
+    .rst_n       (core_rst_n_q[RESET_COLLECTOR]),
     .stall       (stall_walker),
     .px_valid    (px_valid),
     .px_coverage (px_coverage),
@@ -450,7 +474,7 @@ module rast
 
   rast_cov_fifo u_cov_fifo (
     .clk          (clk),
-    .rst_n        (core_rst_n_q),
+    .rst_n        (core_rst_n_q[RESET_COV_FIFO]),
     .wr_en        (cov_wr_en),
     .wr_data      (cov_wr_data),
     .almost_full  (almost_full),
@@ -462,7 +486,7 @@ module rast
 
   rast_out_queue u_out_queue (
     .clk          (clk),
-    .rst_n        (core_rst_n_q),
+    .rst_n        (core_rst_n_q[RESET_OUT_QUEUE]),
     .rst_n_pin    (rst_n),
     .scan_en      (scan_en),
     .read_request (read_request),
@@ -486,7 +510,7 @@ module rast
   logic checks_on = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!core_rst_n_q) begin
+    if (!core_rst_n_q[RESET_OUT_QUEUE]) begin
       checks_on <= 1'b1;
     end
   end
@@ -494,7 +518,7 @@ module rast
   // The tiles register their reset once more and clear one clock after the
   // sideband, which is a clock in which these checks are already off.
   always_ff @(posedge clk) begin
-    if (checks_on && core_rst_n_q) begin
+    if (checks_on && core_rst_n_q[RESET_OUT_QUEUE]) begin
       assert (stall_tile == {TILES{stall_walker}})
         else $error("stall copies differ: tiles %b, walker %b", stall_tile, stall_walker);
       assert (px_valid == (sb_valid ? sb_mask : '0))

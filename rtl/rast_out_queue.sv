@@ -31,12 +31,17 @@ module rast_out_queue
   localparam int LINE_ID_LSB = MASK_LSB + TILES;
   localparam int LAST_BIT    = LINE_ID_LSB + LINE_ID_W;
 
-  // A read issued in cycle k reaches a buffer place at edge k+3 and moves to
-  // the head register at k+4 at the earliest, so four buffer places keep one
-  // read per clock going. With the head register the queue has five places.
+  // A read issued in cycle k reaches a buffer place at edge k+3 and is shown
+  // at the port from then on, so its place is claimed for the cycles k+1 to
+  // k+3 at the least. Four places keep one read per clock going.
   localparam int PLACES      = 4;
   localparam int PLACE_W     = 2;
   localparam int POINTER_W   = PLACE_W + 1;
+
+  // The port word is read through copies of the one-hot read select, each
+  // driving one slice of the word
+  localparam int SLICES      = 8;
+  localparam int SLICE_W     = (COV_WORD_W + SLICES - 1) / SLICES;
 
   // ==========================================================================
   // Read credits
@@ -48,20 +53,24 @@ module rast_out_queue
   logic [POINTER_W-1:0] places_claimed;
   logic [POINTER_W-1:0] places_filled;
   logic                 buffer_not_empty;
+  logic                 word_taken;
 
   // Reads in flight and words in the buffer, from registers only
   assign places_claimed   = issue_count_q - buffer_read_pointer_q;
   assign places_filled    = buffer_write_pointer_q - buffer_read_pointer_q;
   assign buffer_not_empty = places_filled != '0;
   assign read_issue       = read_request && places_claimed != POINTER_W'(PLACES);
+  assign word_taken       = cov_ready && buffer_not_empty;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_count_q          <= '0;
       buffer_write_pointer_q <= '0;
+      buffer_read_pointer_q  <= '0;
     end else begin
       issue_count_q          <= issue_count_q + POINTER_W'(read_issue);
       buffer_write_pointer_q <= buffer_write_pointer_q + POINTER_W'(read_valid);
+      buffer_read_pointer_q  <= buffer_read_pointer_q + POINTER_W'(word_taken);
     end
   end
 
@@ -94,44 +103,39 @@ module rast_out_queue
   end
 
   // ==========================================================================
-  // Head register
+  // Read select
   // ==========================================================================
 
-  // cov_ready selects the head register's next value and does not reach the
-  // gate's enable. The gate's clock pin lies about 250 ps ahead of its
-  // registers in the clock tree, which left the enable path from the port's
-  // 450 ps input budget 197 ps short at SS (run r31). The gate opens for
-  // any state in which the head can change, and is forced open during the
-  // core reset so that the queue clears while cov_ready is held low.
-  logic                  head_enable;
-  logic                  head_advance;
-  logic                  head_clk;
-  logic                  head_valid_q;
-  logic [COV_WORD_W-1:0] head_word_q;
+  // cov_ready reaches only the read pointer and these selects. A head
+  // register loaded under cov_ready needed it at 471 data selects or at the
+  // head's clock gate, and missed the port's 450 ps input budget by 121 to
+  // 132 ps at SS (runs r31 and r33). The copies are kept so that synthesis
+  // does not merge them back into one register.
+  logic [COV_WORD_W-1:0] head_word;
 
-  assign head_enable  = head_valid_q || buffer_not_empty || !rst_n;
-  assign head_advance = cov_ready || !head_valid_q;
+  for (genvar slice = 0; slice < SLICES; slice++) begin : gen_slice
+    localparam int LSB   = slice * SLICE_W;
+    localparam int WIDTH = (LSB + SLICE_W <= COV_WORD_W) ? SLICE_W : COV_WORD_W - LSB;
 
-  rast_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_enable),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
+    (* keep *)
+    logic [PLACES-1:0] read_select_q;
 
-  always_ff @(posedge head_clk) begin
-    if (!rst_n) begin
-      head_valid_q          <= 1'b0;
-      buffer_read_pointer_q <= '0;
-    end else if (head_advance) begin
-      head_valid_q          <= buffer_not_empty;
-      buffer_read_pointer_q <= buffer_read_pointer_q + POINTER_W'(buffer_not_empty);
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_select_q <= PLACES'(1);
+      end else if (word_taken) begin
+        read_select_q <= {read_select_q[PLACES-2:0], read_select_q[PLACES-1]};
+      end
     end
-  end
 
-  always_ff @(posedge head_clk) begin
-    if (head_advance) begin
-      head_word_q <= place_word[buffer_read_pointer_q[PLACE_W-1:0]];
+    always_comb begin
+      head_word[LSB +: WIDTH] = '0;
+      for (int place = 0; place < PLACES; place++) begin
+        if (read_select_q[place]) begin
+          head_word[LSB +: WIDTH] = head_word[LSB +: WIDTH] | place_word[place][LSB +: WIDTH];
+        end
+      end
     end
   end
 
@@ -139,12 +143,12 @@ module rast_out_queue
   // Coverage port
   // ==========================================================================
 
-  assign cov_pixel   = head_word_q[PIXEL_LSB +: TILES*COVERAGE_W];
-  assign cov_origin  = head_word_q[ORIGIN_LSB +: TILES*ORIGIN_W];
-  assign cov_mask    = head_word_q[MASK_LSB +: TILES];
-  assign cov_line_id = head_word_q[LINE_ID_LSB +: LINE_ID_W];
-  assign cov_last    = head_word_q[LAST_BIT];
-  assign cov_valid   = head_valid_q && rst_n_pin;
+  assign cov_pixel   = head_word[PIXEL_LSB +: TILES*COVERAGE_W];
+  assign cov_origin  = head_word[ORIGIN_LSB +: TILES*ORIGIN_W];
+  assign cov_mask    = head_word[MASK_LSB +: TILES];
+  assign cov_line_id = head_word[LINE_ID_LSB +: LINE_ID_W];
+  assign cov_last    = head_word[LAST_BIT];
+  assign cov_valid   = buffer_not_empty && rst_n_pin;
 
   // ==========================================================================
   // Checks

@@ -279,7 +279,6 @@ module rast_walker_line_queue
     load_unit_minor = '0;
     beat_unit_major = '0;
     beat_unit_minor = '0;
-    head_swap       = '0;
     head_line_id    = '0;
 
     for (int entry = 0; entry < DEPTH; entry++) begin
@@ -295,10 +294,33 @@ module rast_walker_line_queue
       end
 
       if (head_select[entry]) begin
-        head_swap       = head_swap | line_swap[entry];
         head_line_id    = head_line_id | line_id[entry];
       end
     end
+  end
+
+  // The head line's swap flag has a register of its own, loaded with the
+  // flag of the entry that is the head at the next edge. It selects the
+  // sign of every stamp distance and the order of every origin in a beat,
+  // and read from the entries it reached st_perp 118 ps late at SS (run r33).
+  logic [DEPTH-1:0] head_select_next;
+  logic             head_swap_next;
+
+  assign head_select_next = release_now ? {head_select[DEPTH-2:0], head_select[DEPTH-1]} : head_select;
+
+  always_comb begin
+    head_swap_next = 1'b0;
+
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (head_select_next[entry]) begin
+        head_swap_next = head_swap_next
+                       | ((push && write_select[entry]) ? in_line.swap : line_swap[entry]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_swap <= head_swap_next;
   end
 
   always_comb begin

@@ -11,5 +11,9 @@ set synth_blackboxes       {rast_tile}
 set synth_keep_modules     {rast_booth_mul rast_walker_packer rast_walker rast_setup rast_out_queue}
 set synth_flatten_after_map {rast_walker_packer rast_walker rast_setup rast_out_queue}
 set synth_abc_script       speed
+# The multipliers' final additions feed a register through a select and the
+# stage's wire, and missed by up to 134 ps at SS when mapped against the
+# whole period (run r33)
+set synth_abc_module_targets {rast_booth_mul 500}
 set synth_abc_flavours     {LVT}
 set synth_booth            1
