@@ -82,7 +82,8 @@
       "+test=axi_reset",
       "+test=both_resets",
       "+test=fifo_full",
-      "+test=commit_in_reset"
+      "+test=commit_in_reset",
+      "+test=column_queue"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1994,6 +1994,7 @@ module rast_tb;
       "both_resets":     run_both_resets();
       "fifo_full":       run_fifo_full();
       "commit_in_reset": run_commit_in_reset();
+      "column_queue":    run_clipped();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
 
