@@ -126,7 +126,7 @@ Commit in core reset                       The B response of a commit written
 5. Runs
 =======
 
-The bench has eleven runs, each named by its ``+test`` plusarg. The following
+The bench has twelve runs, each named by its ``+test`` plusarg. The following
 table gives the stimulus of each and what it checks beyond the port-level
 checks.
 
@@ -182,6 +182,9 @@ Run                  Stimulus and checks
                      lines when a core reset comes, and commits taken up to 4
                      cycles before the end of a core reset or written up to 3
                      cycles after it
+``column_queue``     112 lines of one ramp profile, back to back with
+                     ``cov_ready`` high, whose columns take every entry of the
+                     walker's column queue (section 7.2)
 ===================  ==========================================================
 
 6. Figures
@@ -256,21 +259,84 @@ word and the last is without a word. The test
 check fails when ``+workload_gap=400`` starves the walker, and passes with the
 lines back to back.
 
-7.2 Open Survivor
------------------
+7.2 Column Queue Distances
+--------------------------
 
 Mutant 13 holds bit 10 of ``push_perp`` at 0 where a column is pushed into
-the first entry of the walker's column queue. It entered the draw when the
-queue's entries were rewritten (commit 27660d7), whose expressions the draw
-follows. The bit is 2^-16 pixel of the perpendicular distance, which the
-stamp distances drop, so it shows only where it turns a carry into the kept
-bits of one stamp's distance, and then only where the samples of that stamp
-cross a profile index step by one 2^-10 pixel unit. No line of the bench
-does both. The walker's unit bench (``tests/unit/walker``), which compares
-every stamp distance bit for bit, fails it with 60 errors in its first case
-(run by hand on a copy with the mutant written in), but the sign-off's
-mutant check runs only the top bench. A top-bench line that shows it has
-not been found; it stays a survivor.
+the first entry of the walker's column queue. The pushed value is the
+perpendicular distance of the column's first row in units of 2^-26 pixel,
+and a stamp's distance keeps only bits 16 and up of its sum with the row
+steps. A lower bit therefore shows only where it carries into those bits and
+a sample of that stamp then lies on a profile index step. No line of the
+other runs does both for bit 10 in the first entry, and the walker's unit
+bench, which fails the mutant, is not part of the sign-off's mutant check.
+
+The ``column_queue`` run covers every bit of the pushed distance in every
+entry, so that the same fault in another bit or entry is also caught. It
+commits weight 255 - 8i at index i to profile 19, so that every index step
+changes a sample weight by 8 and a pixel's coverage by 2. For a bit b below
+16, the distance of the stamp k rows after the first moves by one 2^-10
+pixel unit under the following rule, where L is the low 16 bits of its
+unmodified distance sum:
+
+=========  ==============================  ==========================
+Bit b      Condition on the pushed value   Condition on L
+=========  ==============================  ==========================
+Held at 0  Bit b set                       L < 2^b
+Held at 1  Bit b clear                     L >= 2^16 - 2^b
+=========  ==============================  ==========================
+
+The run's 112 lines were found by a search with the model and are kept in
+the generator as fixed coordinates. The search is not part of the
+repository. The queue entry that a column takes depends on the rows of the
+columns ahead of it, so the lines are of three kinds. Edge lines lie within
+8 pixels of the top or left edge of the viewport, which clips their columns
+to a few rows. The following table gives each kind, its rows per column and
+the pushes into each entry over the run, 3,050 in all.
+
+======  =====  ===================  =====  =======  =======  =======  =======
+Kind    Lines  Half-width (pixels)  Rows   Entry 0  Entry 1  Entry 2  Entry 3
+======  =====  ===================  =====  =======  =======  =======  =======
+Wide       26  12.1 to 15.9         23-35        6       14       51      975
+Medium     36  1.5 to 4.4           11-17        8       35      722       32
+Edge       50  0.25 to 4.0          3-9        262      847       68       30
+======  =====  ===================  =====  =======  =======  =======  =======
+
+For each entry and each of bits 1 to 33, held at 0 and held at 1, at least
+two lines of the run have a column in that entry whose words change. A wide
+line ahead of an edge line puts a column with a positive distance into entry
+3, which bits 31 to 33 held at 1 need. Bit 0 can never show, because every
+step that the walker adds to a pushed distance is a multiple of twice
+``unit_major`` and so never carries out of bit 0. A mutant of bit 0 is
+therefore equivalent. No formal check of this argument was run.
+
+The following table gives the runs on copies of the RTL outside the
+repository, each simulated with the top bench.
+
+============================================  ================================
+RTL                                           Result
+============================================  ================================
+Unmodified                                    All twelve runs pass,
+                                              ``column_queue`` in 6,450
+                                              ``clk`` cycles
+Mutant 13 written in                          ``column_queue`` fails at cycle
+                                              4,150 (word 9 of line 69), the
+                                              other eleven runs pass
+One bit of the pushed distance forced in      ``column_queue`` alone fails
+one entry at run time, for every entry, bit   all 264 cases of bits 1 to 33
+and value (272 cases)                         and passes the 8 cases of bit 0
+============================================  ================================
+
+Before the run was added, 67 of the 272 forced cases passed every other
+run. The cover was also recomputed, with the entries from a simulation and the
+words from the model, with a wide line or an edge line put ahead of the run.
+This moves the queue state of every later column, and the cover stayed
+complete with at least two lines for each case.
+
+With the run in the bench, the mutant check of the sign-off with the default
+seed catches mutant 13 in ``column_queue``. It gives 29 of 30 caught, with one
+mutant proved equivalent and replaced, and 20 of 20 in control logic.
+Mutant 26 (section 7.3) is the only survivor.
 
 7.3 Equivalent Mutant
 ---------------------
