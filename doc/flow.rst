@@ -415,6 +415,18 @@ mean register latency behind every clock gate and behind the root of every
 ungated register tree, and puts a chain of ``BUFx12f`` buffers ahead of each
 that ends it at the latest subtree's mean.
 
+At the top, the line setup's stage gates drove registers spread over up to
+283 um of the south strip, and the builder's tree below one of them spread
+its registers' clocks from 482 to 747 ps at SS (run r34). Before the tree is
+built, ``flow/rast_clock_gate_clones.tcl`` therefore copies every clock gate
+whose registers span more than 60 um in x (``cts_gate_span``) once for each
+60 um, splits its registers into equal shares in x order and places each copy
+at the centre of its share. The copies share the gate's enable, test enable
+and clock. On r34's placement this added 140 copies to 43 of the 47 gates,
+and setup at SS after the tree's repair went from -96.0 ps on r34's tree to
+-20.3 ps, and on the full global routes from -133.6 ps (TNS -29,766 ps) to
+-86.9 ps (TNS -21,384 ps).
+
 At the top, the builder puts the clock gates, the SRAMs and the tiles on one
 macro tree and delays the whole register tree to the latest of them. In the
 first top run this gave register latencies of 475 to 742 ps at SS and hold

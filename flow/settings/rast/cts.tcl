@@ -15,6 +15,9 @@ set cts_cluster_diameter   15
 # A clock leaf's registers within this reach of each other share a buffer
 # (flow/rast_clock_leaves.tcl)
 set cts_leaf_reach         25.0
+# A clock gate whose registers span more than this in x is copied once for
+# each span (flow/rast_clock_gate_clones.tcl)
+set cts_gate_span          60.0
 set sram_clock_pin_names   {wclk rclk clk}
 set cts_macro_clock        clk
 set cts_hang_buffer        BUFx8_ASAP7_75t_L
