@@ -13,7 +13,6 @@ set_wire_rc -clock -layer $cts_wire_layer
 
 if {$design eq "rast"} {
   source flow/rast_clock_hold.tcl
-  source flow/rast_clock_gate_clones.tcl
 }
 
 # ============================================================================

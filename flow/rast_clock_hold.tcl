@@ -28,3 +28,5 @@ foreach inst [$block getInsts] {
 }
 puts "Macro clock pins held off the tree: [llength $held_pins]"
 
+# Wide clock gates are copied before the tree is built
+source flow/rast_clock_gate_clones.tcl
