@@ -46,6 +46,7 @@ r30    rast         sign-off             -204.5      -34,118   -21.6       0    
 r31    rast         sign-off             -190.7      -37,770   -17.5       0         0      16,331
 r32    rast         detailed placement   -68.9       -14,129   not run     not run   n/a    n/r
 r33    rast         sign-off             -146.1      -35,870   -15.0       0         0      16,601
+r34    rast         GDS                  -150.0      -36,773   -23.6       0         3      n/r
 =====  ===========  ===================  ==========  ========  ==========  ========  =====  ===========
 
 2. Records
@@ -128,4 +129,9 @@ r33    rast         sign-off             -146.1      -35,870   -15.0       0    
   clock leaves split, repeaters on the tile clock tree and M5 straps over
   the 128x64 SRAMs; setup from -190.7 to -146.1 ps, the clocks check
   passes, and its sign-off runs.
+* ``r34_top_rtl_fanouts.rst``: the top's core reset registered once per
+  unit, the output queue read at the port and the head swap flag
+  registered; the setup misses move to the line setup's stage clocks, whose
+  registers spread up to 265 ps behind one gate, and three router markers
+  stay at a tile pin.
 * ``signoff_r8.rst``: the sign-off run of the routed tile.
