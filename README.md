@@ -58,7 +58,7 @@ sign-off run of the routed tile and CI; the model figure is from
 | Tile starting utilization | 58% | 57.97% at the floorplan | r8 | ac87ab3 |
 | Outline | 2.4:1, long edge south | 541.836 x 225.990 um from r33's synthesis (540.540 x 225.450 um from r14 to r31) | r33 | 6d8a89b |
 | Scan chains | at most 2,000 flops | tile 4 x 567 or 568, top 8 x 1,805 or 1,806 and 355; all 41 shift through the routed netlists (r31), with the top's chains stitched again by clock leaf | r8, r9, r24, r31 | ac87ab3, 644e3ec, b759a6c, df02ef0 |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30 (mutant 26 argued equivalent, mutant 13 open), 20 of 20 | bench | 27660d7 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30 (mutant 26 argued equivalent), 20 of 20, with the `column_queue` run | bench | a4f7e33 |
 | Coverage | 90% lines and branches | 99.60% lines, 99.17% branches | bench | 9a08a04 |
 | Static IR | 3% per rail (tile 1%) | tile 0.15% (VSS), 1.03 mV | r8 | ac87ab3 |
 
@@ -204,15 +204,11 @@ sign-off run of the routed tile and CI; the model figure is from
   `rast:size`). Mapped by the first ABC pass alone, the top places with 10,142
   fewer cells and better timing (run r7); the synthesis script, shared with
   the tile, still uses the `speed` script. `PIXELS_PER_STAMP` stays at 4.
-- Two mutants survive the bench. Mutant 26, the coverage FIFO's read enable
+- One mutant survives the bench. Mutant 26, the coverage FIFO's read enable
   held high, is argued to be equivalent in `doc/verification.rst`, without
-  a formal proof. Mutant 13, bit 10 of a column's perpendicular distance
-  held at 0 where it is pushed into the column queue's first entry, entered
-  the draw with commit 27660d7 and is not caught by the top bench: that
-  bit is 2^-16 pixel and shows at the ports only where it moves a stamp's
-  distance across a profile index step. The walker's unit bench fails it
-  (60 errors), but sign-off's mutant check runs only the top bench; a top
-  bench line that shows it is still to be found (`doc/verification.rst`,
+  a formal proof. Mutant 13 (a column queue entry's pushed perpendicular
+  distance with one bit held at 0), which the top bench passed after commit
+  27660d7, is caught by the `column_queue` run (`doc/verification.rst`,
   section 7.2).
 
 ## RTL freeze
@@ -230,9 +226,10 @@ and broadcast paths and for `cov_ready`; they landed in commit df8a092,
 with the reasons from r31's and r32's reports, after the top's synthesis
 was changed to map the walker, the line setup and the output queue each on
 its own, so that each change could be judged (r32, r33). The top's misses
-of r33 call for more: the core reset distributed through registers of its
-own per unit, and the fanouts of `cov_ready` and of the line's swap flag
-cut; the line setup's minor-axis multiplier may call for a pipeline stage.
+of r33 called for more, which landed in commit e72dfe0 with their reasons:
+the core reset registered once per unit, the output queue read at the port
+so that `cov_ready` reaches only its read pointer and select copies, and the
+head line's swap flag registered (run r34).
 
 ## Using the repository
 
