@@ -3,8 +3,9 @@
 # Routed repair settings
 # ============================================================================
 
-# The reroute after the repair moves the clock wires too, so hold is
-# repaired with more margin than at the clock tree
+# Hold is repaired with more margin than at the clock tree. The reroute
+# after the repair moves wires near the new cells, and the flat timing of
+# the hierarchy reads hold a few ps worse than the top alone.
 set eco_hold_margin      15
 
 # The top's first detailed routing of r24 stalled at 9 markers from its
@@ -16,3 +17,9 @@ set eco_route_iterations 40
 # are swapped to a faster flavour when the routed block meets timing
 set eco_slew_limit       320.0
 set eco_slew_swap_margin 3
+
+# The top's ECO (flow/rast_eco.tcl) repairs setup by sizing alone. Its new
+# and resized cells are legalized among the locked placed ones within this
+# reach (um), that of the top's hold repair at global route.
+set eco_setup_moves      {sizeup vt_swap}
+set eco_max_displacement {2000 1000}
