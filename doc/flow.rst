@@ -45,6 +45,21 @@ the global-routing target also runs ``flow/route_clocks.tcl``,
 ``flow/route_signals.tcl`` and ``flow/repair_hold.tcl`` on its database,
 in that order (section 8).
 
+The top's routed repair takes the routed database unchanged to the finish,
+because routing the whole top again takes longer than a run. Its
+incremental repair, ``flow/rast_eco.tcl``, is run by hand and is not yet a
+make stage. It runs extraction, repair, reroute and timing each in an
+OpenROAD session of its own, because extraction reorders the wires of the
+session that runs it and the router then takes untouched nets for broken.
+The repair keeps every unchanged cell locked, sizes for setup, repairs hold
+with a 15 ps margin, and removes the wires of only the nets whose pins
+changed. On r33's routed top it took setup from -146.1 ps to an estimated
+-101.9 ps and hold from -15.0 ps to an estimated +12.1 ps with 3,952 new
+buffers and 8,875 nets to reroute. Its reroute has not completed: it needs
+about 25 GB or more at a tenth of its first pass, and it stopped with
+DRT-1231 on an untouched scan enable pin, after which the script removes
+that net's wire as well and routes again.
+
 The top has the same targets with the prefix ``top-``. Outputs go to
 ``build/rast_tile/`` and ``build/rast/``. Each stage depends on a stamp that
 holds the MD5 sums of its scripts, settings, constraints and sources, and the

@@ -23,8 +23,26 @@ set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : ""}]
 if {$step eq ""} {
   foreach step {extract repair route timing} {
     set start [clock seconds]
-    exec env ECO_STEP=$step [info nameofexecutable] -exit -no_init -no_splash \
-      -threads $::env(THREADS) -log $out/eco_$step.log [info script] >@ stdout 2>@ stderr
+    for {set attempt 1} {1} {incr attempt} {
+      set failed [catch {exec env ECO_STEP=$step [info nameofexecutable] -exit -no_init -no_splash \
+        -threads $::env(THREADS) -log $out/eco_$step.log [info script] >@ stdout 2>@ stderr} message]
+      if {!$failed} {
+        break
+      }
+
+      # The router stops with DRT-1231 on a pin of a net that kept its
+      # wire. That net loses its wire as well and the route starts again.
+      set handle [open $out/eco_$step.log]
+      set log [read $handle]
+      close $handle
+      if {$step ne "route" || $attempt > $eco_access_retries
+          || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
+        error $message
+      }
+      puts "ECO: no access point at $pin, its net is routed again (attempt $attempt)"
+      exec env ECO_STEP=unroute ECO_PIN=$pin [info nameofexecutable] -exit -no_init -no_splash \
+        -threads $::env(THREADS) -log $out/eco_unroute.log [info script] >@ stdout 2>@ stderr
+    }
     puts [format "ECO step %-8s %6.1f min" $step [expr {([clock seconds] - $start) / 60.0}]]
   }
   exit
@@ -216,6 +234,25 @@ if {$step eq "route"} {
     error "ECO: antenna violations ($out/eco_antennas.rpt)"
   }
   write_checkpoint eco
+  exit
+}
+
+# ============================================================================
+# Wire removed from a net without pin access
+# ============================================================================
+
+if {$step eq "unroute"} {
+  read_db $out/eco_unrouted.odb
+  set block [ord::get_db_block]
+  set iterm [$block findITerm $::env(ECO_PIN)]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "ECO: pin $::env(ECO_PIN) not found"
+  }
+  set wire [[$iterm getNet] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  write_checkpoint eco_unrouted
   exit
 }
 

@@ -23,3 +23,6 @@ set eco_slew_swap_margin 3
 # reach (um), that of the top's hold repair at global route.
 set eco_setup_moves      {sizeup vt_swap}
 set eco_max_displacement {2000 1000}
+
+# Reroutes after the router finds a pin without access point (DRT-1231)
+set eco_access_retries   4
