@@ -12,11 +12,14 @@ related_clocks = [["clk", "aclk"]]
 # estimates of the placed tile with -D tile_views=build/rast_tile/estimate.
 [vars]
 tile_views = "build/rast_tile"
+top_build  = "build/rast"
 
+# The top's routed repair, run by hand, writes its finished database in a
+# folder of its own, which -D top_build=FOLDER selects
 [files]
 synth = "build/rast/synth.v"
-odb   = "build/rast/final.odb"
-gds   = "build/rast/final.gds"
+odb   = "$top_build/final.odb"
+gds   = "$top_build/final.gds"
 
 # ============================================================================
 # Modes
