@@ -47,6 +47,7 @@ r31    rast         sign-off             -190.7      -37,770   -17.5       0    
 r32    rast         detailed placement   -68.9       -14,129   not run     not run   n/a    n/r
 r33    rast         sign-off             -146.1      -35,870   -15.0       0         0      16,601
 r34    rast         GDS                  -150.0      -36,773   -23.6       0         3      n/r
+r35    rast         sign-off             -153.4      -30,760   -13.5       0         0      16,122
 =====  ===========  ===================  ==========  ========  ==========  ========  =====  ===========
 
 2. Records
@@ -134,4 +135,9 @@ r34    rast         GDS                  -150.0      -36,773   -23.6       0    
   registered; the setup misses move to the line setup's stage clocks, whose
   registers spread up to 265 ps behind one gate, and three router markers
   stay at a tile pin.
+* ``r35_top_gate_copies.rst``: the top's clock gates copied over wide
+  register groups; setup after the tree from -96.0 to -20.3 ps and at
+  global routing from -133.6 to -86.9 ps, but -153.4 ps at sign-off on
+  broadcast registers placed far from their logic, with new clock-slew and
+  port-skew misses, and its sign-off runs.
 * ``signoff_r8.rst``: the sign-off run of the routed tile.

@@ -1,21 +1,21 @@
 name,figure,value
-rast,bench_cycles,4008
-rast,bench_ready_low_pct,30.47
+rast,bench_cycles,4007
+rast,bench_ready_low_pct,30.48
 rast,bench_stamps_per_clock,7.965
-rast,bench_workload_end_ns,3639.2
-rast,bench_workload_start_ns,454
-rast,cell_area_um2,16601.2
-rast,core_area_um2,119151
-rast,die_area_um2,122450
+rast,bench_workload_end_ns,3638.3
+rast,bench_workload_start_ns,453.1
+rast,cell_area_um2,16122
+rast,core_area_um2,117999
+rast,die_area_um2,121281
 rast,excepted_endpoints,0
 rast,exceptions,2
-rast,hold_slack_ns,-0.015023
+rast,hold_slack_ns,-0.013543
 rast,period_ns,0.90909
-rast,power_mw,251.652
-rast,setup_slack_ns,-0.146106
-rast,synth_cells,87468
-rast,timed_endpoints,69423
-rast,wire_length_um,1.24946e+06
+rast,power_mw,253.833
+rast,setup_slack_ns,-0.153442
+rast,synth_cells,84577
+rast,timed_endpoints,67977
+rast,wire_length_um,1.1814e+06
 rast_tile,bench_cycles,4007
 rast_tile,bench_ready_low_pct,30.48
 rast_tile,bench_stamps_per_clock,7.965

@@ -10,22 +10,24 @@ radix-4 Booth weight products. The top (`rast`) holds the primitive FIFO, line
 setup, the stamp walker, the collector, the coverage FIFO, the output queue,
 the AXI4-Lite slave and eleven SRAM macros.
 
-![Routed top after fill, run r33](runs/top_final_r33.png)
+![Routed top after fill, run r35](runs/top_final_r35.png)
 
 The design is **not signed off**. The sample tile is: `signoff run` gives
 **SIGNOFF PASS rast_tile** with 26 checks passed, setup +8.45 ps at SS and
-hold +6.88 ps at FF (run r29). The top, on a die of 541.8 x 226.0 um with the
-eight tiles as hardened blocks, routes without a router marker and passes LVS,
-DRC (on the 253 of 1,265 windows that it samples), routing, clocks, static IR,
-grid, macros, equivalence and the function checks (run r33). It misses setup
-by 146.1 ps at SS and hold by 15.0 ps at FF, the slew limit on 12 pins and the
-size estimate. Its worst setup paths run through wide fanouts (the core
-reset's buffer tree, `cov_ready` into the output queue's head registers, the
-line's swap flag into `st_perp`) and the line setup's minor-axis multiplier,
-with the registers' clock arrivals 87 ps apart between the 1st and 99th
-percentile. The misses and their causes are listed in `signoff/pending` and in
-the run records, and `runs/index.rst` holds the history of both levels. The
-RTL freeze and the RTL changes made under it are described below.
+hold +6.88 ps at FF (run r29, signed off again with the top's RTL of r34).
+The top, on a die of 539.2 x 224.9 um with the eight tiles as hardened
+blocks, routes without a router marker and passes LVS, DRC (on the windows
+that it samples), routing, static IR, grid, macros, equivalence and the
+function checks (run r35). It misses setup by 153.4 ps at SS and hold by
+13.5 ps at FF, the slew limit on 8 pins, the size estimate, and two clock
+items that its clock-gate copies and the output queue's read selects brought
+in (clock-pin slew and port skew). Its worst setup paths now run to
+broadcast registers placed far from their logic and through the line
+setup's multipliers. A hand-run routed repair estimates setup at -114.8 ps
+and hold met on the same database, but its reroute has not completed. The
+misses and their causes are listed in `signoff/pending` and in the run
+records, and `runs/index.rst` holds the history of both levels. The RTL
+freeze and the RTL changes made under it are described below.
 
 ## Targets and results
 
@@ -42,21 +44,21 @@ sign-off run of the routed tile and CI; the model figure is from
 | Routing and DRC, tile | clean | 0 router markers after 15 passes; routing, DRC (its sampled windows) and LVS checks passed (r29) | r29 | f80eb72 |
 | Clocks, tile | port skew 45.5 ps, clock slew 60 ps at TT | every clocks item passed at sign-off (r29, and r25 with registers moved off branch nets); own report: insertion 216.1 to 298.9 ps at SS, 82.8 ps apart (r29); r21: port skew 50.7 ps on 2 of 416 port registers | r29, r25, r21 | f80eb72, 847a073, 0f26d08 |
 | Power, tile | for IR | 14.03 mW in the workload at TT | r29 | f80eb72 |
-| Core clock, top | 909 ps at SS, 5% OCV | sign-off -146.1 ps, 964 endpoints (routed, no routed repair; r31: -190.7 ps), worst through the core reset's buffer tree; -19.6 ps at TT on 27 | r33 | 6d8a89b |
-| Hold, top | met at FF | sign-off -15.0 ps, 243 endpoints at FF, hold repaired after the second routings (r31: -17.5 ps on 272; r28: -125.3 ps on 2,004) | r33 | 6d8a89b |
-| Global routing, top | no overflow | 0 overflow in the full routing, the clock nets' routing alone and the signal nets' around them | r33, r31 | 6d8a89b, df02ef0 |
-| Routing, top | clean | 0 markers after 10 passes; routing, DRC (its sampled windows) and LVS checks pass (r31 likewise; r30: 89 markers, 16 LVS shorts) | r33 | 6d8a89b |
-| Static IR, top | 2% per rail | 1.91% VDD, 1.79% VSS, worst at the coverage FIFO SRAMs (r31: 2.07%, 2.04%) | r33 | 6d8a89b |
+| Core clock, top | 909 ps at SS, 5% OCV | sign-off -153.4 ps, 873 endpoints, TNS -30.8 ns (routed, no routed repair; r33: -146.1 ps on 964, TNS -35.9 ns), worst into broadcast registers far from their logic; `cov_valid` 30.9 ps over its output budget | r35 | f718381 |
+| Hold, top | met at FF | sign-off -13.5 ps, 146 endpoints at FF and -0.8 ps on 4 at TT, hold repaired after the second routings (r33: -15.0 ps on 243) | r35 | f718381 |
+| Global routing, top | no overflow | 0 overflow in the full routing, the clock nets' routing alone and the signal nets' around them | r35, r33 | f718381, 6d8a89b |
+| Routing, top | clean | 0 markers after 8 passes; routing, DRC (its sampled windows) and LVS checks pass (r34: 3 markers at a tile pin) | r35 | f718381 |
+| Static IR, top | 2% per rail | 1.87% VDD, 1.77% VSS, worst at the coverage FIFO SRAMs (r33: 1.91%, 1.79%) | r35 | f718381 |
 | Flat timing, both levels | setup at SS, hold at FF | setup -146.1 ps, hold -15.0 ps (r31: -190.7 ps, -16.2 ps) | r33 | 6d8a89b |
-| Clock skew, top | port registers within 45 ps of the mean | every clocks item passes, with wide leaves split by register location (r31: clock-pin slew 195.8 ps on 152 pins) | r33 | 6d8a89b |
+| Clock skew, top | port registers within 45 ps of the mean | port skew 56.6 ps on 6 of 2,081 port registers at SS (the output queue's read selects) and clock-pin slew 97.4 ps at TT on 39 pins behind copied clock gates; both passed in r33 | r35 | f718381 |
 | Sustained workload | at least 7 stamps per clock | 7.965 stamps per clock | bench `workload` | 9a08a04 |
 | Backpressure run | bit-exact, ready low 27-33% | bit-exact, 30.47% low | bench `backpressure` | 9a08a04 |
 | Distance accuracy | within 1/64 pixel | worst 0.0029 pixel over 7.6 M samples | model tests | 9a08a04 |
 | Tile size | about 26,000 cells | 36,065 after synthesis | r0 | 3fca53e |
-| Top size | about 16,000 cells of its own | 87,468 after synthesis (72,404 logic); 80,826 in the routed netlist, buffers and ties aside | r33 | 6d8a89b |
-| SLVT share | at most 35% of cells | top 3.0%, tile 4.2% routed | r33, r29 | 6d8a89b, f80eb72 |
+| Top size | about 16,000 cells of its own | 84,577 after synthesis (69,944 logic); 78,042 in the routed netlist, buffers and ties aside | r35 | f718381 |
+| SLVT share | at most 35% of cells | top 3.4%, tile 4.2% routed | r35, r29 | f718381, f80eb72 |
 | Tile starting utilization | 58% | 57.97% at the floorplan | r8 | ac87ab3 |
-| Outline | 2.4:1, long edge south | 541.836 x 225.990 um from r33's synthesis (540.540 x 225.450 um from r14 to r31) | r33 | 6d8a89b |
+| Outline | 2.4:1, long edge south | 539.244 x 224.910 um from the synthesis of r34 and r35 (541.836 x 225.990 um in r33) | r35 | f718381 |
 | Scan chains | at most 2,000 flops | tile 4 x 567 or 568, top 8 x 1,805 or 1,806 and 355; all 41 shift through the routed netlists (r31), with the top's chains stitched again by clock leaf | r8, r9, r24, r31 | ac87ab3, 644e3ec, b759a6c, df02ef0 |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30 (mutant 26 argued equivalent), 20 of 20, with the `column_queue` run | bench | a4f7e33 |
 | Coverage | 90% lines and branches | 99.60% lines, 99.17% branches | bench | 9a08a04 |
@@ -117,34 +119,31 @@ sign-off run of the routed tile and CI; the model figure is from
 
 ## Open items
 
-- The top's sign-off run of r33 passes LVS, DRC, routing, clocks and IR
-  (`rast:clocks` and `rast:ir` removed) and leaves size, slack and
-  electrical open (rows `rast:size`, `rast:slack`, `rast:electrical`; own
-  check: `flat_timing`). The routed repair was not run on the top: it
-  routes the whole top again.
-- Slack: setup -146.1 ps at SS on 964 endpoints and -19.6 ps at TT on 27;
-  hold -15.0 ps at FF on 243 (r33; r31: -190.7 ps and -17.5 ps). The walker's
-  broadcast and issue path, r31's worst, no longer lead since the walker is
-  mapped on its own with registers ahead of its issue path (r33). The worst
-  paths now run through wide fanouts: the core reset's buffer tree (about
-  500 ps) into the profile store's address, `cov_ready` into the output
-  queue's head registers, and the line's swap flag into `st_perp`; then
-  the line setup's minor-axis multiplier. Moving `cov_ready` from the head
-  clock gate's enable to the head registers' data selects did not pay
-  (-120.7 ps in r31, -131.6 ps in r33). These call for RTL changes: the
-  core reset distributed through registers of its own per unit, and the
-  fanouts of `cov_ready` and the swap flag cut by registers or gates.
-- Clock balance: the registers' clock arrivals at SS spread over 87 ps
-  between the 1st and 99th percentile on the tree's own estimate, and the
-  global routes keep that spread, so the tree and not its routing sets
-  it. A second balance of the clock gates after the leaves are split
-  narrowed the 5th to 95th percentile from 63 to 39 ps on r33's tree, but
-  taken through global routing in a scratch folder it left setup 16 ps
-  worse (-170.5 ps) at the SRAMs' inputs, whose hung clock pins did not
-  follow, while TNS improved; it is not in the flow.
-- Electrical: 12 pins over the slew limit at SS, worst 400.6 ps at the
-  scan enable's pins of clock gates (r33; r31: 102, 581.9 ps), with a slew
-  repair now after the signal nets' second global routing.
+- The top's sign-off run of r35 passes LVS, DRC, routing, IR and
+  equivalence and leaves size, slack, electrical and clocks open (rows
+  `rast:size`, `rast:slack`, `rast:electrical`, `rast:clocks`; own check:
+  `flat_timing`).
+- Slack: setup -153.4 ps at SS on 873 endpoints; hold -13.5 ps at FF on 146
+  and -0.8 ps at TT on 4 (r35; r33: -146.1 ps and -15.0 ps). The RTL changes
+  of r34 took the core reset, `cov_ready` and the swap flag off the worst
+  list. Copying the clock gates over their registers (r35) took setup after
+  the tree from -96.0 to -20.3 ps and at global routing from -133.6 to
+  -86.9 ps, but detailed routing gave most of it back on broadcast
+  registers (`st_axial`) placed far from their logic, with five wire
+  buffers on the worst path. `cov_valid`, now decoded from the output
+  queue's pointers, misses its output budget by 30.9 ps.
+- Routed repair: `flow/rast_eco.tcl` sizes for setup, repairs hold and
+  reroutes only the changed nets, run by hand. On r35's database its repair
+  step estimated -114.8 ps and hold met, but its reroute needs over 20 GB
+  and was stopped by the kernel when it ran beside the sign-off. It is not
+  a make stage yet.
+- Clocks: clock-pin slew at TT reaches 97.4 ps on 39 pins behind copied
+  clock gates that drive their registers without a buffer, and the output
+  queue's read selects sit 56.6 ps after the port registers' mean at SS
+  (r35). The tile clock tree ends 39 ps after its target, since the copies
+  lowered the registers' mean latency.
+- Electrical: 8 pins over the slew limit at SS, worst 326.6 ps (r35; r33:
+  12 pins, 400.6 ps).
 - IR passes since r33 (`rast:ir` removed): 1.91% on `VDD` at coverage FIFO
   bank 3 and 1.79% on `VSS` at bank 2, with M5 straps of their own over
   the 128x64 SRAMs (r31: 2.07% and 2.04%). r22's first figure of 10.60%
@@ -153,14 +152,9 @@ sign-off run of the routed tile and CI; the model figure is from
   feed points were generated again.
 - `make signoff` has not been run from a clean checkout end to end as one
   command. On a new machine (r27, r28) every level was rebuilt from an
-  empty `build/` by make targets. r33 rebuilt the whole top by
-  `make top` from an empty top folder against the signed-off tile, with
-  the routed-repair setting per level (the top unrepaired); the sign-off
-  runs and own checks ran by hand after it. Two walker modules were
-  simplified after r33 (commit 27660d7), each proved equal to its r33
-  version by a Yosys equivalence proof, and the clock leaf split's sort
-  (bafe4f5), which gave the same splits on r31's tree; a `make top` at
-  HEAD therefore builds the top again from its synthesis.
+  empty `build/` by make targets. r34 was built by `make top` from the
+  top's synthesis and r35 from its clock tree, against the signed-off tile;
+  the sign-off runs and own checks ran by hand after them.
 - Top clock and signal routes: against the full global routing, the
   gated clock branches take detours round the crowded strip, so that
   leaves arrive up to 200 ps late (r28, section 3). Since r30 the clock
