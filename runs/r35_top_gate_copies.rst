@@ -137,8 +137,27 @@ with the sign-off beside it, so the repair is not part of this run.
 5. Own Checks and the Repeated Sign-off
 =======================================
 
-Own checks and the repeated sign-off follow in the commit that records
-them.
+``make own-checks THREADS=4`` on the routed levels gave the following.
+
+=================  ======  ==================================================
+Check              Result  Figure
+=================  ======  ==================================================
+four-state         pass    3,000 cycles, no control output unknown
+vt-share           pass    SLVT 3.4% of 114,509 cells (tile 4.2%)
+tile-utilization   pass    57.97%
+tile-row           pass    8 tiles, widest channel 6.000 um
+bumps              pass    297 feed points on the grid of this die
+flat-timing        fail    setup -153.4 ps at SS on 898 endpoints, hold
+                           -13.5 ps at FF on 95
+scan-shift         pass    41 chains, 32,739 flops, longest 1,779
+clock-report       pass    top: clk registers 411.7 to 596.3 ps, aclk 459.7
+                           to 484.6 ps; tile: 216.1 to 298.9 ps
+=================  ======  ==================================================
+
+With the row ``rast:clocks`` in ``signoff/pending``, the repeated
+``signoff run signoff/rast.toml -j 8 --record`` on the same database ended
+with SIGNOFF OPEN rast: 25 checks passed, and size, slack, clocks and
+electrical open under their pending rows, with the figures of section 4.
 
 6. Not Run or Not Checked
 =========================

@@ -49,7 +49,7 @@ sign-off run of the routed tile and CI; the model figure is from
 | Global routing, top | no overflow | 0 overflow in the full routing, the clock nets' routing alone and the signal nets' around them | r35, r33 | f718381, 6d8a89b |
 | Routing, top | clean | 0 markers after 8 passes; routing, DRC (its sampled windows) and LVS checks pass (r34: 3 markers at a tile pin) | r35 | f718381 |
 | Static IR, top | 2% per rail | 1.87% VDD, 1.77% VSS, worst at the coverage FIFO SRAMs (r33: 1.91%, 1.79%) | r35 | f718381 |
-| Flat timing, both levels | setup at SS, hold at FF | setup -146.1 ps, hold -15.0 ps (r31: -190.7 ps, -16.2 ps) | r33 | 6d8a89b |
+| Flat timing, both levels | setup at SS, hold at FF | setup -153.4 ps on 898 endpoints, hold -13.5 ps on 95 (r33: -146.1 ps, -15.0 ps) | r35 | f718381 |
 | Clock skew, top | port registers within 45 ps of the mean | port skew 56.6 ps on 6 of 2,081 port registers at SS (the output queue's read selects) and clock-pin slew 97.4 ps at TT on 39 pins behind copied clock gates; both passed in r33 | r35 | f718381 |
 | Sustained workload | at least 7 stamps per clock | 7.965 stamps per clock | bench `workload` | 9a08a04 |
 | Backpressure run | bit-exact, ready low 27-33% | bit-exact, 30.47% low | bench `backpressure` | 9a08a04 |
