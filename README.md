@@ -38,7 +38,7 @@ sign-off run of the routed tile and CI; the model figure is from
 
 | Item | Target | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed; again from r29's database with the top's RTL of r33 | r29, r33 | f80eb72, 6d8a89b |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed; again from r29's database with the top's RTL of r34 | r29, r34 | f80eb72, e72dfe0 |
 | Core clock, tile | 909 ps at SS, 5% OCV | sign-off +8.45 ps (r29); +2.8 ps (r21) | r29, r21 | f80eb72, 0f26d08 |
 | Hold, tile | met at FF | sign-off +6.88 ps, hold repaired at global routing and no routed repair (r29); -0.55 ps on 4 shift links in r27 | r29, r27 | f80eb72, 1784cec |
 | Routing and DRC, tile | clean | 0 router markers after 15 passes; routing, DRC (its sampled windows) and LVS checks passed (r29) | r29 | f80eb72 |
