@@ -58,8 +58,11 @@ estimate_parasitics -placement
 # Setup and hold repair
 # ============================================================================
 
+# A level that sets cts_setup_margin repairs setup against placement
+# parasitics with that margin (ps) in hand for the routing
+set setup_margin [expr {[info exists cts_setup_margin] ? $cts_setup_margin : 0}]
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns $repair_tns_pct -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -repair_tns $repair_tns_pct -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 detailed_placement
 optimize_mirroring

@@ -15,6 +15,14 @@ set leaves_split 0
 set leaves_repeated 0
 set leaf_buffers 0
 
+proc clock_sink_is_dummy {inst} {
+  set master [[$inst getMaster] getName]
+  if {![string match BUF* $master] && ![string match INV* $master]} {
+    return 0
+  }
+  return [expr {[[$inst findITerm Y] getNet] eq "NULL"}]
+}
+
 proc leaf_centre {iterms} {
   set x 0.0
   set y 0.0
@@ -32,7 +40,11 @@ foreach net [$block getNets] {
     continue
   }
 
-  # Leaf nets: a buffer that drives registers, and the tree's dummy loads
+  # Leaf nets: a buffer that drives registers, and the tree's dummy loads,
+  # buffers or inverters whose output is unconnected. Inverters taken for
+  # branches left 616 leaves of run r35 unsplit, 108 of them with a register
+  # over 25 um from their buffer, the farthest 101.1 um (clock-pin slew up to
+  # 103.4 ps at SS).
   set driver ""
   set sinks {}
   set other 0
@@ -41,8 +53,7 @@ foreach net [$block getNets] {
       set driver [$iterm getInst]
     } elseif {[clock_sink_is_register $iterm]} {
       lappend sinks $iterm
-    } elseif {![clock_sink_is_buffer [$iterm getInst]]
-              || [[[$iterm getInst] findITerm Y] getNet] ne "NULL"} {
+    } elseif {![clock_sink_is_dummy [$iterm getInst]]} {
       incr other
     }
   }

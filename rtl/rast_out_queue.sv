@@ -52,25 +52,32 @@ module rast_out_queue
   logic [POINTER_W-1:0] buffer_read_pointer_q;
   logic [POINTER_W-1:0] places_claimed;
   logic [POINTER_W-1:0] places_filled;
-  logic                 buffer_not_empty;
+  logic [POINTER_W-1:0] places_filled_next;
+  logic                 buffer_not_empty_q;
   logic                 word_taken;
 
   // Reads in flight and words in the buffer, from registers only
   assign places_claimed   = issue_count_q - buffer_read_pointer_q;
   assign places_filled    = buffer_write_pointer_q - buffer_read_pointer_q;
-  assign buffer_not_empty = places_filled != '0;
   assign read_issue       = read_request && places_claimed != POINTER_W'(PLACES);
-  assign word_taken       = cov_ready && buffer_not_empty;
+  assign word_taken       = cov_ready && buffer_not_empty_q;
+
+  // The buffer's fill after this edge. cov_valid is a register of its own:
+  // decoded from the pointers it missed the port's 450 ps output budget by
+  // 30.9 ps at SS (run r35).
+  assign places_filled_next = places_filled + POINTER_W'(read_valid) - POINTER_W'(word_taken);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_count_q          <= '0;
       buffer_write_pointer_q <= '0;
       buffer_read_pointer_q  <= '0;
+      buffer_not_empty_q     <= 1'b0;
     end else begin
       issue_count_q          <= issue_count_q + POINTER_W'(read_issue);
       buffer_write_pointer_q <= buffer_write_pointer_q + POINTER_W'(read_valid);
       buffer_read_pointer_q  <= buffer_read_pointer_q + POINTER_W'(word_taken);
+      buffer_not_empty_q     <= places_filled_next != '0;
     end
   end
 
@@ -148,7 +155,7 @@ module rast_out_queue
   assign cov_mask    = head_word[MASK_LSB +: TILES];
   assign cov_line_id = head_word[LINE_ID_LSB +: LINE_ID_W];
   assign cov_last    = head_word[LAST_BIT];
-  assign cov_valid   = buffer_not_empty && rst_n_pin;
+  assign cov_valid   = buffer_not_empty_q && rst_n_pin;
 
   // ==========================================================================
   // Checks
@@ -175,6 +182,8 @@ module rast_out_queue
         else $error("output queue overflow");
       assert (!(read_request && cov_ready_last_q && !read_issue))
         else $error("coverage FIFO not read after a cycle with cov_ready high");
+      assert (buffer_not_empty_q == (places_filled != '0))
+        else $error("registered not-empty flag differs from the pointers");
     end
     rst_n_last_q     <= rst_n;
     cov_ready_last_q <= cov_ready;

@@ -100,7 +100,6 @@ module rast_walker_broadcast
   logic                            plan_last;
   logic                            plan_first;
   logic [TILES-1:0]                plan_mask;
-  logic [TILES-1:0][WINDOW-1:0]    plan_slot_select;
   logic [WINDOW-1:0]               plan_partial_select;
   logic [STAMP_COORD_W-1:0]        plan_column;
   logic signed [WALK_PERP_W-1:0]   plan_perp [WINDOW];
@@ -122,11 +121,35 @@ module rast_walker_broadcast
     plan_first           <= issue_first;
     plan_mask            <= issue_mask;
     plan_load_operands   <= issue_load_operands;
-    plan_slot_select     <= issue_slot_select;
     plan_partial_select  <= issue_partial_select;
     plan_column          <= issue_column;
     plan_unit_major      <= issue_unit_major;
     plan_unit_minor      <= issue_unit_minor;
+  end
+
+  // The slot selects are held in one copy for each field of a slot's base,
+  // so that each copy drives about 35 select gates. One register drove 103,
+  // through five buffers, 240 ps ahead of the first gate on the worst path
+  // into st_axial at SS (run r35). The copies are kept so that synthesis
+  // does not merge them back into one register.
+  localparam int SELECT_PERP       = 0;
+  localparam int SELECT_AXIAL_LOW  = 1;
+  localparam int SELECT_AXIAL_HIGH = 2;
+  localparam int SELECT_PLACE      = 3;
+  localparam int SELECT_COPIES     = 4;
+
+  logic [TILES-1:0][WINDOW-1:0] plan_select [SELECT_COPIES];
+
+  for (genvar copy = 0; copy < SELECT_COPIES; copy++) begin : g_select
+    (* keep *)
+    logic [TILES-1:0][WINDOW-1:0] select_q;
+
+    (* keep *)
+    always_ff @(posedge plan_clk) begin
+      select_q <= issue_slot_select;
+    end
+
+    assign plan_select[copy] = select_q;
   end
 
   // Odd multiples of the row steps, formed as the beat is planned, so that
@@ -253,9 +276,17 @@ module rast_walker_broadcast
       slot_column = '0;
 
       for (int position = 0; position < WINDOW; position++) begin
-        if (plan_slot_select[slot][position]) begin
-          base_perp   = base_perp | plan_perp[position];
-          base_axial  = base_axial | plan_axial[position];
+        if (plan_select[SELECT_PERP][slot][position]) begin
+          base_perp = base_perp | plan_perp[position];
+        end
+        if (plan_select[SELECT_AXIAL_LOW][slot][position]) begin
+          base_axial[LOW_W-1:0] = base_axial[LOW_W-1:0] | plan_axial[position][LOW_W-1:0];
+        end
+        if (plan_select[SELECT_AXIAL_HIGH][slot][position]) begin
+          base_axial[WALK_AXIAL_W-1:LOW_W] = base_axial[WALK_AXIAL_W-1:LOW_W]
+                                           | plan_axial[position][WALK_AXIAL_W-1:LOW_W];
+        end
+        if (plan_select[SELECT_PLACE][slot][position]) begin
           base_row    = base_row | plan_row[position];
           slot_column = slot_column | column[position];
         end

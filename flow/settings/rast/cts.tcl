@@ -28,3 +28,9 @@ set cts_chain_delay        17.0
 set tile_clock_drop        4.0
 set tile_clock_reach       50.0
 set hold_margin            10
+# Setup is repaired after the tree with this margin (ps) in hand. The
+# routed top read its worst setup 66.5 ps below the global-route estimate,
+# and that 66.6 ps below the clock-tree stage's placement estimate (run r35:
+# -20.3, -86.9 and -153.4 ps), where the setup repair at global route is
+# left out for its run time (settings/rast/route.tcl)
+set cts_setup_margin       80
