@@ -55,14 +55,15 @@ LOAD = flow/kit.tcl flow/load.tcl
 # ============================================================================
 
 # ROUTED_REPAIR_<level>=0 takes that level's routed database to the finish
-# unrepaired. The top's repair reroutes the whole top and did not end in
-# the time of a run (r24, r28), so the top finishes unrepaired by default.
+# unrepaired. The top's repair swaps threshold-voltage flavours alone and
+# keeps every wire (flow/rast_eco.tcl): a repair that added cells rerouted
+# the whole top and did not end in the time of a run (r24, r28, r35).
 # The setting is per level: on one shared variable, a top run without the
 # repair also set it for the tile and routed the signed-off tile again.
 ROUTED_REPAIR_rast_tile ?= 1
-ROUTED_REPAIR_rast      ?= 0
+ROUTED_REPAIR_rast      ?= 1
 
-# $(call late_stages,LEVEL,DIR,SETTINGS,RUN,VIEWS,SCRIPTS,FINAL_RUN,FINAL_VIEWS,GRT_AFTER):
+# $(call late_stages,LEVEL,DIR,SETTINGS,RUN,VIEWS,SCRIPTS,FINAL_RUN,FINAL_VIEWS,GRT_AFTER,ECO):
 # clock tree, shift-mode hold, global and detailed routing, the repair on the
 # routed database, fill and extraction. The global routing with its repairs,
 # the routed repair and the finish run with FINAL_RUN and read FINAL_VIEWS,
@@ -73,7 +74,8 @@ ROUTED_REPAIR_rast      ?= 0
 # the top the clock nets' second routing (flow/route_clocks.tcl), the
 # signal nets' routing around it (flow/route_signals.tcl) and the hold
 # repair (flow/repair_hold.tcl); if one fails, the stage's database is
-# removed, so that the next make runs them all again.
+# removed, so that the next make runs them all again. ECO is the level's
+# routed repair: flow/eco.tcl at the tile, flow/rast_eco.tcl at the top.
 # The views that the level reads count by content, like its sources.
 define late_stages
 $(2)/cts.stamp: flow/cts.tcl flow/clock_sinks.tcl flow/clock_buffers.tcl flow/clock_gates.tcl flow/scan_reorder.tcl $(6) flow/reports.tcl $(LOAD) $(3)/cts.tcl constraints/$(1).func.sdc $(5) FORCE
@@ -101,10 +103,10 @@ $(2)/routed.odb: $(2)/grt.odb $(2)/route.stamp
 # prerequisite, and at the top those include the tile's views, so the
 # setting entered the tile's stamps and make routed the tile again (r28)
 $(2)/eco.stamp: private STAMP_SETTING = ROUTED_REPAIR=$$(ROUTED_REPAIR_$(1))
-$(2)/eco.stamp: flow/eco.tcl flow/route_globally.tcl $(LOAD) $(3)/cts.tcl $(3)/route.tcl $(3)/eco.tcl $(8) FORCE
+$(2)/eco.stamp: $(10) flow/route_globally.tcl $(LOAD) $(3)/cts.tcl $(3)/route.tcl $(3)/eco.tcl $(8) FORCE
 	$$(stamp)
 $(2)/eco.odb: $(2)/routed.odb $(2)/eco.stamp
-	$(7) ROUTED_REPAIR=$$(ROUTED_REPAIR_$(1)) $$(OPENROAD) -log $(2)/eco.log flow/eco.tcl
+	$(7) ROUTED_REPAIR=$$(ROUTED_REPAIR_$(1)) $$(OPENROAD) -log $(2)/eco.log $(10)
 
 $(2)/finish.stamp: flow/finish.tcl flow/reports.tcl $(LOAD) $(3)/route.tcl $(8) FORCE
 	$$(stamp)
@@ -201,7 +203,7 @@ $(TILE)/abstract.stamp: flow/abstract.tcl $(LOAD) FORCE
 $(TILE_ESTIMATES) &: $(TILE)/placed.odb $(TILE)/abstract.stamp
 	$(call tile_views,placed,$(ESTIMATE),estimate)
 
-$(eval $(call late_stages,rast_tile,$(TILE),$(TILE_SET),$(TILE_RUN),,,$(TILE_RUN)))
+$(eval $(call late_stages,rast_tile,$(TILE),$(TILE_SET),$(TILE_RUN),,,$(TILE_RUN),,,flow/eco.tcl))
 
 $(TILE)/final.gds: $(TILE)/final.def $(TILE)/stream.stamp
 	$(KLAYOUT) -rd lefs="$(TECH_LEF) $(CELL_LEFS)" -rd def_file=$(TILE)/final.def \
@@ -299,7 +301,7 @@ $(TOP)/placed.stamp: flow/place.tcl flow/reports.tcl flow/cell_report.py $(LOAD)
 $(TOP)/placed.odb: $(TOP)/global.odb $(TOP)/placed.stamp
 	$(TOP_RUN) $(OPENROAD) -log $(TOP)/place.log flow/place.tcl
 
-$(eval $(call late_stages,rast,$(TOP),$(TOP_SET),$(TOP_LATE),$(TOP_VIEW_FILES),flow/rast_clock_hold.tcl flow/rast_clock_gate_clones.tcl flow/rast_clock_hang.tcl flow/rast_clock_leaves.tcl,$(TOP_FINAL),$(TILE_VIEWS),flow/route_clocks.tcl flow/route_signals.tcl flow/repair_hold.tcl))
+$(eval $(call late_stages,rast,$(TOP),$(TOP_SET),$(TOP_LATE),$(TOP_VIEW_FILES),flow/rast_clock_hold.tcl flow/rast_clock_gate_clones.tcl flow/rast_clock_hang.tcl flow/rast_clock_leaves.tcl,$(TOP_FINAL),$(TILE_VIEWS),flow/route_clocks.tcl flow/route_signals.tcl flow/repair_hold.tcl,flow/rast_eco.tcl))
 
 # KLayout reads a relative LEF path from the DEF's folder, and an unread tile
 # LEF only leaves a dummy macro with a warning, so the path is made absolute

@@ -20,8 +20,14 @@ if {$design ne "rast"} {
 # The router also needs the memory that the timing data of the repair
 # would hold.
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : ""}]
+if {$step eq "" && [info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR) eq "0"} {
+  puts "ECO: repair skipped (ROUTED_REPAIR=0), routed database taken unchanged"
+  read_db $out/routed.odb
+  write_checkpoint eco
+  exit
+}
 if {$step eq ""} {
-  foreach step {extract repair route timing} {
+  foreach step $eco_steps {
     set start [clock seconds]
     for {set attempt 1} {1} {incr attempt} {
       set failed [catch {exec env ECO_STEP=$step [info nameofexecutable] -exit -no_init -no_splash \
@@ -203,6 +209,73 @@ if {$step eq "repair"} {
   }
   puts "ECO nets rerouted: $rerouted of [dict size $pins_after]"
   write_checkpoint eco_unrouted
+  exit
+}
+
+# ============================================================================
+# Threshold-voltage swap without rerouting
+# ============================================================================
+
+# A flavour of a cell has its footprint and pins, so the swapped database
+# keeps every wire and needs no reroute. Only the cells of paths that miss
+# setup are swapped; hold is left as routed.
+if {$step eq "swap"} {
+  load_checkpoint routed {SS FF}
+  set_dont_use $dont_use_cells
+  set_propagated_clock [all_clocks]
+  foreach corner {ss ff} {
+    read_spef -corner $corner $out/routed.spef
+  }
+  est::set_parasitics_src detailed_routing
+  set block [ord::get_db_block]
+  set before [report_figures "Before the ECO"]
+  set handle [open $out/eco_before.txt w]
+  puts $handle $before
+  close $handle
+
+  proc footprint {inst} {
+    regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {} name
+    return "$name [$inst getOrigin] [$inst getOrient]"
+  }
+  set placed_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set placed_before [$inst getName] [footprint $inst]
+  }
+  set count_before [llength [$block getInsts]]
+
+  # The resizer reports each swapped cell to the global router, which must
+  # hold the routes (without them it stops with signal 11 in addDirtyNet)
+  set_routing_layers -clock $clock_routing_layers
+  foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental
+  if {[worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin $eco_swap_margin -sequence vt_swap -skip_last_gasp
+  }
+  global_route -end_incremental -allow_congestion
+  report_figures "After the swap"
+
+  # The swap may change no footprint and add or remove no cell
+  if {[llength [$block getInsts]] != $count_before} {
+    error "ECO: the swap changed the cell count from $count_before to [llength [$block getInsts]]"
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed_before $name] || [dict get $placed_before $name] ne [footprint $inst]} {
+      error "ECO: the swap moved or resized $name"
+    }
+  }
+  foreach {vt} {L SL R} {
+    set count 0
+    foreach inst [$block getInsts] {
+      if {[string match "*_ASAP7_75t_$vt" [[$inst getMaster] getName]]} {
+        incr count
+      }
+    }
+    puts "ECO cells of flavour $vt: $count"
+  }
+  write_checkpoint eco
   exit
 }
 

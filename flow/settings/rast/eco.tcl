@@ -26,3 +26,11 @@ set eco_max_displacement {2000 1000}
 
 # Reroutes after the router finds a pin without access point (DRT-1231)
 set eco_access_retries   4
+
+# The top's ECO steps. The incremental reroute after a repair with new cells
+# took as long as a full detailed routing (r35: its first pass 50% done in
+# 14 minutes at 24 to 26 GB, the full routing's in 12), and was stopped, so
+# the top's ECO swaps threshold-voltage flavours alone, which keeps every
+# wire: extraction, swap, then timing on a new extraction.
+set eco_steps            {extract swap timing}
+set eco_swap_margin      0
