@@ -54,6 +54,26 @@ if {$step eq ""} {
   exit
 }
 
+# A net with pins on two or more cells or ports and no wire stops the ECO,
+# since extraction gives it no parasitics and timing reads it as ideal
+proc unwired_nets_stop {block} {
+  set unwired {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      lappend unwired [$net getName]
+    }
+  }
+  if {[llength $unwired]} {
+    error "ECO: [llength $unwired] nets have no wire, the first [lindex $unwired 0]"
+  }
+}
+
 proc report_figures {label} {
   set figures [dict create \
     setup [worst_slack -max] setup_endpoints [sta::endpoint_violation_count max] \
@@ -218,7 +238,12 @@ if {$step eq "repair"} {
 
 # A flavour of a cell has its footprint and pins, so the swapped database
 # keeps every wire and needs no reroute. Only the cells of paths that miss
-# setup are swapped; hold is left as routed.
+# setup are swapped; hold is left as routed. The resizer chooses the swaps
+# in one session and writes them to a list: in that session the global
+# router takes each swapped cell's nets for changed and drops their wires
+# (4,408 nets on r35), and without the router started the resizer stops
+# with signal 11. The list is applied to the routed database in a session
+# of its own.
 if {$step eq "swap"} {
   load_checkpoint routed {SS FF}
   set_dont_use $dont_use_cells
@@ -233,18 +258,11 @@ if {$step eq "swap"} {
   puts $handle $before
   close $handle
 
-  proc footprint {inst} {
-    regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {} name
-    return "$name [$inst getOrigin] [$inst getOrient]"
-  }
-  set placed_before [dict create]
+  set masters_before [dict create]
   foreach inst [$block getInsts] {
-    dict set placed_before [$inst getName] [footprint $inst]
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
   }
-  set count_before [llength [$block getInsts]]
 
-  # The resizer reports each swapped cell to the global router, which must
-  # hold the routes (without them it stops with signal 11 in addDirtyNet)
   set_routing_layers -clock $clock_routing_layers
   foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -253,20 +271,59 @@ if {$step eq "swap"} {
   if {[worst_slack -max] < 0} {
     repair_timing -setup -setup_margin $eco_swap_margin -sequence vt_swap -skip_last_gasp
   }
-  global_route -end_incremental -allow_congestion
-  report_figures "After the swap"
+  report_figures "After the swap (resizer's estimate)"
 
-  # The swap may change no footprint and add or remove no cell
-  if {[llength [$block getInsts]] != $count_before} {
-    error "ECO: the swap changed the cell count from $count_before to [llength [$block getInsts]]"
+  # Each swap keeps the cell's footprint: only the flavour suffix may change
+  if {[llength [$block getInsts]] != [dict size $masters_before]} {
+    error "ECO: the swap changed the cell count"
   }
+  set handle [open $out/eco_swaps.txt.tmp w]
+  set swaps 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $placed_before $name] || [dict get $placed_before $name] ne [footprint $inst]} {
-      error "ECO: the swap moved or resized $name"
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters_before $name]} {
+      error "ECO: the swap added $name"
     }
+    set old [dict get $masters_before $name]
+    if {$old eq $master} {
+      continue
+    }
+    regsub {_ASAP7_75t_[A-Z]+$} $old {} old_base
+    regsub {_ASAP7_75t_[A-Z]+$} $master {} new_base
+    if {$old_base ne $new_base} {
+      error "ECO: the swap resized $name from $old to $master"
+    }
+    puts $handle [list $name $master]
+    incr swaps
   }
-  foreach {vt} {L SL R} {
+  close $handle
+  file rename -force $out/eco_swaps.txt.tmp $out/eco_swaps.txt
+  puts "ECO swaps chosen: $swaps"
+  exit
+}
+
+if {$step eq "apply"} {
+  read_db $out/routed.odb
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set handle [open $out/eco_swaps.txt]
+  set swaps 0
+  while {[gets $handle line] >= 0} {
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    set master [$db findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      error "ECO: cannot swap $name to $master_name"
+    }
+    if {![$inst swapMaster $master]} {
+      error "ECO: swapMaster refused $name to $master_name"
+    }
+    incr swaps
+  }
+  close $handle
+  unwired_nets_stop $block
+  foreach vt {L SL R} {
     set count 0
     foreach inst [$block getInsts] {
       if {[string match "*_ASAP7_75t_$vt" [[$inst getMaster] getName]]} {
@@ -275,6 +332,7 @@ if {$step eq "swap"} {
     }
     puts "ECO cells of flavour $vt: $count"
   }
+  puts "ECO swaps applied: $swaps"
   write_checkpoint eco
   exit
 }
@@ -335,6 +393,7 @@ if {$step eq "unroute"} {
 
 if {$step eq "timing"} {
   load_checkpoint eco {SS FF}
+  unwired_nets_stop [ord::get_db_block]
   set_propagated_clock [all_clocks]
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

@@ -31,6 +31,7 @@ set eco_access_retries   4
 # took as long as a full detailed routing (r35: its first pass 50% done in
 # 14 minutes at 24 to 26 GB, the full routing's in 12), and was stopped, so
 # the top's ECO swaps threshold-voltage flavours alone, which keeps every
-# wire: extraction, swap, then timing on a new extraction.
-set eco_steps            {extract swap timing}
+# wire: extraction, the swaps chosen, the swaps applied to the routed
+# database, then timing on a new extraction.
+set eco_steps            {extract swap apply timing}
 set eco_swap_margin      0
