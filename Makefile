@@ -103,7 +103,7 @@ $(2)/routed.odb: $(2)/grt.odb $(2)/route.stamp
 # prerequisite, and at the top those include the tile's views, so the
 # setting entered the tile's stamps and make routed the tile again (r28)
 $(2)/eco.stamp: private STAMP_SETTING = ROUTED_REPAIR=$$(ROUTED_REPAIR_$(1))
-$(2)/eco.stamp: $(10) flow/route_globally.tcl $(LOAD) $(3)/cts.tcl $(3)/route.tcl $(3)/eco.tcl $(8) FORCE
+$(2)/eco.stamp: $(10) flow/swaps.tcl flow/route_globally.tcl $(LOAD) $(3)/cts.tcl $(3)/route.tcl $(3)/eco.tcl $(8) FORCE
 	$$(stamp)
 $(2)/eco.odb: $(2)/routed.odb $(2)/eco.stamp
 	$(7) ROUTED_REPAIR=$$(ROUTED_REPAIR_$(1)) $$(OPENROAD) -log $(2)/eco.log $(10)

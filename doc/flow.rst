@@ -45,20 +45,32 @@ the global-routing target also runs ``flow/route_clocks.tcl``,
 ``flow/route_signals.tcl`` and ``flow/repair_hold.tcl`` on its database,
 in that order (section 8).
 
-The top's routed repair takes the routed database unchanged to the finish,
-because routing the whole top again takes longer than a run. Its
-incremental repair, ``flow/rast_eco.tcl``, is run by hand and is not yet a
-make stage. It runs extraction, repair, reroute and timing each in an
-OpenROAD session of its own, because extraction reorders the wires of the
-session that runs it and the router then takes untouched nets for broken.
-The repair keeps every unchanged cell locked, sizes for setup, repairs hold
-with a 15 ps margin, and removes the wires of only the nets whose pins
-changed. On r33's routed top it took setup from -146.1 ps to an estimated
--101.9 ps and hold from -15.0 ps to an estimated +12.1 ps with 3,952 new
-buffers and 8,875 nets to reroute. Its reroute has not completed: it needs
-about 25 GB or more at a tenth of its first pass, and it stopped with
-DRT-1231 on an untouched scan enable pin, after which the script removes
-that net's wire as well and routes again.
+The top's routed repair, ``flow/rast_eco.tcl``, adds no cell and moves no
+wire: it swaps threshold-voltage flavours, which share a cell's footprint
+and pins. Its steps run in OpenROAD sessions of their own (``eco_steps``):
+extraction of the routed database; the swaps chosen by ``repair_timing``
+with the ``vt_swap`` move alone for setup, and drivers of pins within 3% of
+the slew limit swapped to a faster flavour (``flow/swaps.tcl``, as in the
+tile); the list of swaps applied to the routed database read from its file;
+and timing on a new extraction, which stops the stage if setup got worse.
+The swaps are chosen and applied in different sessions because, in the
+resizer's session, the global router takes every swapped cell's nets for
+changed and drops their detailed wires (4,408 nets on r35), and without the
+router started the resizer stops with signal 11. Both the apply and the
+timing steps stop if a net with two or more pins has no wire; the timing
+step stopped on such a database. On r35's routed top the swaps took setup
+from -153.4 ps on 875 endpoints to -114.8 ps on 112 (TNS -30.8 ns to
+-3.5 ns) with 1,900 cells swapped to SLVT, in 18 minutes. Hold is not
+repaired there.
+
+An earlier form of the script repaired with new cells and rerouted the nets
+whose pins changed. On r33's routed top it took setup from -146.1 ps to an
+estimated -101.9 ps and hold from -15.0 ps to an estimated +12.1 ps with
+3,952 new buffers, but its reroute was as slow as a full detailed routing
+(r35: its first pass half done in 14 minutes at 24 to 26 GB, the full
+routing's in 12) and never completed in the time of a run. That form is
+still in the script (steps ``repair``, ``route`` and ``unroute``) and is not
+run.
 
 The top has the same targets with the prefix ``top-``. Outputs go to
 ``build/rast_tile/`` and ``build/rast/``. Each stage depends on a stamp that

@@ -472,8 +472,10 @@ issued from the queue's registered occupancy, never from ``cov_ready``.
 The ``cov_`` outputs are read from the place at the queue's head through an
 AND-OR select of four places. Eight copies of the one-hot read select drive
 one slice of the word each, and ``cov_valid`` is set while a place is filled.
-``cov_ready`` therefore reaches only the read pointer and the select copies,
-about 35 flops. A head register loaded under ``cov_ready`` needed it at all
+``cov_valid`` comes from a register of its own, loaded with the fill that
+follows the edge; decoded from the pointers, it missed its 450 ps output
+budget by 30.9 ps at SS in run r35. ``cov_ready`` therefore reaches only the
+read pointer, the not-empty register and the select copies, about 36 flops. A head register loaded under ``cov_ready`` needed it at all
 471 data selects or at the head's clock gate, and missed the 450 ps input
 budget by 121 to 132 ps at SS in runs r31 and r33.
 

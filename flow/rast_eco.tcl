@@ -19,6 +19,7 @@ if {$design ne "rast"} {
 # for broken, so no routing is written from a session that has extracted.
 # The router also needs the memory that the timing data of the repair
 # would hold.
+source flow/swaps.tcl
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : ""}]
 if {$step eq "" && [info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR) eq "0"} {
   puts "ECO: repair skipped (ROUTED_REPAIR=0), routed database taken unchanged"
@@ -271,7 +272,14 @@ if {$step eq "swap"} {
   if {[worst_slack -max] < 0} {
     repair_timing -setup -setup_margin $eco_swap_margin -sequence vt_swap -skip_last_gasp
   }
-  report_figures "After the swap (resizer's estimate)"
+  report_figures "After the setup swaps (resizer's estimate)"
+
+  # Drivers of pins near the slew limit go to a faster flavour as well
+  # (flow/swaps.tcl, as in the tile's routed repair)
+  set slew [slew_swaps]
+  apply_swaps $block $slew
+  puts "ECO: [dict size $slew] slew drivers swapped to a faster flavour"
+  report_figures "After the slew swaps"
 
   # Each swap keeps the cell's footprint: only the flavour suffix may change
   if {[llength [$block getInsts]] != [dict size $masters_before]} {
