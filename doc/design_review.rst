@@ -40,11 +40,13 @@ The findings of the first review are listed in the following table.
        words per clock, about six stamps per clock.
      - High
      - Output queue of four places read directly at the port, reads issued
-       from its registered occupancy, ``cov_ready`` only on the read pointer
-       and the copies of the read select (7.4).
-     - ``workload`` run (``FIGURE stamps_per_clock``). RTL assertion that the
+       from its registered occupancy, ``cov_ready`` only on the read pointer,
+       the not-empty register that drives ``cov_valid`` and the copies of the
+       read select (7.4).
+     - ``workload`` run (``FIGURE stamps_per_clock``). RTL assertions that the
        coverage FIFO is read every clock while it holds a word and
-       ``cov_ready`` stays high.
+       ``cov_ready`` stays high, and that the not-empty register equals the
+       pointers' difference.
    * - 3
      - During an n-clock stall the collector writes the held tile word n
        times, and the FIFO overflows in the backpressure run.
@@ -144,8 +146,8 @@ These cases were found by reading the plan and the requirements.
        queue's state sits behind clock gates that only ``cov_ready`` opens,
        so the reset never clears it and a stale word is offered after reset.
      - High
-     - The output queue's pointers and read selects run on the free clock and
-       are cleared by the core reset. Only its places sit behind clock gates,
+     - The output queue's pointers, not-empty register and read selects run
+       on the free clock and are cleared by the core reset. Only its places sit behind clock gates,
        which open on the FIFO's read data valid (7.4).
      - ``core_reset`` run, with ``cov_ready`` low from before the reset until
        after it.

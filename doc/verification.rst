@@ -123,6 +123,12 @@ Commit in core reset                       The B response of a commit written
                                            outstanding
 =========================================  ====================================
 
+Assertions in the RTL add internal checks to every run of every bench. The
+output queue's not-empty register, which drives ``cov_valid``, must equal
+the test that its pointers differ. A scratch copy of the RTL that loaded the
+register from the fill before the edge, a clock late, failed that assertion
+in the top unit bench's ``stream`` case.
+
 5. Runs
 =======
 
