@@ -88,3 +88,14 @@ foreach gate [$block getInsts] {
 global_connect
 detailed_placement
 puts "Clock gates over $cts_gate_span um: $wide_gates, copies added: $gate_clones"
+
+# The copies share their gate's scan enable net, whose buffer tree was built
+# at placement with the case analysis released. Later repairs hold scan_en
+# at 0 and leave those nets alone: in r36 one of them reached 36 gate pins
+# over 200 um, up to 359 ps of slew at the copies' SE pins at SS. The
+# design repair runs here once more with the case analysis released.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design {*}$repair_wire_option
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
