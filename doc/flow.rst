@@ -270,19 +270,19 @@ gap, plus the column west of the tile row, less the macros and their 2 um
 halos. The tile row stands against the east edge, so the column lies under
 the west pins. The outline script stops the flow if the strip falls below
 56 um. The derivation at the current synthesis is given in the following
-table (``build/rast/outline.txt``, synthesis of runs r34 and r35).
+table (``build/rast/outline.txt``, synthesis of run r36).
 
 ==================================  ==================
 Item                                Value
 ==================================  ==================
 Tile row width                      494.736 um
-Die width                           539.244 um
+Die width                           539.460 um
 Die height                          224.910 um
 South strip height                  73.430 um
-West column width                   40.188 um
-Top cell area with scan flops       12,196.1 um2
+West column width                   40.404 um
+Top cell area with scan flops       12,214.3 um2
 Macro area with halos               6,539.7 um2
-Free area of strip, gap and column  43,601.2 um2
+Free area of strip, gap and column  43,648.9 um2
 Strip utilization                   0.280
 ==================================  ==================
 

@@ -605,18 +605,19 @@ tile       1.0%            its M6 supply pins, from the top's M7
 12. Outline
 ===========
 
-The die is a rectangle of 539.244 x 224.910 um (2.398:1, long edge south). It
+The die is a rectangle of 539.460 x 224.910 um (2.399:1, long edge south). It
 follows from two figures. Each tile is 56.592 x 137.160 um, the outline at
 which its synthesized cells, with every flop counted as a scan flop
 (4,259.9 um2), fill 58% of its core. The eight tiles stand in one row with
 6 um channels, 494.736 um wide. The top's own cells with scan flops take
-12,196.1 um2 (synthesis of runs r34 and r35). The die grows from the tile
+12,214.3 um2 (synthesis of run r36). The die grows from the tile
 row's width at 2.4:1 until those cells fill 28% of the area left to the
 top's logic, which is the south strip, the 10 um gap under the tiles and the
 column west of the tile row, less the eleven SRAM macros with 2 um halos
-(6,539.7 um2). That gives a 73.430 um strip, a 40.188 um west column and
-43,601.2 um2 of free area. The 28% leaves room for the clock tree, hold
+(6,539.7 um2). That gives a 73.430 um strip, a 40.404 um west column and
+43,648.9 um2 of free area. The 28% leaves room for the clock tree, hold
 buffers and timing repair. ``flow/outline.py`` derives the outline from each
 synthesis, so it follows the top's cell area: the synthesis of runs r14 to
-r31 gave 540.540 x 225.450 um from 12,332.4 um2, and that of run r33
-541.836 x 225.990 um from 12,514.3 um2.
+r31 gave 540.540 x 225.450 um from 12,332.4 um2, that of run r33
+541.836 x 225.990 um from 12,514.3 um2, and that of runs r34 and r35
+539.244 x 224.910 um from 12,196.1 um2.

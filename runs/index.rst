@@ -48,6 +48,7 @@ r32    rast         detailed placement   -68.9       -14,129   not run     not r
 r33    rast         sign-off             -146.1      -35,870   -15.0       0         0      16,601
 r34    rast         GDS                  -150.0      -36,773   -23.6       0         3      n/r
 r35    rast         sign-off             -153.4      -30,760   -13.5       0         0      16,122
+r36    rast         sign-off             -132.8      -2,174    -11.1       0         0      16,210
 =====  ===========  ===================  ==========  ========  ==========  ========  =====  ===========
 
 2. Records
@@ -140,4 +141,9 @@ r35    rast         sign-off             -153.4      -30,760   -13.5       0    
   global routing from -133.6 to -86.9 ps, but -153.4 ps at sign-off on
   broadcast registers placed far from their logic, with new clock-slew and
   port-skew misses, and its sign-off runs.
+* ``r36_top_swap_eco.rst``: ``cov_valid`` registered, the broadcast's slot
+  selects copied, the leaf split past inverter dummy loads, an 80 ps setup
+  margin after the tree, and the routed repair as a make stage that swaps
+  threshold flavours and keeps every wire; setup -132.8 ps on 31 endpoints
+  (TNS -2.2 ns), SIGNOFF OPEN with 25 checks passed.
 * ``signoff_r8.rst``: the sign-off run of the routed tile.

@@ -4,18 +4,18 @@ rast,bench_ready_low_pct,30.48
 rast,bench_stamps_per_clock,7.965
 rast,bench_workload_end_ns,3638.3
 rast,bench_workload_start_ns,453.1
-rast,cell_area_um2,16122
-rast,core_area_um2,117999
-rast,die_area_um2,121281
+rast,cell_area_um2,16210.2
+rast,core_area_um2,118047
+rast,die_area_um2,121330
 rast,excepted_endpoints,0
 rast,exceptions,2
-rast,hold_slack_ns,-0.013543
+rast,hold_slack_ns,-0.011102
 rast,period_ns,0.90909
-rast,power_mw,253.833
-rast,setup_slack_ns,-0.153442
-rast,synth_cells,84577
-rast,timed_endpoints,67977
-rast,wire_length_um,1.1814e+06
+rast,power_mw,256.682
+rast,setup_slack_ns,-0.13277
+rast,synth_cells,84605
+rast,timed_endpoints,68257
+rast,wire_length_um,1.22375e+06
 rast_tile,bench_cycles,4007
 rast_tile,bench_ready_low_pct,30.48
 rast_tile,bench_stamps_per_clock,7.965

@@ -10,24 +10,24 @@ radix-4 Booth weight products. The top (`rast`) holds the primitive FIFO, line
 setup, the stamp walker, the collector, the coverage FIFO, the output queue,
 the AXI4-Lite slave and eleven SRAM macros.
 
-![Routed top after fill, run r35](runs/top_final_r35.png)
+![Routed top after fill, run r36](runs/top_final_r36.png)
 
 The design is **not signed off**. The sample tile is: `signoff run` gives
 **SIGNOFF PASS rast_tile** with 26 checks passed, setup +8.45 ps at SS and
-hold +6.88 ps at FF (run r29, signed off again with the top's RTL of r34).
-The top, on a die of 539.2 x 224.9 um with the eight tiles as hardened
+hold +6.88 ps at FF (run r29, signed off again with the top's RTL of r36).
+The top, on a die of 539.5 x 224.9 um with the eight tiles as hardened
 blocks, routes without a router marker and passes LVS, DRC (on the windows
 that it samples), routing, static IR, grid, macros, equivalence and the
-function checks (run r35). It misses setup by 153.4 ps at SS and hold by
-13.5 ps at FF, the slew limit on 8 pins, the size estimate, and two clock
-items that its clock-gate copies and the output queue's read selects brought
-in (clock-pin slew and port skew). Its worst setup paths now run to
-broadcast registers placed far from their logic and through the line
-setup's multipliers. A hand-run routed repair estimates setup at -114.8 ps
-and hold met on the same database, but its reroute has not completed. The
-misses and their causes are listed in `signoff/pending` and in the run
-records, and `runs/index.rst` holds the history of both levels. The RTL
-freeze and the RTL changes made under it are described below.
+function checks: **SIGNOFF OPEN rast**, 25 checks passed (run r36). After
+its routed repair, which swaps threshold flavours and keeps every wire, it
+misses setup by 132.8 ps at SS on 31 endpoints and hold by 11.1 ps at FF on
+37, the slew limit on 19 pins, the size estimate, and two clock items (port
+skew on one register, clock-pin slew on four pins). Its worst setup paths
+run through the broadcast's select-and-add into `st_axial`, with the
+capture clock 77.5 ps before the launch clock. The misses and their causes
+are listed in `signoff/pending` and in the run records, and
+`runs/index.rst` holds the history of both levels. The RTL freeze and the
+RTL changes made under it are described below.
 
 ## Targets and results
 
@@ -38,29 +38,29 @@ sign-off run of the routed tile and CI; the model figure is from
 
 | Item | Target | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed; again from r29's database with the top's RTL of r34 | r29, r34 | f80eb72, e72dfe0 |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed; again from r29's database with the top's RTL of r34 and of r36 | r29, r34, r36 | f80eb72, e72dfe0, 25ef1b2 |
 | Core clock, tile | 909 ps at SS, 5% OCV | sign-off +8.45 ps (r29); +2.8 ps (r21) | r29, r21 | f80eb72, 0f26d08 |
 | Hold, tile | met at FF | sign-off +6.88 ps, hold repaired at global routing and no routed repair (r29); -0.55 ps on 4 shift links in r27 | r29, r27 | f80eb72, 1784cec |
 | Routing and DRC, tile | clean | 0 router markers after 15 passes; routing, DRC (its sampled windows) and LVS checks passed (r29) | r29 | f80eb72 |
 | Clocks, tile | port skew 45.5 ps, clock slew 60 ps at TT | every clocks item passed at sign-off (r29, and r25 with registers moved off branch nets); own report: insertion 216.1 to 298.9 ps at SS, 82.8 ps apart (r29); r21: port skew 50.7 ps on 2 of 416 port registers | r29, r25, r21 | f80eb72, 847a073, 0f26d08 |
 | Power, tile | for IR | 14.03 mW in the workload at TT | r29 | f80eb72 |
-| Core clock, top | 909 ps at SS, 5% OCV | sign-off -153.4 ps, 873 endpoints, TNS -30.8 ns (routed, no routed repair; r33: -146.1 ps on 964, TNS -35.9 ns), worst into broadcast registers far from their logic; `cov_valid` 30.9 ps over its output budget | r35 | f718381 |
-| Hold, top | met at FF | sign-off -13.5 ps, 146 endpoints at FF and -0.8 ps on 4 at TT, hold repaired after the second routings (r33: -15.0 ps on 243) | r35 | f718381 |
-| Global routing, top | no overflow | 0 overflow in the full routing, the clock nets' routing alone and the signal nets' around them | r35, r33 | f718381, 6d8a89b |
-| Routing, top | clean | 0 markers after 8 passes; routing, DRC (its sampled windows) and LVS checks pass (r34: 3 markers at a tile pin) | r35 | f718381 |
-| Static IR, top | 2% per rail | 1.87% VDD, 1.77% VSS, worst at the coverage FIFO SRAMs (r33: 1.91%, 1.79%) | r35 | f718381 |
-| Flat timing, both levels | setup at SS, hold at FF | setup -153.4 ps on 898 endpoints, hold -13.5 ps on 95 (r33: -146.1 ps, -15.0 ps) | r35 | f718381 |
-| Clock skew, top | port registers within 45 ps of the mean | port skew 56.6 ps on 6 of 2,081 port registers at SS (the output queue's read selects) and clock-pin slew 97.4 ps at TT on 39 pins behind copied clock gates; both passed in r33 | r35 | f718381 |
+| Core clock, top | 909 ps at SS, 5% OCV | sign-off -132.8 ps, 31 endpoints, TNS -2.2 ns, after the routed repair's threshold swaps (-155.1 ps on 462 before them in the flow's report; r35: -153.4 ps on 873, TNS -30.8 ns), worst into the broadcast's `st_axial`; `cov_valid` meets its output budget | r36 | 5b43b80 |
+| Hold, top | met at FF | sign-off -11.1 ps, 37 endpoints at FF, -5.5 ps and -0.6 ps on one each at TT and SS, hold repaired after the second routings (r35: -13.5 ps on 146) | r36 | 5b43b80 |
+| Global routing, top | no overflow | 0 overflow in the full routing, the clock nets' routing alone and the signal nets' around them | r36, r35 | 25ef1b2, f718381 |
+| Routing, top | clean | 0 markers after 10 passes; routing, DRC (its sampled windows) and LVS checks pass | r36 | 25ef1b2 |
+| Static IR, top | 2% per rail | 1.88% VDD, 1.78% VSS, worst at the coverage FIFO SRAMs (r35: 1.87%, 1.77%) | r36 | 5b43b80 |
+| Flat timing, both levels | setup at SS, hold at FF | setup -132.8 ps on 106 endpoints, hold -11.1 ps on 38 (r35: -153.4 ps, -13.5 ps) | r36 | 5b43b80 |
+| Clock skew, top | port registers within 45 ps of the mean | port skew 66.0 ps at SS on 1 of 2,079 port registers (`u_walker.op[257]`), clock-pin slew 65.1 ps at TT on 4 pins (r35: 56.6 ps on 6, 97.4 ps on 39) | r36 | 5b43b80 |
 | Sustained workload | at least 7 stamps per clock | 7.965 stamps per clock | bench `workload` | 9a08a04 |
 | Backpressure run | bit-exact, ready low 27-33% | bit-exact, 30.47% low | bench `backpressure` | 9a08a04 |
 | Distance accuracy | within 1/64 pixel | worst 0.0029 pixel over 7.6 M samples | model tests | 9a08a04 |
 | Tile size | about 26,000 cells | 36,065 after synthesis | r0 | 3fca53e |
-| Top size | about 16,000 cells of its own | 84,577 after synthesis (69,944 logic); 78,042 in the routed netlist, buffers and ties aside | r35 | f718381 |
-| SLVT share | at most 35% of cells | top 3.4%, tile 4.2% routed | r35, r29 | f718381, f80eb72 |
+| Top size | about 16,000 cells of its own | 84,605 after synthesis (69,899 logic); 78,124 in the synthesized netlist, buffers and ties aside, as sign-off counts | r36 | 25ef1b2 |
+| SLVT share | at most 35% of cells | top 6.2% after the routed repair's swaps, tile 4.2% routed | r36, r29 | 5b43b80, f80eb72 |
 | Tile starting utilization | 58% | 57.97% at the floorplan | r8 | ac87ab3 |
-| Outline | 2.4:1, long edge south | 539.244 x 224.910 um from the synthesis of r34 and r35 (541.836 x 225.990 um in r33) | r35 | f718381 |
-| Scan chains | at most 2,000 flops | tile 4 x 567 or 568, top 8 x 1,805 or 1,806 and 355; all 41 shift through the routed netlists (r31), with the top's chains stitched again by clock leaf | r8, r9, r24, r31 | ac87ab3, 644e3ec, b759a6c, df02ef0 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30 (mutant 26 argued equivalent), 20 of 20, with the `column_queue` run | bench | a4f7e33 |
+| Outline | 2.4:1, long edge south | 539.460 x 224.910 um from the synthesis of r36 (539.244 x 224.910 um in r34 and r35) | r36 | 25ef1b2 |
+| Scan chains | at most 2,000 flops | tile 4 x 567 or 568, top 8 x 1,787 to 1,789 and 355; all 41 shift through the routed netlists (r36: 32,812 flops), with the top's chains stitched again by clock leaf | r8, r9, r31, r36 | ac87ab3, 644e3ec, df02ef0, 5b43b80 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30 (mutant 26 argued equivalent), 20 of 20, with the `column_queue` run, at the RTL of r36 | bench | 25ef1b2 |
 | Coverage | 90% lines and branches | 99.60% lines, 99.17% branches | bench | 9a08a04 |
 | Static IR | 3% per rail (tile 1%) | tile 0.15% (VSS), 1.03 mV | r8 | ac87ab3 |
 
@@ -119,42 +119,48 @@ sign-off run of the routed tile and CI; the model figure is from
 
 ## Open items
 
-- The top's sign-off run of r35 passes LVS, DRC, routing, IR and
+- The top's sign-off run of r36 passes LVS, DRC, routing, IR and
   equivalence and leaves size, slack, electrical and clocks open (rows
   `rast:size`, `rast:slack`, `rast:electrical`, `rast:clocks`; own check:
   `flat_timing`).
-- Slack: setup -153.4 ps at SS on 873 endpoints; hold -13.5 ps at FF on 146
-  and -0.8 ps at TT on 4 (r35; r33: -146.1 ps and -15.0 ps). The RTL changes
-  of r34 took the core reset, `cov_ready` and the swap flag off the worst
-  list. Copying the clock gates over their registers (r35) took setup after
-  the tree from -96.0 to -20.3 ps and at global routing from -133.6 to
-  -86.9 ps, but detailed routing gave most of it back on broadcast
-  registers (`st_axial`) placed far from their logic, with five wire
-  buffers on the worst path. `cov_valid`, now decoded from the output
-  queue's pointers, misses its output budget by 30.9 ps.
-- Routed repair: `flow/rast_eco.tcl` sizes for setup, repairs hold and
-  reroutes only the changed nets, run by hand. On r35's database its repair
-  step estimated -114.8 ps and hold met, but its reroute needs over 20 GB
-  and was stopped by the kernel when it ran beside the sign-off. It is not
-  a make stage yet.
-- Clocks: clock-pin slew at TT reaches 97.4 ps on 39 pins behind copied
-  clock gates that drive their registers without a buffer, and the output
-  queue's read selects sit 56.6 ps after the port registers' mean at SS
-  (r35). The tile clock tree ends 39 ps after its target, since the copies
-  lowered the registers' mean latency.
-- Electrical: 8 pins over the slew limit at SS, worst 326.6 ps (r35; r33:
-  12 pins, 400.6 ps).
-- IR passes since r33 (`rast:ir` removed): 1.91% on `VDD` at coverage FIFO
-  bank 3 and 1.79% on `VSS` at bank 2, with M5 straps of their own over
+- Slack: setup -132.8 ps at SS on 31 endpoints, 26 of them into the
+  broadcast's `st_axial` and `st_perp` registers; hold -11.1 ps at FF on
+  37, mostly the line setup's delay lines into the line queue (r36). The
+  slot-select copies took the select's buffer chain from 240 to 50 ps, and
+  the 80 ps margin after the tree halved the failing endpoints at global
+  routing, but the worst path is now long in logic and its capture clock
+  comes 77.5 ps before its launch clock. The gate subtrees, balanced
+  against placement estimates, spread over 83 ps once the clock nets are
+  routed (r36, sections 2 and 3); moving the leaf split ahead of the
+  balancing did not help (trial, not kept).
+- Routed repair: the top's make stage (`flow/rast_eco.tcl`) swaps
+  threshold flavours for setup and slew and keeps every wire: on r36,
+  -155.1 to -132.8 ps, 462 to 31 endpoints, 47 to 24 slew pins in the
+  flow's report, in about 10 minutes. It adds no hold buffer. Its first
+  form dropped the wires of 4,408 swapped cells' nets (the resizer's
+  session), which its wire check now stops. A repair with new cells and a
+  reroute of their nets was as slow as a full detailed routing and is not
+  run.
+- Clocks: port skew 66.0 ps at SS on `u_walker.op[257]`, clock-pin slew
+  65.1 ps at TT on 4 pins (r36). The leaf split now takes inverter dummy
+  loads (616 leaves of r35 were skipped), which cleared the read selects'
+  skew and most of r35's clock-pin slew misses.
+- Electrical: 19 pins over the slew limit at SS, worst 359.0 ps at the scan
+  enables of the output queue's clock-gate copies, whose shared net was not
+  buffered again after the copies. The fix (commit 60ee30f) left no slew
+  miss at the tree stage in a trial on r36's placement; it has not been in a
+  full run.
+- IR passes since r33 (`rast:ir` removed): 1.88% on `VDD` at coverage FIFO
+  bank 3 and 1.78% on `VSS` at bank 1 in r36 (r33: 1.91% and 1.79%), with M5 straps of their own over
   the 128x64 SRAMs (r31: 2.07% and 2.04%). r22's first figure of 10.60%
   came from feed points of an earlier outline; `make bumps` catches that,
   and did so again in r33, whose die grew with its synthesis, before the
   feed points were generated again.
 - `make signoff` has not been run from a clean checkout end to end as one
   command. On a new machine (r27, r28) every level was rebuilt from an
-  empty `build/` by make targets. r34 was built by `make top` from the
-  top's synthesis and r35 from its clock tree, against the signed-off tile;
-  the sign-off runs and own checks ran by hand after them.
+  empty `build/` by make targets. r36 was built by `make top` from the
+  top's synthesis through its routed repair and GDS, against the signed-off
+  tile; the sign-off runs and own checks ran by hand after it.
 - Top clock and signal routes: against the full global routing, the
   gated clock branches take detours round the crowded strip, so that
   leaves arrive up to 200 ps late (r28, section 3). Since r30 the clock
@@ -190,7 +196,8 @@ sign-off run of the routed tile and CI; the model figure is from
   repair after detailed routing yet.
 - The routed repair's setup repair crashed OpenROAD at its first resize
   until it was run inside an incremental global routing (r26, commit
-  8afe484); the top's routed repair has not been run with that change.
+  8afe484). The top's swap repair chooses its swaps inside one as well and
+  applies them in a session without it (r36).
 - The clock tree's hold margin in the tile is now 20 ps, which left 12
   endpoints and -7.0 ps after routing (r27) instead of -17.7 ps (r26), at
   the cost of 2,386 hold buffers at the tree (707 in r26).
@@ -198,6 +205,10 @@ sign-off run of the routed tile and CI; the model figure is from
   `rast:size`). Mapped by the first ABC pass alone, the top places with 10,142
   fewer cells and better timing (run r7); the synthesis script, shared with
   the tile, still uses the `speed` script. `PIXELS_PER_STAMP` stays at 4.
+  The top's hold repair at the tree adds about 14,400 buffers (r36:
+  14,412). On r35's tree, of the buffers that drive a register pin, the
+  largest groups fed the line setup's delay-line stages, whose stages sit
+  behind different stage gates.
 - One mutant survives the bench. Mutant 26, the coverage FIFO's read enable
   held high, is argued to be equivalent in `doc/verification.rst`, without
   a formal proof. Mutant 13 (a column queue entry's pushed perpendicular
@@ -223,7 +234,11 @@ its own, so that each change could be judged (r32, r33). The top's misses
 of r33 called for more, which landed in commit e72dfe0 with their reasons:
 the core reset registered once per unit, the output queue read at the port
 so that `cov_ready` reaches only its read pointer and select copies, and the
-head line's swap flag registered (run r34).
+head line's swap flag registered (run r34). The misses of r35 called for
+two more, which landed in commit 25ef1b2 with their reasons: `cov_valid`
+from a register of its own (it missed its output budget by 30.9 ps), and
+the broadcast's slot selects held in four kept copies (one register drove
+103 select gates through 240 ps of buffers on the worst path) (run r36).
 
 ## Using the repository
 
