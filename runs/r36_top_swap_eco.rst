@@ -216,9 +216,17 @@ registers at 456.2 to 597.9 ps and aclk at 490.4 to 516.9 ps at the top.
   latency is 562.6 ps, and the gate subtrees' means spread over 83 ps at
   global routing: the gate balancing is made against placement estimates,
   and the subtrees drift apart once the clock nets are routed (section 3).
-  A balancing against the clock nets' own global routes, after
-  ``flow/route_clocks.tcl``, and a shallower tree are the next changes to
-  judge at global routing.
+  A trial on r36's global-route database (a scratch script, not in the
+  flow) balanced the gates again against those routes at SS: 382 delay
+  buffers took the gate means from 516.4 to 599.1 ps to 589.9 to 617.1 ps
+  (10th to 90th percentile 592.5 to 607.3 ps), but setup went from
+  -99.2 ps on 380 endpoints (TNS -6.9 ns) to -134.1 ps on 461 (TNS
+  -11.0 ns): the early gates had helped the failing paths, the plan gate's
+  registers among them, which launch the broadcast's worst paths. Balance
+  alone is therefore not the fix. Skew chosen per path (capture clocks
+  later where the capturing registers' own outputs have slack, as the
+  ``st_axial`` registers' have over 200 ps into the tiles in r35) and a
+  shallower tree are the changes to judge next.
 * The broadcast's select-and-add path into ``st_axial`` is long in logic
   even with the select copies; the walker is mapped against the whole
   period. A tighter ABC target for the walker, as for the multipliers, is

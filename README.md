@@ -132,7 +132,10 @@ sign-off run of the routed tile and CI; the model figure is from
   comes 77.5 ps before its launch clock. The gate subtrees, balanced
   against placement estimates, spread over 83 ps once the clock nets are
   routed (r36, sections 2 and 3); moving the leaf split ahead of the
-  balancing did not help (trial, not kept).
+  balancing did not help (trial, not kept), and balancing the gates again
+  against the global routes narrowed their means to 27 ps but took setup
+  at global routing from -99.2 to -134.1 ps, since the early gates had
+  helped the failing paths (trial, r36 section 7).
 - Routed repair: the top's make stage (`flow/rast_eco.tcl`) swaps
   threshold flavours for setup and slew and keeps every wire: on r36,
   -155.1 to -132.8 ps, 462 to 31 endpoints, 47 to 24 slew pins in the
