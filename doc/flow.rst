@@ -68,9 +68,9 @@ whose pins changed. On r33's routed top it took setup from -146.1 ps to an
 estimated -101.9 ps and hold from -15.0 ps to an estimated +12.1 ps with
 3,952 new buffers, but its reroute was as slow as a full detailed routing
 (r35: its first pass half done in 14 minutes at 24 to 26 GB, the full
-routing's in 12) and never completed in the time of a run. That form is
-still in the script (steps ``repair``, ``route`` and ``unroute``) and is not
-run.
+routing's in 12) and never completed in the time of a run. That form was
+removed from the script after r36; it stands in the history at commit
+5b43b80 (steps ``repair``, ``route`` and ``unroute``).
 
 The top has the same targets with the prefix ``top-``. Outputs go to
 ``build/rast_tile/`` and ``build/rast/``. Each stage depends on a stamp that

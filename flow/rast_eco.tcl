@@ -1,6 +1,6 @@
 # ============================================================================
 # rast_eco.tcl
-# Incremental repair and reroute of the routed top
+# Threshold-voltage swaps on the routed top, every wire kept
 # ============================================================================
 
 set ::clock_tree_built 1
@@ -15,10 +15,8 @@ if {$design ne "rast"} {
 
 # Each step runs in a session of its own. Extraction reorders every wire
 # that it reads (r33 top: 14,420,867 wire entries before, 6,377,607 after),
-# and a detailed router that reads such wires back takes the untouched nets
-# for broken, so no routing is written from a session that has extracted.
-# The router also needs the memory that the timing data of the repair
-# would hold.
+# so no database is written from a session that has extracted, and the
+# swaps are applied in a session that has not run the resizer (below).
 source flow/swaps.tcl
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : ""}]
 if {$step eq "" && [info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR) eq "0"} {
@@ -30,26 +28,8 @@ if {$step eq "" && [info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR) e
 if {$step eq ""} {
   foreach step $eco_steps {
     set start [clock seconds]
-    for {set attempt 1} {1} {incr attempt} {
-      set failed [catch {exec env ECO_STEP=$step [info nameofexecutable] -exit -no_init -no_splash \
-        -threads $::env(THREADS) -log $out/eco_$step.log [info script] >@ stdout 2>@ stderr} message]
-      if {!$failed} {
-        break
-      }
-
-      # The router stops with DRT-1231 on a pin of a net that kept its
-      # wire. That net loses its wire as well and the route starts again.
-      set handle [open $out/eco_$step.log]
-      set log [read $handle]
-      close $handle
-      if {$step ne "route" || $attempt > $eco_access_retries
-          || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $log -> pin]} {
-        error $message
-      }
-      puts "ECO: no access point at $pin, its net is routed again (attempt $attempt)"
-      exec env ECO_STEP=unroute ECO_PIN=$pin [info nameofexecutable] -exit -no_init -no_splash \
-        -threads $::env(THREADS) -log $out/eco_unroute.log [info script] >@ stdout 2>@ stderr
-    }
+    exec env ECO_STEP=$step [info nameofexecutable] -exit -no_init -no_splash \
+      -threads $::env(THREADS) -log $out/eco_$step.log [info script] >@ stdout 2>@ stderr
     puts [format "ECO step %-8s %6.1f min" $step [expr {([clock seconds] - $start) / 60.0}]]
   }
   exit
@@ -98,138 +78,6 @@ if {$step eq "extract"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $out/routed.spef
-  exit
-}
-
-# ============================================================================
-# Repair and legalization
-# ============================================================================
-
-if {$step eq "repair"} {
-  load_checkpoint routed {SS FF}
-  set_dont_use $dont_use_cells
-  set_propagated_clock [all_clocks]
-  set_routing_layers -clock $clock_routing_layers
-  foreach {layer adjustment} $route_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  foreach corner {ss ff} {
-    read_spef -corner $corner $out/routed.spef
-  }
-  set block [ord::get_db_block]
-  set before [report_figures "Before the ECO"]
-  set handle [open $out/eco_before.txt w]
-  puts $handle $before
-  close $handle
-
-  # Cells and pins before the repair. A cell's flavours share one
-  # footprint, so a threshold swap alone leaves its pins and wires as they
-  # are.
-  proc footprint {inst} {
-    regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] {} name
-    return "$name [$inst getOrigin] [$inst getOrient]"
-  }
-
-  proc net_pins {block} {
-    set places [dict create]
-    foreach inst [$block getInsts] {
-      dict set places [$inst getName] [footprint $inst]
-    }
-    set pins [dict create]
-    foreach net [$block getNets] {
-      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      set list {}
-      foreach iterm [$net getITerms] {
-        set name [[$iterm getInst] getName]
-        lappend list "$name/[[$iterm getMTerm] getName] [dict get $places $name]"
-      }
-      foreach bterm [$net getBTerms] {
-        lappend list [$bterm getName]
-      }
-      dict set pins [$net getName] [lsort $list]
-    }
-    return $pins
-  }
-
-  set placed_before [dict create]
-  foreach inst [$block getInsts] {
-    dict set placed_before [$inst getName] [footprint $inst]
-  }
-  set pins_before [net_pins $block]
-
-  # The design repair reads the extracted parasitics with no estimate
-  # behind them (EST-0027), so that it builds its buffer trees from Steiner
-  # trees. On the detailed-routing source it builds them from the global
-  # routes read back from the guides, and it stopped on the first net with
-  # RSZ-0074 (found route to 1 pins, expected 6). Its new nets carry no
-  # wire until the reroute.
-  global_route -start_incremental
-  repair_design -slew_margin $slew_margin
-  report_figures "After repair_design"
-
-  # The timing repair keeps the extracted parasitics of the nets that it
-  # leaves alone and gives those that it changes the parasitics of their
-  # incremental global routes
-  est::set_parasitics_src detailed_routing
-
-  # Sizing only, since the paths that miss setup are long in logic and a
-  # buffer there would cost a new wire for little gain
-  if {[worst_slack -max] < 0} {
-    repair_timing -setup -setup_margin 0 -sequence $eco_setup_moves -skip_last_gasp
-  }
-  report_figures "After the setup repair"
-
-  repair_timing -hold -hold_margin $eco_hold_margin
-  report_figures "After the hold repair"
-
-  # Legalization of the new and resized cells
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed_before $name]} {
-      continue
-    }
-    if {[dict get $placed_before $name] eq [footprint $inst]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement -max_displacement $eco_max_displacement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  global_route -end_incremental -allow_congestion -congestion_report_file $out/eco_congestion.rpt
-  check_placement
-
-  set added [dict create]
-  set changed 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $placed_before $name]} {
-      dict incr added [[$inst getMaster] getName]
-    } elseif {[dict get $placed_before $name] ne [footprint $inst]} {
-      incr changed
-    }
-  }
-  puts "ECO cells kept in place: [llength $locked], resized or moved: $changed, added: $added"
-
-  # Only the nets whose pins were added, removed or moved lose their wires
-  set pins_after [net_pins $block]
-  set rerouted 0
-  dict for {name pins} $pins_after {
-    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins} {
-      continue
-    }
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr rerouted
-  }
-  puts "ECO nets rerouted: $rerouted of [dict size $pins_after]"
-  write_checkpoint eco_unrouted
   exit
 }
 
@@ -297,9 +145,7 @@ if {$step eq "swap"} {
     if {$old eq $master} {
       continue
     }
-    regsub {_ASAP7_75t_[A-Z]+$} $old {} old_base
-    regsub {_ASAP7_75t_[A-Z]+$} $master {} new_base
-    if {$old_base ne $new_base} {
+    if {[regsub {_ASAP7_75t_[A-Z]+$} $old {}] ne [regsub {_ASAP7_75t_[A-Z]+$} $master {}]} {
       error "ECO: the swap resized $name from $old to $master"
     }
     puts $handle [list $name $master]
@@ -346,57 +192,7 @@ if {$step eq "apply"} {
 }
 
 # ============================================================================
-# Incremental reroute
-# ============================================================================
-
-# The router leaves every net that still has its wires alone in its first
-# three passes and routes the others from their guides
-if {$step eq "route"} {
-  read_db $out/eco_unrouted.odb
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer
-  detailed_route \
-    -output_drc $out/eco_drc.rpt \
-    -output_maze $out/eco_maze.log \
-    -droute_end_iter $eco_route_iterations \
-    -verbose 1
-
-  set handle [open $out/eco_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-  if {$markers > 0} {
-    error "ECO: the router ended with $markers markers ($out/eco_drc.rpt)"
-  }
-  if {![design_is_routed]} {
-    error "ECO: nets are left unrouted"
-  }
-  if {[check_antennas -report_file $out/eco_antennas.rpt]} {
-    error "ECO: antenna violations ($out/eco_antennas.rpt)"
-  }
-  write_checkpoint eco
-  exit
-}
-
-# ============================================================================
-# Wire removed from a net without pin access
-# ============================================================================
-
-if {$step eq "unroute"} {
-  read_db $out/eco_unrouted.odb
-  set block [ord::get_db_block]
-  set iterm [$block findITerm $::env(ECO_PIN)]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "ECO: pin $::env(ECO_PIN) not found"
-  }
-  set wire [[$iterm getNet] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  write_checkpoint eco_unrouted
-  exit
-}
-
-# ============================================================================
-# Timing after the reroute
+# Timing after the swaps
 # ============================================================================
 
 if {$step eq "timing"} {

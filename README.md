@@ -142,8 +142,8 @@ sign-off run of the routed tile and CI; the model figure is from
   flow's report, in about 10 minutes. It adds no hold buffer. Its first
   form dropped the wires of 4,408 swapped cells' nets (the resizer's
   session), which its wire check now stops. A repair with new cells and a
-  reroute of their nets was as slow as a full detailed routing and is not
-  run.
+  reroute of their nets was as slow as a full detailed routing and was
+  removed from the script after r36 (it stands at commit 5b43b80).
 - Clocks: port skew 66.0 ps at SS on `u_walker.op[257]`, clock-pin slew
   65.1 ps at TT on 4 pins (r36). The leaf split now takes inverter dummy
   loads (616 leaves of r35 were skipped), which cleared the read selects'
