@@ -30,7 +30,7 @@ report that called for it:
   routed-repair stamp after the swap procedures moved to
   ``flow/swaps.tcl``.
 * The top's routed repair (``flow/rast_eco.tcl``) swaps threshold-voltage
-  flavours alone and keeps every wire, and make runs it (section 5).
+  flavours alone and keeps every wire, and make runs it (sections 4 and 5).
 
 Walker and top unit benches, and sign-off's bench, coverage and mutants
 (``--only``), passed on the new RTL before the run: 16 bench items,

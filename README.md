@@ -116,6 +116,13 @@ sign-off run of the routed tile and CI; the model figure is from
 - The top's static IR drop: with M5 straps of their own over the 128x64
   SRAMs, 1.91% on `VDD` and 1.79% on `VSS` against 2% (r33; `rast:ir`
   removed).
+- The top's `cov_valid` output budget: from a not-empty register of its own
+  it meets the 450 ps budget at every corner (r36; r35: -30.9 ps).
+- The output queue's read selects' port skew (r35: 56.6 ps on 6 registers):
+  gone with the leaf split that takes inverter dummy loads (r36).
+- The top's routed repair as a make stage: threshold-voltage swaps that keep
+  every wire, with a check that no net lost its wire (r36: 1,032 swaps,
+  setup -155.1 to -132.8 ps in the flow's report).
 
 ## Open items
 
