@@ -240,3 +240,6 @@ if {$stages > 0} {
 estimate_parasitics -placement
 puts [format "Mean register latency after balancing: clk %.1f ps, aclk %.1f ps" \
   [mean_register_latency clk] [mean_register_latency aclk]]
+
+# Gate subtrees whose registers' outputs have slack to spare move later
+source flow/rast_clock_skew.tcl

@@ -17,7 +17,8 @@ set leaf_buffers 0
 
 proc clock_sink_is_dummy {inst} {
   set master [[$inst getMaster] getName]
-  if {![string match BUF* $master] && ![string match INV* $master]} {
+  if {![string match BUF* $master] && ![string match INV* $master]
+      && ![string match CKINV* $master]} {
     return 0
   }
   return [expr {[[$inst findITerm Y] getNet] eq "NULL"}]
@@ -44,7 +45,10 @@ foreach net [$block getNets] {
   # buffers or inverters whose output is unconnected. Inverters taken for
   # branches left 616 leaves of run r35 unsplit, 108 of them with a register
   # over 25 um from their buffer, the farthest 101.1 um (clock-pin slew up to
-  # 103.4 ps at SS).
+  # 103.4 ps at SS). The tree builder's clock inverters (CKINVDC*) are dummy
+  # loads too: one left a leaf of the line setup's delay lines unsplit in
+  # run r36, its farthest register 41 um from the buffer, at 65.1 ps of
+  # clock-pin slew at TT (60 ps allowed).
   set driver ""
   set sinks {}
   set other 0

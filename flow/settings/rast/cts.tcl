@@ -34,3 +34,11 @@ set hold_margin            10
 # -20.3, -86.9 and -153.4 ps), where the setup repair at global route is
 # left out for its run time (settings/rast/route.tcl)
 set cts_setup_margin       80
+# Useful skew by gate subtree (flow/rast_clock_skew.tcl): a subtree whose
+# registers' worst input slack is under the limit (ps), before the repair,
+# moves later by half its output slack less its input slack, at most
+# cts_skew_max, and at most cts_skew_hold_allow beyond its worst hold slack
+set cts_skew_in_limit      100
+set cts_skew_max           100
+set cts_skew_hold_allow    30
+set cts_skew_port_patterns {prim_* cov_* axi_* rst_n aresetn}

@@ -24,9 +24,11 @@ set grt_setup_repair             0
 # its first iteration after 17 minutes with 2,893 endpoints (r28, a scratch
 # session), so the top repairs hold after the clock and signal nets' second
 # routings instead (flow/repair_hold.tcl), with the tile's margin: there
-# 1,355 buffers took 2 minutes (r31)
+# 1,355 buffers took 2 minutes (r31). The routed top read hold 19.5 ps
+# below this repair's global-route figure at FF (run r36: +8.4 ps with a
+# 10 ps margin, -11.1 ps on 37 endpoints at sign-off), so the margin is 25.
 set grt_hold_margin              0
-set late_hold_margin             10
+set late_hold_margin             25
 # Each flavour fills its own rows
 set fill_cells                   {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L
                                   DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L
