@@ -491,6 +491,26 @@ must end at the same mean register latency. The earlier tree gets a chain of
 ``BUFx12f`` buffers (about 17 ps each at SS) at its port, one for every 17 ps
 of difference.
 
+Since run r37 the top's gate subtrees also get useful skew
+(``flow/rast_clock_skew.tcl``, the last step of the hang script, ahead of the
+repair). For each clock gate and copy, the script reads the worst setup
+slack into its registers and its enable (input slack), the worst slack of
+the paths launched by its registers (output slack), and the worst hold
+slack at those of its registers whose input slack is under the limit. A
+subtree whose input slack is under 100 ps (``cts_skew_in_limit``) gets a
+chain of ``BUFx12f`` buffers ahead of its gate for half of its output slack
+less its input slack, at most 100 ps (``cts_skew_max``) and at most 30 ps
+(``cts_skew_hold_allow``) beyond that hold slack. The paths out of a moved
+subtree then keep at least its new input slack. Subtrees with a register
+on a ``prim_``, ``cov_`` or ``axi_`` port path, or on the resets, keep
+their latency for sign-off's port skew limit, and so does a subtree with
+another gate below it. In run r36 the ``st_axial`` registers behind the
+beat gate's copies failed setup by up to 132.8 ps with 314 ps or more of
+output slack into the tiles, and on the tree's database their clock came
+92 ps before the launching plan gate's. The slacks are read before the
+repair, on placement parasitics, so they are rough: an output path that
+the repair would have mended can hold a subtree back.
+
 After the tree is built, ``flow/scan_reorder.tcl`` stitches each chain
 again by clock leaf: the chain keeps its flops and its ports, but is taken
 leaf by leaf, the leaves in the snake order of their centres and the flops of
@@ -585,8 +605,9 @@ The top sets no margin there: at r28's global routing the repair had not
 ended its first iteration after 17 minutes (2,893 endpoints), against
 routes whose clock branches had gone round the crowded strip. The top
 repairs hold instead after its clock and signal nets' second routings, in
-``flow/repair_hold.tcl``, with the tile's margin of 10 ps
-(``late_hold_margin``), after a slew repair with the stage's 10% margin,
+``flow/repair_hold.tcl``, with a margin of 25 ps since run r37
+(``late_hold_margin``; 10 ps before, with which r36 read +8.4 ps there and
+-11.1 ps at sign-off), after a slew repair with the stage's 10% margin,
 since the signal nets' second routing moves wires after the stage's own
 slew repair (r31: 102 pins over the slew limit at sign-off, against 47 in
 r30). In run r31 it inserted 1,355 buffers in 2 minutes,

@@ -26,29 +26,6 @@
 #
 # Sourced at the end of flow/rast_clock_hang.tcl, ahead of the repair.
 
-estimate_parasitics -placement
-
-# Registers behind the top's ports, through logic alone
-set skew_port_registers {}
-set skew_inputs {}
-set skew_outputs {}
-foreach pattern $cts_skew_port_patterns {
-  foreach port [get_ports -quiet $pattern] {
-    if {[get_property $port direction] eq "input"} {
-      lappend skew_inputs $port
-    } else {
-      lappend skew_outputs $port
-    }
-  }
-}
-foreach cell [concat \
-    [get_fanout -from $skew_inputs -flat -endpoints_only -only_cells] \
-    [get_fanin -to $skew_outputs -flat -startpoints_only -only_cells]] {
-  dict set skew_port_registers [get_full_name $cell] 1
-}
-puts "Useful skew: [llength $skew_inputs] inputs and [llength $skew_outputs] outputs,\
-  [dict size $skew_port_registers] registers on their paths"
-
 # Worst slack of a pin's paths, or empty when it has none
 proc skew_pin_slack {pin kind} {
   if {$pin eq ""} {
@@ -69,98 +46,129 @@ proc skew_min {values} {
   return [tcl::mathfunc::min {*}$values]
 }
 
-set skew_groups 0
-set skew_moved 0
-set skew_buffers 0
-puts [format "%-62s %5s %8s %8s %8s %6s" "Clock gate" "regs" "in" "out" "hold" "delay"]
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set output [$inst findITerm GCLK]
-  set input [$inst findITerm CLK]
-  if {[$output getNet] eq "NULL" || [$input getNet] eq "NULL"} {
-    continue
-  }
-  set registers [subtree_registers [$output getNet]]
-  if {![llength $registers]} {
-    continue
-  }
-  incr skew_groups
+# The steps run inside a procedure, so that their variables do not reach
+# the clock-tree script that sources this one
+proc clock_skew_apply {} {
+  global block cts_skew_port_patterns cts_skew_in_limit cts_skew_max \
+    cts_skew_hold_allow cts_chain_delay cts_root_buffer
+  estimate_parasitics -placement
 
-  # A gate below this one would move with it: such a subtree keeps its
-  # latency
-  set nested 0
-  set pending [list [$output getNet]]
-  while {[llength $pending] && !$nested} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
+  # Registers behind the top's ports, through logic alone
+  set skew_port_registers {}
+  set skew_inputs {}
+  set skew_outputs {}
+  foreach pattern $cts_skew_port_patterns {
+    foreach port [get_ports -quiet $pattern] {
+      if {[get_property $port direction] eq "input"} {
+        lappend skew_inputs $port
+      } else {
+        lappend skew_outputs $port
       }
-      set sink [$iterm getInst]
-      set master [[$sink getMaster] getName]
-      if {[string match ICG* $master]} {
-        set nested 1
-      } elseif {[string match BUF* $master] || [string match INV* $master]} {
-        set child [[$sink findITerm Y] getNet]
-        if {$child ne "NULL"} {
-          lappend pending $child
+    }
+  }
+  foreach cell [concat \
+      [get_fanout -from $skew_inputs -flat -endpoints_only -only_cells] \
+      [get_fanin -to $skew_outputs -flat -startpoints_only -only_cells]] {
+    dict set skew_port_registers [get_full_name $cell] 1
+  }
+  puts "Useful skew: [llength $skew_inputs] inputs and [llength $skew_outputs] outputs,\
+    [dict size $skew_port_registers] registers on their paths"
+
+  set skew_groups 0
+  set skew_moved 0
+  set skew_buffers 0
+  puts [format "%-62s %5s %8s %8s %8s %6s" "Clock gate" "regs" "in" "out" "hold" "delay"]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [$inst findITerm GCLK]
+    set input [$inst findITerm CLK]
+    if {[$output getNet] eq "NULL" || [$input getNet] eq "NULL"} {
+      continue
+    }
+    set registers [subtree_registers [$output getNet]]
+    if {![llength $registers]} {
+      continue
+    }
+    incr skew_groups
+
+    # A gate below this one would move with it: such a subtree keeps its
+    # latency
+    set nested 0
+    set pending [list [$output getNet]]
+    while {[llength $pending] && !$nested} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set sink [$iterm getInst]
+        set master [[$sink getMaster] getName]
+        if {[string match ICG* $master]} {
+          set nested 1
+        } elseif {[string match BUF* $master] || [string match INV* $master]} {
+          set child [[$sink findITerm Y] getNet]
+          if {$child ne "NULL"} {
+            lappend pending $child
+          }
         }
       }
     }
-  }
 
-  set inputs {}
-  set outputs {}
-  set holds {}
-  set port 0
-  foreach iterm $registers {
-    set name [[$iterm getInst] getName]
-    if {[dict exists $skew_port_registers $name]} {
-      set port 1
+    set inputs {}
+    set outputs {}
+    set holds {}
+    set port 0
+    foreach iterm $registers {
+      set name [[$iterm getInst] getName]
+      if {[dict exists $skew_port_registers $name]} {
+        set port 1
+      }
+      set data [get_pins -quiet $name/D]
+      set setup [skew_pin_slack $data slack_max]
+      lappend inputs $setup
+      # Hold counts at the registers whose setup the shift is for
+      if {$setup ne "" && $setup < $cts_skew_in_limit} {
+        lappend holds [skew_pin_slack $data slack_min]
+      }
+      set q [get_pins -quiet $name/QN]
+      if {$q eq ""} {
+        set q [get_pins -quiet $name/Q]
+      }
+      lappend outputs [skew_pin_slack $q slack_max]
     }
-    set data [get_pins -quiet $name/D]
-    set setup [skew_pin_slack $data slack_max]
-    lappend inputs $setup
-    # Hold counts at the registers whose setup the shift is for
-    if {$setup ne "" && $setup < $cts_skew_in_limit} {
-      lappend holds [skew_pin_slack $data slack_min]
-    }
-    set q [get_pins -quiet $name/QN]
-    if {$q eq ""} {
-      set q [get_pins -quiet $name/Q]
-    }
-    lappend outputs [skew_pin_slack $q slack_max]
-  }
-  lappend inputs [skew_pin_slack [get_pins -quiet [$inst getName]/ENA] slack_max]
-  set in   [skew_min $inputs]
-  set out  [skew_min $outputs]
-  set hold [skew_min $holds]
+    lappend inputs [skew_pin_slack [get_pins -quiet [$inst getName]/ENA] slack_max]
+    set in   [skew_min $inputs]
+    set out  [skew_min $outputs]
+    set hold [skew_min $holds]
 
-  set delay 0.0
-  if {$in ne "" && $out ne "" && $in < $cts_skew_in_limit && !$port && !$nested} {
-    set delay [expr {min(($out - $in) / 2.0, $cts_skew_max)}]
-    if {$hold ne ""} {
-      set delay [expr {min($delay, max($hold, 0.0) + $cts_skew_hold_allow)}]
+    set delay 0.0
+    if {$in ne "" && $out ne "" && $in < $cts_skew_in_limit && !$port && !$nested} {
+      set delay [expr {min(($out - $in) / 2.0, $cts_skew_max)}]
+      if {$hold ne ""} {
+        set delay [expr {min($delay, max($hold, 0.0) + $cts_skew_hold_allow)}]
+      }
     }
+    set stages [expr {max(0, int(floor($delay / $cts_chain_delay)))}]
+    if {$stages > 0} {
+      lassign [$inst getLocation] x y
+      set net [delay_chain [$input getNet] $stages $cts_root_buffer skew_delay_$skew_buffers $x $y]
+      $input disconnect
+      $input connect $net
+      incr skew_buffers $stages
+      incr skew_moved
+    }
+    set shown [lmap value [list $in $out $hold] {
+      expr {$value eq "" ? "-" : [format %.1f $value]}
+    }]
+    set note [expr {$port ? "port" : ($nested ? "nested" : [format %.1f [expr {$stages * $cts_chain_delay}]])}]
+    puts [format "%-62s %5d %8s %8s %8s %6s" [$inst getName] [llength $registers] {*}$shown $note]
   }
-  set stages [expr {max(0, int(floor($delay / $cts_chain_delay)))}]
-  if {$stages > 0} {
-    lassign [$inst getLocation] x y
-    set net [delay_chain [$input getNet] $stages $cts_root_buffer skew_delay_$skew_buffers $x $y]
-    $input disconnect
-    $input connect $net
-    incr skew_buffers $stages
-    incr skew_moved
-  }
-  set shown [lmap value [list $in $out $hold] {
-    expr {$value eq "" ? "-" : [format %.1f $value]}
-  }]
-  set note [expr {$port ? "port" : ($nested ? "nested" : [format %.1f [expr {$stages * $cts_chain_delay}]])}]
-  puts [format "%-62s %5d %8s %8s %8s %6s" [$inst getName] [llength $registers] {*}$shown $note]
+  global_connect
+  estimate_parasitics -placement
+  puts "Useful skew: $skew_moved of $skew_groups gate subtrees moved later, $skew_buffers delay buffers"
 }
-global_connect
-estimate_parasitics -placement
-puts "Useful skew: $skew_moved of $skew_groups gate subtrees moved later, $skew_buffers delay buffers"
+
+clock_skew_apply
