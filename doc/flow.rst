@@ -496,11 +496,18 @@ Since run r37 the top's gate subtrees also get useful skew
 repair). For each clock gate and copy, the script reads the worst setup
 slack into its registers and its enable (input slack), the worst slack of
 the paths launched by its registers (output slack), and the worst hold
-slack at those of its registers whose input slack is under the limit. A
+slack of its registers. A
 subtree whose input slack is under 100 ps (``cts_skew_in_limit``) gets a
 chain of ``BUFx12f`` buffers ahead of its gate for half of its output slack
-less its input slack, at most 100 ps (``cts_skew_max``) and at most 30 ps
-(``cts_skew_hold_allow``) beyond that hold slack. The paths out of a moved
+less its input slack, at most 100 ps (``cts_skew_max``) and at most 20 ps
+(``cts_skew_hold_allow``) beyond that hold slack. The hold repair after the
+tree runs with setup violations allowed and may put its buffers where a
+short and a long path share a net: with hold counted at the critical
+registers alone, the first start of r37 moved subtrees by 85 ps, the
+repair put eight hold buffers (175 ps) on the output of
+``u_setup.s6_mantissa[12]``, which also starts the Newton multiplier's long
+paths, and setup after the tree fell to -78.3 ps (r36: -27.6 ps); that
+start was stopped. The paths out of a moved
 subtree then keep at least its new input slack. Subtrees with a register
 on a ``prim_``, ``cov_`` or ``axi_`` port path, or on the resets, keep
 their latency for sign-off's port skew limit, and so does a subtree with

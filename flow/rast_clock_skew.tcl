@@ -16,11 +16,16 @@
 # Moving a subtree later by d takes d from its registers' output slack and
 # from their hold slack, and gives d to their input slack and to the gate's
 # enable. Since d is at most half of the output slack less the input slack,
-# the paths out of the subtree keep at least its new input slack, so the
-# worst slack of the design cannot fall by it. Hold is repaired after this
-# with the rest of the tree; d is also held within cts_skew_hold_allow of
-# the subtree's worst hold slack, so that hold buffers do not land on the
-# paths that the shift is for. Subtrees with a register on a prim_, cov_ or
+# the paths out of the subtree keep at least its new input slack. Hold is
+# repaired after this with the rest of the tree, with setup violations
+# allowed, and it may put its buffers where a short and a long path share a
+# net. d is therefore held within cts_skew_hold_allow of the worst hold
+# slack of all the subtree's registers. A first form of this script counted
+# hold at the critical registers alone: subtrees moved 85 ps with no hold
+# bound, the repair put eight hold buffers (175 ps) on the output of
+# u_setup.s6_mantissa[12], which also starts the Newton multiplier's long
+# paths, and setup after the tree fell to -78.3 ps (run r37, stopped and
+# started again). Subtrees with a register on a prim_, cov_ or
 # axi_ port keep their latency, since sign-off holds port registers within
 # the port skew limit of their mean.
 #
@@ -127,12 +132,8 @@ proc clock_skew_apply {} {
         set port 1
       }
       set data [get_pins -quiet $name/D]
-      set setup [skew_pin_slack $data slack_max]
-      lappend inputs $setup
-      # Hold counts at the registers whose setup the shift is for
-      if {$setup ne "" && $setup < $cts_skew_in_limit} {
-        lappend holds [skew_pin_slack $data slack_min]
-      }
+      lappend inputs [skew_pin_slack $data slack_max]
+      lappend holds [skew_pin_slack $data slack_min]
       set q [get_pins -quiet $name/QN]
       if {$q eq ""} {
         set q [get_pins -quiet $name/Q]

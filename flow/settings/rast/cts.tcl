@@ -37,8 +37,9 @@ set cts_setup_margin       80
 # Useful skew by gate subtree (flow/rast_clock_skew.tcl): a subtree whose
 # registers' worst input slack is under the limit (ps), before the repair,
 # moves later by half its output slack less its input slack, at most
-# cts_skew_max, and at most cts_skew_hold_allow beyond its worst hold slack
+# cts_skew_max, and at most cts_skew_hold_allow beyond the worst hold slack
+# of its registers
 set cts_skew_in_limit      100
 set cts_skew_max           100
-set cts_skew_hold_allow    30
+set cts_skew_hold_allow    20
 set cts_skew_port_patterns {prim_* cov_* axi_* rst_n aresetn}
