@@ -612,9 +612,10 @@ The top sets no margin there: at r28's global routing the repair had not
 ended its first iteration after 17 minutes (2,893 endpoints), against
 routes whose clock branches had gone round the crowded strip. The top
 repairs hold instead after its clock and signal nets' second routings, in
-``flow/repair_hold.tcl``, with a margin of 25 ps since run r37
+``flow/repair_hold.tcl``, with a margin of 15 ps since run r37
 (``late_hold_margin``; 10 ps before, with which r36 read +8.4 ps there and
--11.1 ps at sign-off), after a slew repair with the stage's 10% margin,
+-11.1 ps at sign-off; with 25 ps the repair had not ended after 26 minutes
+in r37 and was stopped), after a slew repair with the stage's 10% margin,
 since the signal nets' second routing moves wires after the stage's own
 slew repair (r31: 102 pins over the slew limit at sign-off, against 47 in
 r30). In run r31 it inserted 1,355 buffers in 2 minutes,
