@@ -70,6 +70,212 @@ proc report_figures {label} {
 }
 
 # ============================================================================
+# Useful skew by clock-buffer flavour
+# ============================================================================
+
+# A clock gate's own buffers, above its leaf drivers: the delay chain ahead
+# of its clock pin, each link of which drives only the next, and the
+# buffers below its output that drive buffers alone. Leaf drivers keep
+# their flavour, so that no register's clock-pin slew changes.
+proc gate_clock_buffers {gate} {
+  set found {}
+  set net [[$gate findITerm CLK] getNet]
+  while {$net ne "NULL" && [llength [$net getITerms]] == 2} {
+    set driver [$net getFirstDriverInst]
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    lappend found $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set child [[$inst findITerm Y] getNet]
+      if {$child eq "NULL"} {
+        continue
+      }
+      set leaf 0
+      foreach load [$child getITerms] {
+        if {![$load isOutputSignal] && ![string match BUF* [[[$load getInst] getMaster] getName]]} {
+          set leaf 1
+        }
+      }
+      if {!$leaf} {
+        lappend found $inst
+        lappend pending $child
+      }
+    }
+  }
+  return $found
+}
+
+# Registers below a clock net, through buffers alone
+proc eco_subtree_registers {net} {
+  set found {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]]} {
+        set child [[$inst findITerm Y] getNet]
+        if {$child ne "NULL"} {
+          lappend pending $child
+        }
+      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+proc eco_pin_slack {pin kind} {
+  if {$pin eq ""} {
+    return ""
+  }
+  set slack [get_property $pin $kind]
+  if {$slack eq "" || [string match *INF* $slack] || abs($slack) > 1e6} {
+    return ""
+  }
+  return $slack
+}
+
+proc eco_min {values} {
+  set values [lsearch -all -inline -not -exact $values ""]
+  return [expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : ""}]
+}
+
+# Each clock gate whose registers miss setup and whose registers' outputs
+# have slack gets its own buffers a slower flavour (a later clock); each
+# gate whose registers' outputs miss setup and whose inputs have slack gets
+# them a faster one (an earlier clock). Each change is kept only if the
+# design's worst setup does not fall, its total negative setup slack rises,
+# and hold at FF neither falls below its worst before nor gains endpoints;
+# otherwise the flavours go back. Gates with a register on a port path keep
+# their flavours, for sign-off's port skew limit.
+proc clock_swaps {block} {
+  global cts_skew_port_patterns
+  set inputs {}
+  set outputs {}
+  foreach pattern $cts_skew_port_patterns {
+    foreach port [get_ports -quiet $pattern] {
+      if {[get_property $port direction] eq "input"} {
+        lappend inputs $port
+      } else {
+        lappend outputs $port
+      }
+    }
+  }
+  set port_registers [dict create]
+  foreach cell [concat [get_fanout -from $inputs -flat -endpoints_only -only_cells] \
+                       [get_fanin -to $outputs -flat -startpoints_only -only_cells]] {
+    dict set port_registers [get_full_name $cell] 1
+  }
+
+  set candidates {}
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]
+        || [[$gate findITerm GCLK] getNet] eq "NULL"} {
+      continue
+    }
+    set registers [eco_subtree_registers [[$gate findITerm GCLK] getNet]]
+    set in {}
+    set out {}
+    set port 0
+    foreach iterm $registers {
+      set name [[$iterm getInst] getName]
+      if {[dict exists $port_registers $name]} {
+        set port 1
+      }
+      lappend in [eco_pin_slack [get_pins -quiet $name/D] slack_max]
+      set q [get_pins -quiet $name/QN]
+      if {$q eq ""} {
+        set q [get_pins -quiet $name/Q]
+      }
+      lappend out [eco_pin_slack $q slack_max]
+    }
+    lappend in [eco_pin_slack [get_pins -quiet [$gate getName]/ENA] slack_max]
+    set in [eco_min $in]
+    set out [eco_min $out]
+    if {$port || $in eq "" || $out eq ""} {
+      continue
+    }
+    if {$in < 0 && $out > $in} {
+      lappend candidates [list $in later $gate]
+    } elseif {$out < 0 && $in > $out} {
+      lappend candidates [list $out earlier $gate]
+    }
+  }
+
+  set slower {SL L L R}
+  set faster {R L L SL}
+  set kept 0
+  set tried 0
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lassign $candidate slack direction gate
+    set swaps [dict create]
+    set undo [dict create]
+    foreach buffer [gate_clock_buffers $gate] {
+      set master [[$buffer getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> base vt]} {
+        continue
+      }
+      set table [expr {$direction eq "later" ? $slower : $faster}]
+      if {![dict exists $table $vt]} {
+        continue
+      }
+      set new $base[dict get $table $vt]
+      # The flow loads only the flavours that it uses (not RVT)
+      if {$new ne $master && [[ord::get_db] findMaster $new] ne "NULL"} {
+        dict set swaps [$buffer getName] $new
+        dict set undo [$buffer getName] $master
+      }
+    }
+    if {![dict size $swaps]} {
+      continue
+    }
+    incr tried
+    set setup_before [worst_slack -max]
+    set tns_before [total_negative_slack -max]
+    set hold_before [worst_slack -min]
+    set hold_count_before [sta::endpoint_violation_count min]
+    apply_swaps $block $swaps
+    set setup_after [worst_slack -max]
+    set tns_after [total_negative_slack -max]
+    set hold_after [worst_slack -min]
+    set hold_count_after [sta::endpoint_violation_count min]
+    set keep [expr {$setup_after >= $setup_before && $tns_after > $tns_before + 1.0
+                    && $hold_after >= min($hold_before, 0.0)
+                    && $hold_count_after <= $hold_count_before}]
+    if {$keep} {
+      incr kept
+    } else {
+      apply_swaps $block $undo
+    }
+    puts [format "ECO clock %-55s %-7s %2d buffers, setup %.1f -> %.1f ps, TNS %.1f -> %.1f ps, hold %.1f -> %.1f ps: %s" \
+      [$gate getName] $direction [dict size $swaps] $setup_before $setup_after \
+      $tns_before $tns_after $hold_before $hold_after [expr {$keep ? "kept" : "undone"}]]
+  }
+  puts "ECO clock swaps: $kept of $tried gates kept"
+}
+
+# ============================================================================
 # Extraction of the routed database
 # ============================================================================
 
@@ -128,6 +334,11 @@ if {$step eq "swap"} {
   apply_swaps $block $slew
   puts "ECO: [dict size $slew] slew drivers swapped to a faster flavour"
   report_figures "After the slew swaps"
+
+  if {[info exists eco_clock_swaps] && $eco_clock_swaps} {
+    clock_swaps $block
+    report_figures "After the clock swaps"
+  }
 
   # Each swap keeps the cell's footprint: only the flavour suffix may change
   if {[llength [$block getInsts]] != [dict size $masters_before]} {

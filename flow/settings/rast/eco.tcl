@@ -17,3 +17,7 @@ set eco_slew_swap_margin 3
 # new extraction.
 set eco_steps            {extract swap apply timing}
 set eco_swap_margin      0
+# Clock gates' own buffers above their leaves take a slower or faster
+# flavour where that moves setup slack from a gate's outputs to its inputs
+# or back (flow/rast_eco.tcl, clock_swaps)
+set eco_clock_swaps      1
