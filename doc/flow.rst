@@ -63,6 +63,22 @@ from -153.4 ps on 875 endpoints to -114.8 ps on 112 (TNS -30.8 ns to
 -3.5 ns) with 1,900 cells swapped to SLVT, in 18 minutes. Hold is not
 repaired there.
 
+Since run r37 the swap session also moves clock gates' latencies by
+flavour (``clock_swaps``, ``eco_clock_swaps``). For each clock gate whose
+registers miss setup while their outputs have slack, its own buffers above
+the leaves (the delay chain ahead of its clock pin, and the buffers below
+its output that drive buffers alone) take a slower flavour; for each gate
+whose registers' outputs miss setup while their inputs have slack, a
+faster one. A change is kept only if the worst setup does not fall, TNS
+rises by more than 1 ps, and hold at FF neither falls below its worst nor
+gains endpoints; otherwise the flavours go back. Leaf drivers keep theirs,
+so no register's clock-pin slew changes, and gates with a register on a
+port path keep theirs for the port skew limit. The flow loads LVT and SLVT
+only, so in practice the step makes gates earlier. On r36's routed
+database, in a scratch folder, it took setup from -132.8 ps on 31 endpoints
+to -111.5 ps on 27 on a new extraction, hold unchanged, with 6 of 10
+walker gates kept; the plan gate's copy 3 alone gave 20.9 ps.
+
 An earlier form of the script repaired with new cells and rerouted the nets
 whose pins changed. On r33's routed top it took setup from -146.1 ps to an
 estimated -101.9 ps and hold from -15.0 ps to an estimated +12.1 ps with

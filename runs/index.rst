@@ -49,6 +49,8 @@ r33    rast         sign-off             -146.1      -35,870   -15.0       0    
 r34    rast         GDS                  -150.0      -36,773   -23.6       0         3      n/r
 r35    rast         sign-off             -153.4      -30,760   -13.5       0         0      16,122
 r36    rast         sign-off             -132.8      -2,174    -11.1       0         0      16,210
+r37    rast         global route         -106.2      -14,258   11.2        0         n/a    n/r
+r38    rast         sign-off, timing     -111.5      -1,759    -11.1       0         n/a    n/r
 =====  ===========  ===================  ==========  ========  ==========  ========  =====  ===========
 
 2. Records
@@ -146,4 +148,12 @@ r36    rast         sign-off             -132.8      -2,174    -11.1       0    
   margin after the tree, and the routed repair as a make stage that swaps
   threshold flavours and keeps every wire; setup -132.8 ps on 31 endpoints
   (TNS -2.2 ns), SIGNOFF OPEN with 25 checks passed.
+* ``r37_top_useful_skew.rst``: useful skew by clock-gate subtree after the
+  tree, clock-inverter dummy loads in the leaf split, a 15 ps hold margin
+  after the second routings; two starts stopped; setup at global routing
+  -106.2 ps (r36: -92.3 ps); a delay target for the walker's ABC mapping
+  tried and found to reach no step of ABC.
+* ``r38_top_clock_swaps.rst``: r36's routed top through the routed repair
+  with clock-gate buffers swapped by flavour; setup -111.5 ps on 27
+  endpoints in sign-off's timing checks alone (r36: -132.8 ps on 31).
 * ``signoff_r8.rst``: the sign-off run of the routed tile.

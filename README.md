@@ -44,7 +44,7 @@ sign-off run of the routed tile and CI; the model figure is from
 | Routing and DRC, tile | clean | 0 router markers after 15 passes; routing, DRC (its sampled windows) and LVS checks passed (r29) | r29 | f80eb72 |
 | Clocks, tile | port skew 45.5 ps, clock slew 60 ps at TT | every clocks item passed at sign-off (r29, and r25 with registers moved off branch nets); own report: insertion 216.1 to 298.9 ps at SS, 82.8 ps apart (r29); r21: port skew 50.7 ps on 2 of 416 port registers | r29, r25, r21 | f80eb72, 847a073, 0f26d08 |
 | Power, tile | for IR | 14.03 mW in the workload at TT | r29 | f80eb72 |
-| Core clock, top | 909 ps at SS, 5% OCV | sign-off -132.8 ps, 31 endpoints, TNS -2.2 ns, after the routed repair's threshold swaps (-155.1 ps on 462 before them in the flow's report; r35: -153.4 ps on 873, TNS -30.8 ns), worst into the broadcast's `st_axial`; `cov_valid` meets its output budget | r36 | 5b43b80 |
+| Core clock, top | 909 ps at SS, 5% OCV | r38, sign-off's timing checks alone on r36's routing after the routed repair with clock-gate swaps: -111.5 ps, 27 endpoints, TNS -1.76 ns. Full sign-off of r36: -132.8 ps, 31 endpoints, TNS -2.2 ns, after the routed repair's threshold swaps (-155.1 ps on 462 before them in the flow's report; r35: -153.4 ps on 873, TNS -30.8 ns), worst into the broadcast's `st_axial`; `cov_valid` meets its output budget | r38, r36 | d1b1492, 5b43b80 |
 | Hold, top | met at FF | sign-off -11.1 ps, 37 endpoints at FF, -5.5 ps and -0.6 ps on one each at TT and SS, hold repaired after the second routings (r35: -13.5 ps on 146) | r36 | 5b43b80 |
 | Global routing, top | no overflow | 0 overflow in the full routing, the clock nets' routing alone and the signal nets' around them | r36, r35 | 25ef1b2, f718381 |
 | Routing, top | clean | 0 markers after 10 passes; routing, DRC (its sampled windows) and LVS checks pass | r36 | 25ef1b2 |
@@ -126,6 +126,14 @@ sign-off run of the routed tile and CI; the model figure is from
 
 ## Open items
 
+- Session of r37 and r38 (in progress when this landed): r37 builds the
+  top again from its clock tree with useful skew by gate subtree
+  (`flow/rast_clock_skew.tcl`); at global routing its setup was -106.2 ps
+  against r36's -92.3 ps, so that skew did not help there (record
+  `runs/r37_top_useful_skew.rst`). The routed repair now also swaps clock
+  gates' own buffers by flavour; on r36's routing (r38) that took setup
+  from -132.8 to -111.5 ps in sign-off's timing checks, which are all that
+  ran on r38 (`runs/r38_top_clock_swaps.rst`).
 - The top's sign-off run of r36 passes LVS, DRC, routing, IR and
   equivalence and leaves size, slack, electrical and clocks open (rows
   `rast:size`, `rast:slack`, `rast:electrical`, `rast:clocks`; own check:
