@@ -507,9 +507,13 @@ must end at the same mean register latency. The earlier tree gets a chain of
 ``BUFx12f`` buffers (about 17 ps each at SS) at its port, one for every 17 ps
 of difference.
 
-Since run r37 the top's gate subtrees also get useful skew
+In run r37 the top's gate subtrees also got useful skew
 (``flow/rast_clock_skew.tcl``, the last step of the hang script, ahead of the
-repair). For each clock gate and copy, the script reads the worst setup
+repair). It is off since (``cts_skew_max`` 0; the script still prints its
+table): with it, setup at r37's global routing was -106.2 ps, TNS
+-14.3 ns, against r36's -92.3 ps and -9.8 ns, with the leaf split past
+clock inverters also new in r37. The routed repair's clock-gate swaps
+(below) took its place. For each clock gate and copy, the script reads the worst setup
 slack into its registers and its enable (input slack), the worst slack of
 the paths launched by its registers (output slack), and the worst hold
 slack of its registers. A

@@ -114,3 +114,42 @@ the clock swaps, -111.5 ps on 27 (TNS -2,173.8 to -1,758.7 ps), hold
 unchanged at -11.1 ps. The first gate, the plan gate's copy 3 (five
 buffers), took the worst path from -132.8 to -111.9 ps; 6 of 10 gates
 tried were kept, all in the walker.
+
+6. Detailed Routing, Stopped
+============================
+
+Detailed routing started from r37's global routes at 8 threads and was
+stopped in its third pass, since it would not have ended with time left
+for the routed repair, the finish and a sign-off in this session. Its
+passes ran beside r38's scratch ECO and finish, a sign-off attempt that
+the out-of-memory killer ended, and CI.
+
+==================================  ==================  ==================
+Figure                              r36                 r37
+==================================  ==================  ==================
+Markers after pass 0                52,728              53,230
+Markers after pass 1                12,140              12,420
+Pass 2 at 90%                       n/r                 8,749 markers
+Time of pass 0                      31.7 min            44.3 min
+Time of pass 1                      n/r                 60.1 min
+==================================  ==================  ==================
+
+The global-route database of r37 is kept in the build folder; the
+routed, repaired and finished databases there are still r36's.
+
+7. Outcome and Next Steps
+=========================
+
+* The useful skew after the tree is switched off (``cts_skew_max`` 0):
+  global routing was worse with it. Its slacks are read before the repair
+  and on placement parasitics, and the hold bound held most subtrees to a
+  single 17 ps stage. The comparison with r36 also carries the leaf split
+  past clock inverters.
+* The routed repair's clock-gate swaps do what the tree-stage skew was
+  for, on extracted routes and with every change checked: r38 gained
+  21.3 ps of worst setup on r36's routing.
+* The hold margin after the second routings is 15 ps; r37 placed 3,368
+  hold buffers there and ended at +11.2 ps at FF on the global routes.
+  Its routed effect is not measured.
+* The leaf split past clock inverters and the scan-enable repair after the
+  gate copies have not reached a routed top yet.

@@ -38,8 +38,12 @@ set cts_setup_margin       80
 # registers' worst input slack is under the limit (ps), before the repair,
 # moves later by half its output slack less its input slack, at most
 # cts_skew_max, and at most cts_skew_hold_allow beyond the worst hold slack
-# of its registers
+# of its registers. In run r37 it moved 60 of 180 subtrees (96 buffers) and
+# setup at global routing was -106.2 ps, TNS -14.3 ns, against r36's
+# -92.3 ps and -9.8 ns without it (r37 also split leaves past clock
+# inverters), so it is off (cts_skew_max 0): the table is still printed.
+# The routed repair's clock-gate swaps (flow/rast_eco.tcl) serve instead.
 set cts_skew_in_limit      100
-set cts_skew_max           100
+set cts_skew_max           0
 set cts_skew_hold_allow    20
 set cts_skew_port_patterns {prim_* cov_* axi_* rst_n aresetn}
