@@ -11,8 +11,8 @@ rast,excepted_endpoints,0
 rast,exceptions,2
 rast,hold_slack_ns,-0.011102
 rast,period_ns,0.90909
-rast,power_mw,256.682
-rast,setup_slack_ns,-0.13277
+rast,power_mw,256.744
+rast,setup_slack_ns,-0.111528
 rast,synth_cells,84605
 rast,timed_endpoints,68257
 rast,wire_length_um,1.22375e+06

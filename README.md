@@ -10,7 +10,7 @@ radix-4 Booth weight products. The top (`rast`) holds the primitive FIFO, line
 setup, the stamp walker, the collector, the coverage FIFO, the output queue,
 the AXI4-Lite slave and eleven SRAM macros.
 
-![Routed top after fill, run r36](runs/top_final_r36.png)
+![Routed top after fill, run r38 (the routing of r36)](runs/top_final_r38.png)
 
 The design is **not signed off**. The sample tile is: `signoff run` gives
 **SIGNOFF PASS rast_tile** with 26 checks passed, setup +8.45 ps at SS and
@@ -18,13 +18,13 @@ hold +6.88 ps at FF (run r29, signed off again with the top's RTL of r36).
 The top, on a die of 539.5 x 224.9 um with the eight tiles as hardened
 blocks, routes without a router marker and passes LVS, DRC (on the windows
 that it samples), routing, static IR, grid, macros, equivalence and the
-function checks: **SIGNOFF OPEN rast**, 25 checks passed (run r36). After
-its routed repair, which swaps threshold flavours and keeps every wire, it
-misses setup by 132.8 ps at SS on 31 endpoints and hold by 11.1 ps at FF on
-37, the slew limit on 19 pins, the size estimate, and two clock items (port
-skew on one register, clock-pin slew on four pins). Its worst setup paths
-run through the broadcast's select-and-add into `st_axial`, with the
-capture clock 77.5 ps before the launch clock. The misses and their causes
+function checks: **SIGNOFF OPEN rast**, 25 checks passed (run r38, which is
+r36's routing through the current routed repair). After that repair, which
+swaps threshold flavours, clock-gate buffers among them, and keeps every
+wire, it misses setup by 111.5 ps at SS on 27 endpoints and hold by 11.1 ps
+at FF on 36, the slew limit on 19 pins, the size estimate, and two clock
+items (port skew on one register, clock-pin slew on four pins). Its worst
+setup paths run through the broadcast's select-and-add into `st_axial`. The misses and their causes
 are listed in `signoff/pending` and in the run records, and
 `runs/index.rst` holds the history of both levels. The RTL freeze and the
 RTL changes made under it are described below.
@@ -44,19 +44,19 @@ sign-off run of the routed tile and CI; the model figure is from
 | Routing and DRC, tile | clean | 0 router markers after 15 passes; routing, DRC (its sampled windows) and LVS checks passed (r29) | r29 | f80eb72 |
 | Clocks, tile | port skew 45.5 ps, clock slew 60 ps at TT | every clocks item passed at sign-off (r29, and r25 with registers moved off branch nets); own report: insertion 216.1 to 298.9 ps at SS, 82.8 ps apart (r29); r21: port skew 50.7 ps on 2 of 416 port registers | r29, r25, r21 | f80eb72, 847a073, 0f26d08 |
 | Power, tile | for IR | 14.03 mW in the workload at TT | r29 | f80eb72 |
-| Core clock, top | 909 ps at SS, 5% OCV | r38, sign-off's timing checks alone on r36's routing after the routed repair with clock-gate swaps: -111.5 ps, 27 endpoints, TNS -1.76 ns. Full sign-off of r36: -132.8 ps, 31 endpoints, TNS -2.2 ns, after the routed repair's threshold swaps (-155.1 ps on 462 before them in the flow's report; r35: -153.4 ps on 873, TNS -30.8 ns), worst into the broadcast's `st_axial`; `cov_valid` meets its output budget | r38, r36 | d1b1492, 5b43b80 |
-| Hold, top | met at FF | sign-off -11.1 ps, 37 endpoints at FF, -5.5 ps and -0.6 ps on one each at TT and SS, hold repaired after the second routings (r35: -13.5 ps on 146) | r36 | 5b43b80 |
+| Core clock, top | 909 ps at SS, 5% OCV | sign-off -111.5 ps, 27 endpoints, TNS -1.76 ns, on r36's routing after the routed repair with clock-gate swaps (r38); r36: -132.8 ps, 31 endpoints, TNS -2.2 ns, after the routed repair's threshold swaps (-155.1 ps on 462 before them in the flow's report; r35: -153.4 ps on 873, TNS -30.8 ns), worst into the broadcast's `st_axial`; `cov_valid` meets its output budget | r38, r36 | d1b1492, 5b43b80 |
+| Hold, top | met at FF | sign-off -11.1 ps, 36 endpoints at FF, -5.5 ps on one at TT (r38); r36: 37 at FF, and -0.6 ps on one at SS; hold repaired after the second routings (r35: -13.5 ps on 146) | r38, r36 | d1b1492, 5b43b80 |
 | Global routing, top | no overflow | 0 overflow in the full routing, the clock nets' routing alone and the signal nets' around them | r36, r35 | 25ef1b2, f718381 |
 | Routing, top | clean | 0 markers after 10 passes; routing, DRC (its sampled windows) and LVS checks pass | r36 | 25ef1b2 |
 | Static IR, top | 2% per rail | 1.88% VDD, 1.78% VSS, worst at the coverage FIFO SRAMs (r35: 1.87%, 1.77%) | r36 | 5b43b80 |
-| Flat timing, both levels | setup at SS, hold at FF | setup -132.8 ps on 106 endpoints, hold -11.1 ps on 38 (r35: -153.4 ps, -13.5 ps) | r36 | 5b43b80 |
-| Clock skew, top | port registers within 45 ps of the mean | port skew 66.0 ps at SS on 1 of 2,079 port registers (`u_walker.op[257]`), clock-pin slew 65.1 ps at TT on 4 pins (r35: 56.6 ps on 6, 97.4 ps on 39) | r36 | 5b43b80 |
+| Flat timing, both levels | setup at SS, hold at FF | setup -111.5 ps on 102 endpoints, 55.8 ps short into the tiles, hold -11.1 ps on 37 (r38); r36: -132.8 ps on 106, -11.1 ps on 38 | r38, r36 | d1b1492, 5b43b80 |
+| Clock skew, top | port registers within 45 ps of the mean | port skew 66.6 ps at SS on 1 of 2,079 port registers (`u_walker.op[257]`), clock-pin slew 65.1 ps at TT on 4 pins (r38; r36: 66.0 ps and 65.1 ps; r35: 56.6 ps on 6, 97.4 ps on 39) | r38, r36 | d1b1492, 5b43b80 |
 | Sustained workload | at least 7 stamps per clock | 7.965 stamps per clock | bench `workload` | 9a08a04 |
 | Backpressure run | bit-exact, ready low 27-33% | bit-exact, 30.47% low | bench `backpressure` | 9a08a04 |
 | Distance accuracy | within 1/64 pixel | worst 0.0029 pixel over 7.6 M samples | model tests | 9a08a04 |
 | Tile size | about 26,000 cells | 36,065 after synthesis | r0 | 3fca53e |
 | Top size | about 16,000 cells of its own | 84,605 after synthesis (69,899 logic); 78,124 in the synthesized netlist, buffers and ties aside, as sign-off counts | r36 | 25ef1b2 |
-| SLVT share | at most 35% of cells | top 6.2% after the routed repair's swaps, tile 4.2% routed | r36, r29 | 5b43b80, f80eb72 |
+| SLVT share | at most 35% of cells | top 6.2% after the routed repair's swaps (r38 and r36), tile 4.2% routed | r38, r29 | 5b43b80, f80eb72 |
 | Tile starting utilization | 58% | 57.97% at the floorplan | r8 | ac87ab3 |
 | Outline | 2.4:1, long edge south | 539.460 x 224.910 um from the synthesis of r36 (539.244 x 224.910 um in r34 and r35) | r36 | 25ef1b2 |
 | Scan chains | at most 2,000 flops | tile 4 x 567 or 568, top 8 x 1,787 to 1,789 and 355; all 41 shift through the routed netlists (r36: 32,812 flops), with the top's chains stitched again by clock leaf | r8, r9, r31, r36 | ac87ab3, 644e3ec, df02ef0, 5b43b80 |
@@ -126,21 +126,27 @@ sign-off run of the routed tile and CI; the model figure is from
 
 ## Open items
 
-- Session of r37 and r38 (in progress when this landed): r37 builds the
-  top again from its clock tree with useful skew by gate subtree
-  (`flow/rast_clock_skew.tcl`); at global routing its setup was -106.2 ps
-  against r36's -92.3 ps, so that skew did not help there (record
-  `runs/r37_top_useful_skew.rst`). The routed repair now also swaps clock
-  gates' own buffers by flavour; on r36's routing (r38) that took setup
-  from -132.8 to -111.5 ps in sign-off's timing checks, which are all that
-  ran on r38 (`runs/r38_top_clock_swaps.rst`).
-- The top's sign-off run of r36 passes LVS, DRC, routing, IR and
+- r37 built the top again from its clock tree with useful skew by gate
+  subtree (`flow/rast_clock_skew.tcl`); setup at its global routing was
+  -106.2 ps against r36's -92.3 ps, so that skew is off
+  (`cts_skew_max` 0), and its detailed routing was stopped in its third
+  pass for time (`runs/r37_top_useful_skew.rst`). The leaf split past clock
+  inverters (clock-pin slew), the scan-enable repair after the gate copies
+  (slew) and the 15 ps hold margin after the second routings have not
+  reached a routed top yet.
+- The routed repair swaps clock gates' own buffers by flavour since
+  commit d1b1492: on r36's routing (r38) setup went from -132.8 to
+  -111.5 ps, and r38 is the newest sign-off (`runs/r38_top_clock_swaps.rst`).
+  r38 ran by hand in a scratch folder on r36's databases; `make` has not
+  built that combination.
+- The top's sign-off run of r38 (as r36's) passes LVS, DRC, routing, IR and
   equivalence and leaves size, slack, electrical and clocks open (rows
   `rast:size`, `rast:slack`, `rast:electrical`, `rast:clocks`; own check:
   `flat_timing`).
-- Slack: setup -132.8 ps at SS on 31 endpoints, 26 of them into the
+- Slack: setup -111.5 ps at SS on 27 endpoints, most of them into the
   broadcast's `st_axial` and `st_perp` registers; hold -11.1 ps at FF on
-  37, mostly the line setup's delay lines into the line queue (r36). The
+  36, mostly the line setup's delay lines into the line queue (r38; r36:
+  -132.8 ps on 31). The
   slot-select copies took the select's buffer chain from 240 to 50 ps, and
   the 80 ps margin after the tree halved the failing endpoints at global
   routing, but the worst path is now long in logic and its capture clock
