@@ -56,7 +56,7 @@ The flow's own reports at SS (hold at FF), against r36:
 ==================================  ==================  ==================
 Figure                              r36                 r37
 ==================================  ==================  ==================
-Clock gates copied, delay buffers   134 copies, n/r     181 subtrees, 639
+Gates copied; balancing buffers     44, 134; 639        44, 134; 639
 Leaves split, repeated (buffers)    86, 67 (198)        94, 73 (218)
 Mean register latency (clk)         562.6 ps            562.9 ps
 Useful skew                         none                60 of 180 subtrees, 96 buffers
