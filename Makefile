@@ -301,7 +301,9 @@ $(TOP)/placed.stamp: flow/place.tcl flow/reports.tcl flow/cell_report.py $(LOAD)
 $(TOP)/placed.odb: $(TOP)/global.odb $(TOP)/placed.stamp
 	$(TOP_RUN) $(OPENROAD) -log $(TOP)/place.log flow/place.tcl
 
-$(eval $(call late_stages,rast,$(TOP),$(TOP_SET),$(TOP_LATE),$(TOP_VIEW_FILES),flow/rast_clock_hold.tcl flow/rast_clock_gate_clones.tcl flow/rast_clock_hang.tcl flow/rast_clock_leaves.tcl flow/rast_clock_skew.tcl,$(TOP_FINAL),$(TILE_VIEWS),flow/route_clocks.tcl flow/route_signals.tcl flow/repair_hold.tcl,flow/rast_eco.tcl))
+$(eval $(call late_stages,rast,$(TOP),$(TOP_SET),$(TOP_LATE),$(TOP_VIEW_FILES),flow/rast_clock_hold.tcl flow/rast_clock_gate_clones.tcl flow/rast_clock_hang.tcl flow/rast_clock_leaves.tcl flow/rast_clock_skew.tcl flow/rast_clock_slack.tcl,$(TOP_FINAL),$(TILE_VIEWS),flow/route_clocks.tcl flow/route_signals.tcl flow/repair_hold.tcl,flow/rast_eco.tcl))
+# The top's routed repair also reads the clock-slack procedures
+$(TOP)/eco.stamp: flow/rast_clock_slack.tcl
 
 # KLayout reads a relative LEF path from the DEF's folder, and an unread tile
 # LEF only leaves a dummy macro with a warning, so the path is made absolute

@@ -31,25 +31,7 @@
 #
 # Sourced at the end of flow/rast_clock_hang.tcl, ahead of the repair.
 
-# Worst slack of a pin's paths, or empty when it has none
-proc skew_pin_slack {pin kind} {
-  if {$pin eq ""} {
-    return ""
-  }
-  set slack [get_property $pin $kind]
-  if {$slack eq "" || [string match *INF* $slack] || abs($slack) > 1e6} {
-    return ""
-  }
-  return $slack
-}
-
-proc skew_min {values} {
-  set values [lsearch -all -inline -not -exact $values ""]
-  if {![llength $values]} {
-    return ""
-  }
-  return [tcl::mathfunc::min {*}$values]
-}
+source flow/rast_clock_slack.tcl
 
 # The steps run inside a procedure, so that their variables do not reach
 # the clock-tree script that sources this one
@@ -59,25 +41,7 @@ proc clock_skew_apply {} {
   estimate_parasitics -placement
 
   # Registers behind the top's ports, through logic alone
-  set skew_port_registers {}
-  set skew_inputs {}
-  set skew_outputs {}
-  foreach pattern $cts_skew_port_patterns {
-    foreach port [get_ports -quiet $pattern] {
-      if {[get_property $port direction] eq "input"} {
-        lappend skew_inputs $port
-      } else {
-        lappend skew_outputs $port
-      }
-    }
-  }
-  foreach cell [concat \
-      [get_fanout -from $skew_inputs -flat -endpoints_only -only_cells] \
-      [get_fanin -to $skew_outputs -flat -startpoints_only -only_cells]] {
-    dict set skew_port_registers [get_full_name $cell] 1
-  }
-  puts "Useful skew: [llength $skew_inputs] inputs and [llength $skew_outputs] outputs,\
-    [dict size $skew_port_registers] registers on their paths"
+  set skew_port_registers [clock_port_registers $cts_skew_port_patterns]
 
   set skew_groups 0
   set skew_moved 0
@@ -132,18 +96,18 @@ proc clock_skew_apply {} {
         set port 1
       }
       set data [get_pins -quiet $name/D]
-      lappend inputs [skew_pin_slack $data slack_max]
-      lappend holds [skew_pin_slack $data slack_min]
+      lappend inputs [clock_pin_slack $data slack_max]
+      lappend holds [clock_pin_slack $data slack_min]
       set q [get_pins -quiet $name/QN]
       if {$q eq ""} {
         set q [get_pins -quiet $name/Q]
       }
-      lappend outputs [skew_pin_slack $q slack_max]
+      lappend outputs [clock_pin_slack $q slack_max]
     }
-    lappend inputs [skew_pin_slack [get_pins -quiet [$inst getName]/ENA] slack_max]
-    set in   [skew_min $inputs]
-    set out  [skew_min $outputs]
-    set hold [skew_min $holds]
+    lappend inputs [clock_pin_slack [get_pins -quiet [$inst getName]/ENA] slack_max]
+    set in   [clock_min $inputs]
+    set out  [clock_min $outputs]
+    set hold [clock_min $holds]
 
     set delay 0.0
     if {$in ne "" && $out ne "" && $in < $cts_skew_in_limit && !$port && !$nested} {

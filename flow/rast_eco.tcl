@@ -18,6 +18,7 @@ if {$design ne "rast"} {
 # so no database is written from a session that has extracted, and the
 # swaps are applied in a session that has not run the resizer (below).
 source flow/swaps.tcl
+source flow/rast_clock_slack.tcl
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : ""}]
 if {$step eq "" && [info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR) eq "0"} {
   puts "ECO: repair skipped (ROUTED_REPAIR=0), routed database taken unchanged"
@@ -145,22 +146,6 @@ proc eco_subtree_registers {net} {
   return $found
 }
 
-proc eco_pin_slack {pin kind} {
-  if {$pin eq ""} {
-    return ""
-  }
-  set slack [get_property $pin $kind]
-  if {$slack eq "" || [string match *INF* $slack] || abs($slack) > 1e6} {
-    return ""
-  }
-  return $slack
-}
-
-proc eco_min {values} {
-  set values [lsearch -all -inline -not -exact $values ""]
-  return [expr {[llength $values] ? [tcl::mathfunc::min {*}$values] : ""}]
-}
-
 # Each clock gate whose registers miss setup and whose registers' outputs
 # have slack gets its own buffers a slower flavour (a later clock); each
 # gate whose registers' outputs miss setup and whose inputs have slack gets
@@ -171,22 +156,7 @@ proc eco_min {values} {
 # their flavours, for sign-off's port skew limit.
 proc clock_swaps {block} {
   global cts_skew_port_patterns
-  set inputs {}
-  set outputs {}
-  foreach pattern $cts_skew_port_patterns {
-    foreach port [get_ports -quiet $pattern] {
-      if {[get_property $port direction] eq "input"} {
-        lappend inputs $port
-      } else {
-        lappend outputs $port
-      }
-    }
-  }
-  set port_registers [dict create]
-  foreach cell [concat [get_fanout -from $inputs -flat -endpoints_only -only_cells] \
-                       [get_fanin -to $outputs -flat -startpoints_only -only_cells]] {
-    dict set port_registers [get_full_name $cell] 1
-  }
+  set port_registers [clock_port_registers $cts_skew_port_patterns]
 
   set candidates {}
   foreach gate [$block getInsts] {
@@ -203,16 +173,16 @@ proc clock_swaps {block} {
       if {[dict exists $port_registers $name]} {
         set port 1
       }
-      lappend in [eco_pin_slack [get_pins -quiet $name/D] slack_max]
+      lappend in [clock_pin_slack [get_pins -quiet $name/D] slack_max]
       set q [get_pins -quiet $name/QN]
       if {$q eq ""} {
         set q [get_pins -quiet $name/Q]
       }
-      lappend out [eco_pin_slack $q slack_max]
+      lappend out [clock_pin_slack $q slack_max]
     }
-    lappend in [eco_pin_slack [get_pins -quiet [$gate getName]/ENA] slack_max]
-    set in [eco_min $in]
-    set out [eco_min $out]
+    lappend in [clock_pin_slack [get_pins -quiet [$gate getName]/ENA] slack_max]
+    set in [clock_min $in]
+    set out [clock_min $out]
     if {$port || $in eq "" || $out eq ""} {
       continue
     }
