@@ -241,5 +241,5 @@ estimate_parasitics -placement
 puts [format "Mean register latency after balancing: clk %.1f ps, aclk %.1f ps" \
   [mean_register_latency clk] [mean_register_latency aclk]]
 
-# Gate subtrees whose registers' outputs have slack to spare move later
+# Useful skew by gate subtree (off at the top since r37: cts_skew_max 0)
 source flow/rast_clock_skew.tcl

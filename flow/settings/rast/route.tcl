@@ -23,7 +23,7 @@ set grt_setup_repair             0
 # Against the full routing's parasitics the top's hold repair had not ended
 # its first iteration after 17 minutes with 2,893 endpoints (r28, a scratch
 # session), so the top repairs hold after the clock and signal nets' second
-# routings instead (flow/repair_hold.tcl), with the tile's margin: there
+# routings instead (flow/repair_hold.tcl); at the tile's margin of 10 ps
 # 1,355 buffers took 2 minutes (r31). The routed top read hold 19.5 ps
 # below this repair's global-route figure at FF (run r36: +8.4 ps with a
 # 10 ps margin, -11.1 ps on 37 endpoints at sign-off). With a margin of

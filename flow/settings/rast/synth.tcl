@@ -16,7 +16,7 @@ set synth_abc_script       speed
 # whole period (run r33). They are mapped in an ABC session of their own.
 # The 500 ps target itself reaches no step of the flow's speed script, which
 # names no delay target, and yosys writes -D only into a script given
-# inline. A trial in a scratch folder (session of r37) wrote the target into
+# inline. A trial in a scratch folder during run r37 wrote the target into
 # that script's gate sizing (upsize and dnsize -D) for the walker at 650 ps:
 # its mapping came out the same, 14,818 gates at 757.06 ps by ABC's estimate.
 set synth_abc_module_targets {rast_booth_mul 500}
