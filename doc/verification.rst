@@ -14,6 +14,7 @@ The bench writes no file, uses no DPI and overrides no parameter.
 
 ``clk`` takes its period from ``+period_ns``, and ``+workload_gap`` (default
 0) sets the largest random gap in clocks between the workload's primitives.
+``+rate_gap`` (default 0) does the same for the rate groups of section 6.1.
 ``aclk`` toggles on every rising edge of ``clk``, so it runs at twice the
 period and its rising edges coincide with every other rising ``clk`` edge.
 Both resets are driven synchronously, ``rst_n`` for at least 8 ``clk`` cycles
@@ -33,7 +34,7 @@ cycles while lines are outstanding and ``cov_ready`` is high.
 2. Vectors
 ==========
 
-The generator writes four files for each run. Every file starts with a
+The generator writes five files for each run. Every file starts with a
 comment line that names the generator, and the files are committed with it.
 
 ====================  ====  ===================================================
@@ -47,6 +48,9 @@ File                  Bits  Entry
                             cov_mask, cov_line_id, cov_last}``
 ``RUN.commits.hex``   288   Profile row, profile index, version, group,
                             present flag
+``RUN.rates.hex``     162   Label (16 ASCII characters), clocks from the first
+                            word to the last, group, ``prim_ready`` check flag,
+                            present flag. Empty in runs without rate groups
 ====================  ====  ===================================================
 
 A profile version is the content of one profile after a given commit of the
@@ -153,10 +157,19 @@ Run                  Stimulus and checks
                      maximum, (100, 1) to (400, 1) at half-width 0.5 and the
                      same line at y = -3, a line whose length square uses
                      reciprocal square root seed entry 107, then eight lines
-                     at arithmetic edges (section 7.1)
+                     at arithmetic edges (section 7.1). Then six rate groups
+                     of lines along an edge whose columns hold 2, 3 or 5
+                     stamps, along x and along y, which must run at one
+                     column a clock (section 6.1)
 ``one_beat``         One-word lines back to back, with stamps near a corner or
                      off screen, six profiles and varied half-widths, with
-                     ``cov_ready`` high and then low half of the time
+                     ``cov_ready`` high and then low half of the time. Then
+                     rate groups with ``cov_ready`` high (section 6.1): 600
+                     empty lines at one word a clock with ``prim_ready`` high
+                     throughout, 300 dots of two words at one word a clock,
+                     and twelve groups of lines just outside an edge, along
+                     x and along y, whose columns hold no stamp, at one
+                     column a clock
 ``profile_race``     Eight commits to one profile while lines of that profile
                      are sent, with ``cov_ready`` high, random and held low.
                      At least one line must meet a commit's handshake edge
@@ -202,7 +215,53 @@ and the times of those words as ``FIGURE workload_start_ns`` and
 ``FIGURE workload_end_ns``. The backpressure run prints
 ``FIGURE ready_low_pct``, the share of ``clk`` cycles with ``cov_ready`` low
 from the start of its traffic to its last word. Every run prints
-``FIGURE cycles`` with the ``clk`` cycles it ran.
+``FIGURE cycles`` with the ``clk`` cycles it ran. Each rate group prints
+``FIGURE LABEL_clocks`` and the empty lines also ``FIGURE
+empty_lines_ready_low`` (section 6.1).
+
+6.1 Walker Rate
+---------------
+
+The walker generates one column a clock and issues one beat a clock, a new
+line starts with no bubble, and setup accepts one primitive a clock. A line
+without a column (``empty`` set) takes one clock. A beat leaves once the last
+column that it reaches has been generated, and a column split between two
+beats is reached by both. From these rules the generator derives, for each
+rate group, the clocks from the group's first word to its last, and writes
+them into ``RUN.rates.hex``. The bench sends each group alone to an idle
+design with ``cov_ready`` high and fails when the measured clocks differ. For
+the empty lines it also fails when ``prim_ready`` is low at any edge at which
+a line of the group is offered. The words are checked as in every other run.
+
+Every group is checked against the model before it is written: the empty
+lines give one word with no stamp, the dots walk one column of 9 stamps
+(words of 8 and 1 stamps), the lines outside an edge walk exactly C columns
+with no row on screen, and the lines along an edge walk 103 columns that
+each hold the stated number of stamps. The lines outside and along an edge
+alternate between the near edge and the far one (x or y above 8191). The
+following table gives the groups.
+
+=================  =====  ============================================  ======
+Label              Lines  Shape                                         Clocks
+=================  =====  ============================================  ======
+``empty_lines``      600  Off the viewport along the major axis, up to     600
+                          20,000 pixels, half-widths 0 to 8
+``dot_lines``        300  Zero length at x = -5.9 to -4.1 or 8196.1 to     600
+                          8197.9, half-width 0
+``outside_xC``        10  y = -40 to -11 or 8203 to 8232, C columns,    9C + 1
+                          half-width 0, for C = 8, 9, 12, 24, 48, 96
+``outside_yC``        10  The same with x and y exchanged               9C + 1
+``edge_x2``           10  y = -8 to -6 or 8198 to 8200, length 192       1,028
+``edge_x3``           10  y = -6 to -4 or 8196 to 8198                   1,029
+``edge_x5``           10  y = -2 to 0 or 8192 to 8194                    1,030
+``edge_yS``           10  The same with x and y exchanged, S = 2, 3, 5    as x
+=================  =====  ============================================  ======
+
+The test ``tests/own_checks/test_bench_checks.py`` also shows that the check
+fails on ``one_beat`` with ``+rate_gap=2``, where the walker waits for lines,
+and that ``one_beat`` and ``clipped`` pass with the lines back to back. Gaps
+do not slow the ``outside`` and ``edge`` groups, whose lines take 8 clocks
+or more each.
 
 7. Mutants
 ==========
@@ -343,6 +402,14 @@ With the run in the bench, the mutant check of the sign-off with the default
 seed catches mutant 13 in ``column_queue``. It gives 29 of 30 caught, with one
 mutant proved equivalent and replaced, and 20 of 20 in control logic.
 Mutant 26 (section 7.3) is the only survivor.
+
+With the column queue at five entries (``COLUMN_DEPTH`` 5), the run's 3,050
+pushes fall as 257, 802, 162, 794 and 1,035 into entries 0 to 4. Of the 340
+forced cases, ``column_queue`` fails all but the 10 of bit 0 and 15 in entry
+2 (bits 1 to 4, 6 to 9 and 13 held at 0, bits 1 to 5 and 9 held at 1).
+Mutant 13 is still caught. Eight of the 15 pass every run of the bench: bits
+1 to 4 and 6 to 8 held at 0 and bit 1 held at 1 in entry 2, so the run's
+lines do not cover every low bit of entry 2.
 
 7.3 Equivalent Mutant
 ---------------------

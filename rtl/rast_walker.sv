@@ -6,10 +6,10 @@
 module rast_walker
   import rast_pkg::*;
 #(
-  parameter int LINE_DEPTH    = 4,
+  parameter int LINE_DEPTH    = 6,
   parameter int WALK_DEPTH    = 2,
-  parameter int OPERAND_DEPTH = 2,
-  parameter int COLUMN_DEPTH  = 4
+  parameter int OPERAND_DEPTH = 6,
+  parameter int COLUMN_DEPTH  = 5
 ) (
   input  logic                               clk,
   input  logic                               rst_n,

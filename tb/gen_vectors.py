@@ -8,6 +8,7 @@ import argparse
 import math
 import random
 import sys
+from functools import partial
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
@@ -26,6 +27,8 @@ LINE_DIGITS = 44
 VARIANT_DIGITS = 8
 WORD_DIGITS = (model.COV_WORD_W + 3) // 4
 COMMIT_DIGITS = 72
+RATE_DIGITS = 41
+LABEL_CHARS = 16
 
 
 # ============================================================================
@@ -60,6 +63,7 @@ class Run:
         self.lines = []
         self.commits = []
         self.contents = {}
+        self.rates = []
 
     def commit(self, profile, row, group=0):
         versions = self.contents.setdefault(profile, [None])
@@ -89,6 +93,13 @@ class Run:
             raise ValueError(f"{self.name}: groups must not decrease")
         self.lines.append((prim, group, first, count))
 
+    def rate(self, group, label, ready=False):
+        """Check a group's clocks from its first word to its last, and with
+        ready set also that prim_ready stays high while it is offered."""
+        if len(label) > LABEL_CHARS:
+            raise ValueError(f"{self.name}: rate label {label} too long")
+        self.rates.append((group, label, ready))
+
     def relabel(self, prim, profile):
         line_id = (self.id_base + len(self.lines)) & ((1 << model.LINE_ID_W) - 1)
         return model.Prim(prim.x0, prim.y0, prim.x1, prim.y1, prim.half_width, profile, line_id)
@@ -117,13 +128,81 @@ class Run:
         for profile, version, row, group in self.commits:
             entry = (1 << 280) | (group << 272) | (version << 264) | (profile << 256) | row
             commit_text.append(format(entry, f"0{COMMIT_DIGITS}x"))
+        rate_text = []
+        for group, label, ready in self.rates:
+            prims = [(prim, self.contents[prim.profile][first])
+                     for prim, line_group, first, _ in self.lines if line_group == group]
+            clocks = rate_clocks(prims)
+            name = int.from_bytes(label.encode("ascii"), "big")
+            entry = (1 << 161) | (int(ready) << 160) | (group << 152) | (clocks << 128) | name
+            rate_text.append(format(entry, f"0{RATE_DIGITS}x"))
         if len(word_text) >= 1 << 16 or len(variant_text) >= 1 << 16:
             raise ValueError(f"{self.name}: too many words")
         for suffix, text in (("lines", line_text), ("variants", variant_text),
-                             ("words", word_text), ("commits", commit_text)):
+                             ("words", word_text), ("commits", commit_text),
+                             ("rates", rate_text)):
             path = directory / f"{self.name}.{suffix}.hex"
             path.write_text("\n".join([HEADER] + text) + "\n", encoding="ascii")
         return len(self.lines), len(word_text)
+
+
+# ============================================================================
+# Walker rate
+# ============================================================================
+
+
+def beat_reach(counts):
+    """Last column that each beat of a line reaches, dropped beats included,
+    by the packing loop. None stands for a line without columns."""
+    reach = []
+    index = 0
+    position = 0
+    while True:
+        filled = 0
+        used = 0
+        touched = None
+        while filled < model.TILES and index < len(counts) and used < model.MAX_COLUMNS_PER_BEAT:
+            take = min(model.TILES - filled, counts[index] - position)
+            filled += take
+            position += take
+            used += 1
+            touched = index
+            if position == counts[index]:
+                index += 1
+                position = 0
+            else:
+                break
+        reach.append(touched)
+        if index >= len(counts):
+            return reach
+
+
+def rate_clocks(prims):
+    """Clocks from the first word to the last of lines sent back to back.
+
+    The walker generates one column a clock and issues one beat a clock, a
+    line with no column takes one clock, and a new line starts with no
+    bubble. A beat leaves once the last column it reaches is generated.
+    """
+    column_clock = 0
+    beat_clock = None
+    word_clocks = []
+    for prim, row in prims:
+        rows = [0] * model.PROFILES
+        rows[prim.profile] = row
+        record = model.setup(prim, rows)
+        counts = [column.count for column in model.walk_columns(record)]
+        beats = model.walk(record, keep_dropped=True)
+        reach = beat_reach(counts)
+        if len(reach) != len(beats):
+            raise RuntimeError("rate rule and model disagree on the beats of a line")
+        for beat, column in zip(beats, reach):
+            generated = column_clock + (column or 0)
+            beat_clock = generated if beat_clock is None else max(beat_clock + 1, generated)
+            if beat.count > 0 or beat.last:
+                word_clocks.append(beat_clock)
+        column_clock += max(len(counts), 1)
+    return word_clocks[-1] - word_clocks[0] + 1
 
 
 # ============================================================================
@@ -186,6 +265,66 @@ def corner_line(rng):
     length = rng.choice((0.0, 0.0, rng.uniform(0.0, 6.0)))
     angle = rng.uniform(0.0, 2.0 * math.pi)
     return x0, y0, x0 + length * math.cos(angle), y0 + length * math.sin(angle)
+
+
+def empty_line(rng):
+    """Off the viewport along its major axis, so that setup marks it empty."""
+    far = rng.uniform(40.0, 20000.0)
+    across = rng.uniform(0.0, VIEWPORT)
+    length = rng.uniform(0.0, 12.0)
+    slant = rng.uniform(-0.4, 0.4) * length
+    major = rng.choice((-far - length, VIEWPORT + far))
+    if rng.randrange(2):
+        return (major, across, major + length, across + slant), rng.uniform(0.0, 8.0)
+    return (across, major, across + slant, major + length), rng.uniform(0.0, 8.0)
+
+
+def dot_line(rng):
+    """Zero length just off the left or right edge, walking column 0 or 4095."""
+    x = rng.choice((rng.uniform(-5.9, -4.1), rng.uniform(VIEWPORT + 4.1, VIEWPORT + 5.9)))
+    y = rng.uniform(20.0, VIEWPORT - 20.0)
+    return (x, y, x, y), 0.0
+
+
+def outside_line(rng, columns, swap, far):
+    """Walks the given columns with every row of the band off the viewport."""
+    column = rng.randrange(VIEWPORT // 2 - columns)
+    start = 2 * column + 6 + rng.uniform(0.01, 1.9)
+    across = rng.uniform(VIEWPORT + 11.0, VIEWPORT + 40.0) if far else rng.uniform(-40.0, -11.0)
+    end = start + 2 * (columns - 7)
+    if swap:
+        return (across, start, across, end), 0.0
+    return (start, across, end, across), 0.0
+
+
+def border_line(rng, stamps, swap, far):
+    """Along an edge, 103 columns that each keep the given rows on screen."""
+    row = VIEWPORT // 2 + 5 - stamps if far else stamps - 6
+    across = 2 * row + rng.uniform(0.1, 1.9)
+    start = rng.uniform(20.0, VIEWPORT - 220.0)
+    if swap:
+        return (across, start, across, start + 192.0), 0.0
+    return (start, across, start + 192.0, across), 0.0
+
+
+def shaped_lines(run, shape, count, profiles, group, accept):
+    """Add count lines of a shape whose record and words pass accept, the
+    profiles taken in turn."""
+    added = 0
+    tries = 0
+    while added < count:
+        tries += 1
+        if tries > 50 * count + 100:
+            raise RuntimeError(f"{run.name}: no line of the wanted shape")
+        (x0, y0, x1, y1), half_width = shape(run.rng)
+        profile = profiles[len(run.lines) % len(profiles)]
+        prim = model.Prim.from_pixels(x0, y0, x1, y1, half_width, profile, 0)
+        rows = [0] * model.PROFILES
+        rows[profile] = run.contents[profile][-1]
+        record = model.setup(prim, rows)
+        if accept(record, model.line_words(prim, rows)):
+            run.add(run.relabel(prim, profile), group)
+            added += 1
 
 
 def pick_lines(run, shape, row, count, profile, max_words, min_words=1, need_stamps=True,
@@ -329,6 +468,20 @@ def run_clipped():
     ]
     for x0, y0, x1, y1, half_width, profile in arithmetic:
         run.line(x0, y0, x1, y1, half_width, profile)
+
+    # Rate groups along each edge, sent alone with cov_ready high
+    group = 1
+    for swap in (False, True):
+        for stamps in (2, 3, 5):
+            def border(record, words, stamps=stamps, swap=swap):
+                counts = {column.count for column in model.walk_columns(record)}
+                return record.columns == 103 and record.swap == swap and counts == {stamps}
+
+            for index in range(10):
+                shape = partial(border_line, stamps=stamps, swap=swap, far=index % 2 == 1)
+                shaped_lines(run, shape, 1, profiles, group, border)
+            run.rate(group, f"edge_{'y' if swap else 'x'}{stamps}")
+            group += 1
     return run
 
 
@@ -347,6 +500,30 @@ def run_one_beat():
             prim = pick_lines(run, shape, run.contents[profile][-1], 1, profile, 1,
                               need_stamps=need)[0]
             run.add(run.relabel(prim, profile), group)
+
+    # Rate groups, each sent alone with cov_ready high
+    def one_empty_word(record, words):
+        return record.empty and len(words) == 1 and words[0].mask == 0
+
+    def two_dot_words(record, words):
+        return record.columns == 1 and [word.mask for word in words] == [0xFF, 0x01]
+
+    shaped_lines(run, empty_line, 600, profiles, 2, one_empty_word)
+    run.rate(2, "empty_lines", ready=True)
+    shaped_lines(run, dot_line, 300, profiles, 3, two_dot_words)
+    run.rate(3, "dot_lines")
+    group = 4
+    for swap in (False, True):
+        for columns in (8, 9, 12, 24, 48, 96):
+            def stampless(record, words, columns=columns, swap=swap):
+                return (record.columns == columns and record.swap == swap
+                        and len(words) == 1 and words[0].mask == 0)
+
+            for index in range(10):
+                shape = partial(outside_line, columns=columns, swap=swap, far=index % 2 == 1)
+                shaped_lines(run, shape, 1, profiles, group, stampless)
+            run.rate(group, f"outside_{'y' if swap else 'x'}{columns}")
+            group += 1
     return run
 
 

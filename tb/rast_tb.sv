@@ -16,6 +16,7 @@ module rast_tb;
   localparam int MAX_WORDS       = 32768;
   localparam int MAX_COMMITS     = 256;
   localparam int MAX_GROUPS      = 64;
+  localparam int MAX_RATES       = 32;
   localparam int WORD_W          = 471;
   localparam int ERROR_LIMIT     = 10;
   localparam int AXI_TIMEOUT     = 20000;
@@ -170,13 +171,16 @@ module rast_tb;
   // Line entry:    {flags, group, version count, first version, variant base, prim}
   // Variant entry: {word count, first word}
   // Commit entry:  {flags, group, version, profile, row}
+  // Rate entry:    {flag, ready check, group, clocks, label}
   logic [175:0]  line_mem    [MAX_LINES];
   logic [31:0]   variant_mem [MAX_VARIANTS];
   logic [471:0]  word_mem    [MAX_WORDS];
   logic [287:0]  commit_mem  [MAX_COMMITS];
+  logic [161:0]  rate_mem    [MAX_RATES];
 
   int            num_lines;
   int            num_commits;
+  int            num_rates;
   int            group_first [MAX_GROUPS];
   int            group_end   [MAX_GROUPS];
 
@@ -220,6 +224,30 @@ module rast_tb;
     return int'(commit_mem[slot][279:272]);
   endfunction
 
+  function automatic int rate_group_of(int slot);
+    return int'(rate_mem[slot][159:152]);
+  endfunction
+
+  function automatic int rate_clocks(int slot);
+    return int'(rate_mem[slot][151:128]);
+  endfunction
+
+  function automatic bit rate_ready_check(int slot);
+    return rate_mem[slot][160];
+  endfunction
+
+  function automatic string rate_label(int slot);
+    string label;
+    logic [7:0] char;
+    label = "";
+    for (int position = 15; position >= 0; position--) begin
+      char = rate_mem[slot][8*position +: 8];
+      if (char != 8'd0)
+        label = {label, string'(char)};
+    end
+    return label;
+  endfunction
+
   function automatic int commit_in_group(int group, int nth);
     int seen;
     seen = 0;
@@ -248,6 +276,7 @@ module rast_tb;
   int            seed;
   int            max_cycles;
   int            workload_gap;
+  int            rate_gap;
   int            errors;
   bit            stop_now;
   bit            armed;
@@ -319,6 +348,13 @@ module rast_tb;
   bit            measure_ready;
   int            ready_edges;
   int            ready_low_edges;
+
+  // Rate group under measurement
+  int            rate_group;
+  int            rate_words;
+  int            rate_first_edge;
+  int            rate_last_edge;
+  int            rate_ready_low;
 
   // AXI write channel
   bit            aw_taken;
@@ -490,6 +526,12 @@ module rast_tb;
 
     head_cand = matching;
     head_word++;
+    if (line_group(index) == rate_group) begin
+      if (rate_first_edge < 0)
+        rate_first_edge = now;
+      rate_last_edge = now;
+      rate_words++;
+    end
     if (seen[0]) begin
       // A line's words settle which commit it saw; later lines of the same
       // profile may not go back to an older or a rejected version.
@@ -541,6 +583,8 @@ module rast_tb;
         if (prim_full_edges == 0)
           accepted_at_full = accepted_count;
         prim_full_edges++;
+        if (prim_index >= 0 && prim_index < num_lines && line_group(prim_index) == rate_group)
+          rate_ready_low++;
       end
       if (prim_valid && prim_ready)
         accept_line(now);
@@ -1210,11 +1254,44 @@ module rast_tb;
     measure_ready      = 1'b0;
   endtask
 
+  // Each rate group goes alone to an idle walker with cov_ready high. Its
+  // clocks from the first word to the last must equal the figure in the
+  // vectors, which allows one column and one beat a clock and no bubble
+  // between lines.
+  task automatic run_rates();
+    int measured;
+    for (int slot = 0; slot < num_rates && !stop_now; slot++) begin
+      ready_mode      = READY_HIGH;
+      gap_max         = rate_gap;
+      rate_group      = rate_group_of(slot);
+      rate_words      = 0;
+      rate_first_edge = -1;
+      rate_last_edge  = -1;
+      rate_ready_low  = 0;
+      send_group(rate_group);
+      wait_drained(4 * rate_clocks(slot) + 4000);
+
+      measured = (rate_first_edge < 0) ? 0 : rate_last_edge - rate_first_edge + 1;
+      $display("FIGURE %s_clocks %0d", rate_label(slot), measured);
+      if (measured != rate_clocks(slot))
+        fail($sformatf("%s: %0d words in %0d clocks from the first to the last, %0d at the walker's rate",
+                       rate_label(slot), rate_words, measured, rate_clocks(slot)));
+      if (rate_ready_check(slot)) begin
+        $display("FIGURE %s_ready_low %0d", rate_label(slot), rate_ready_low);
+        if (rate_ready_low > 0)
+          fail($sformatf("%s: prim_ready low in %0d clocks with a line offered",
+                         rate_label(slot), rate_ready_low));
+      end
+    end
+    rate_group = -1;
+  endtask
+
   task automatic run_clipped();
     ready_mode = READY_HIGH;
     gap_max    = 0;
-    send_group(group_last());
+    send_group(0);
     wait_drained(40000);
+    run_rates();
   endtask
 
   task automatic run_one_beat();
@@ -1226,6 +1303,7 @@ module rast_tb;
     ready_mode         = READY_RANDOM;
     send_group(1);
     wait_drained(5000);
+    run_rates();
     ready_mode = READY_HIGH;
   endtask
 
@@ -1785,10 +1863,13 @@ module rast_tb;
       word_mem[index] = '0;
     for (int index = 0; index < MAX_COMMITS; index++)
       commit_mem[index] = '0;
+    for (int index = 0; index < MAX_RATES; index++)
+      rate_mem[index] = '0;
     $readmemh({prefix, ".lines.hex"}, line_mem);
     $readmemh({prefix, ".variants.hex"}, variant_mem);
     $readmemh({prefix, ".words.hex"}, word_mem);
     $readmemh({prefix, ".commits.hex"}, commit_mem);
+    $readmemh({prefix, ".rates.hex"}, rate_mem);
 
     num_lines = 0;
     while (num_lines < MAX_LINES && line_mem[num_lines][168])
@@ -1796,6 +1877,9 @@ module rast_tb;
     num_commits = 0;
     while (num_commits < MAX_COMMITS && commit_mem[num_commits][280])
       num_commits++;
+    num_rates = 0;
+    while (num_rates < MAX_RATES && rate_mem[num_rates][161])
+      num_rates++;
     for (int group = 0; group < MAX_GROUPS; group++) begin
       group_first[group] = 0;
       group_end[group]   = 0;
@@ -1852,6 +1936,11 @@ module rast_tb;
     measure_ready       = 1'b0;
     ready_edges         = 0;
     ready_low_edges     = 0;
+    rate_group          = -1;
+    rate_words          = 0;
+    rate_first_edge     = -1;
+    rate_last_edge      = -1;
+    rate_ready_low      = 0;
     aw_taken        = 1'b0;
     w_taken         = 1'b0;
     wr_pending      = 1'b0;
@@ -1946,6 +2035,8 @@ module rast_tb;
       max_cycles = 25000;
     if (!$value$plusargs("workload_gap=%d", workload_gap))
       workload_gap = 0;
+    if (!$value$plusargs("rate_gap=%d", rate_gap))
+      rate_gap = 0;
     init_state();
 
     rst_n       = 1'b0;

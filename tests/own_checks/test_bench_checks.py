@@ -49,3 +49,19 @@ def test_workload_bubble_check_fails_on_gaps(bench):
 def test_workload_passes_back_to_back(bench):
     lines = run_bench(bench, "+test=workload")
     assert lines and lines[-1] == "BENCH PASS", lines[-5:]
+
+
+# Gaps between the empty lines of one_beat's rate groups leave the walker
+# idle, so the rate check fails although no design fault is present.
+def test_rate_check_fails_on_gaps(bench):
+    lines = run_bench(bench, "+test=one_beat", "+rate_gap=2")
+    assert lines and lines[-1].startswith("BENCH FAIL one_beat"), lines[-5:]
+    assert any("empty_lines: 600 words in" in line and "at the walker's rate" in line
+               for line in lines), lines[-5:]
+
+
+def test_rate_groups_pass_back_to_back(bench):
+    for test in ("one_beat", "clipped"):
+        lines = run_bench(bench, f"+test={test}")
+        assert lines and lines[-1] == "BENCH PASS", lines[-5:]
+        assert any(line.startswith("FIGURE") and "_clocks" in line for line in lines), lines[-5:]
