@@ -63,6 +63,11 @@ LOAD = flow/kit.tcl flow/load.tcl
 ROUTED_REPAIR_rast_tile ?= 1
 ROUTED_REPAIR_rast      ?= 1
 
+# Detailed routing threads per level. The router repeats exactly only at a
+# fixed thread count, and the top's routing took 2 h 26 min on eight (r36).
+ROUTE_THREADS_rast_tile ?= $(THREADS)
+ROUTE_THREADS_rast      ?= 12
+
 # $(call late_stages,LEVEL,DIR,SETTINGS,RUN,VIEWS,SCRIPTS,FINAL_RUN,FINAL_VIEWS,GRT_AFTER,ECO):
 # clock tree, shift-mode hold, global and detailed routing, the repair on the
 # routed database, fill and extraction. The global routing with its repairs,
@@ -97,7 +102,8 @@ $(2)/grt.odb: $(2)/cts.odb $(2)/grt.stamp
 $(2)/route.stamp: flow/detail_route.tcl $(LOAD) $(3)/route.tcl FORCE
 	$$(stamp)
 $(2)/routed.odb: $(2)/grt.odb $(2)/route.stamp
-	$(4) $$(OPENROAD) -log $(2)/detail_route.log flow/detail_route.tcl
+	$(4) THREADS=$$(ROUTE_THREADS_$(1)) openroad -exit -no_init -no_splash -threads $$(ROUTE_THREADS_$(1)) \
+	  -log $(2)/detail_route.log flow/detail_route.tcl
 
 # private: a target-specific variable is otherwise inherited by every
 # prerequisite, and at the top those include the tile's views, so the
@@ -291,7 +297,7 @@ $(TOP)/pdn.stamp: flow/pdn.tcl flow/rast_pdn.tcl $(LOAD) $(TOP_SET)/pdn.tcl FORC
 $(TOP)/pdn.odb: $(TOP)/floorplan.odb $(TOP)/pdn.stamp
 	$(TOP_RUN) $(OPENROAD) -log $(TOP)/pdn.log flow/pdn.tcl
 
-$(TOP)/global.stamp: flow/global_place.tcl flow/rast_chain_pins.tcl $(LOAD) $(TOP_SET)/place.tcl FORCE
+$(TOP)/global.stamp: flow/global_place.tcl $(LOAD) $(TOP_SET)/place.tcl FORCE
 	$(stamp)
 $(TOP)/global.odb: $(TOP)/pdn.odb $(TOP)/global.stamp
 	$(TOP_RUN) $(OPENROAD) -log $(TOP)/global_place.log flow/global_place.tcl

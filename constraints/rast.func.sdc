@@ -19,6 +19,15 @@ set_clock_uncertainty -hold  8  [get_clocks clk]
 set_clock_uncertainty -setup 55 [get_clocks aclk]
 set_clock_uncertainty -hold  8  [get_clocks aclk]
 
+# Crossings between the clocks take the AXI figure for setup, and both
+# figures grow by the 20 ps that the aclk port edge may stand from the clk
+# port edge, early or late
+set port_edge_skew 20
+foreach {launch capture} {clk aclk aclk clk} {
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -setup [expr {55 + $port_edge_skew}]
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -hold  [expr {8 + $port_edge_skew}]
+}
+
 # ============================================================================
 # Derates
 # ============================================================================

@@ -14,6 +14,14 @@ create_clock -name aclk -period $period [get_ports aclk]
 set_clock_uncertainty -setup 27 [get_clocks {clk aclk}]
 set_clock_uncertainty -hold  8  [get_clocks {clk aclk}]
 
+# Crossings between the clocks as in the functional mode, with the 20 ps
+# that the aclk port edge may stand from the clk port edge
+set port_edge_skew 20
+foreach {launch capture} {clk aclk aclk clk} {
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -setup [expr {55 + $port_edge_skew}]
+  set_clock_uncertainty -from [get_clocks $launch] -to [get_clocks $capture] -hold  [expr {8 + $port_edge_skew}]
+}
+
 # ============================================================================
 # Derates
 # ============================================================================

@@ -43,7 +43,9 @@ Port       Dir  Bits  Use
 ----------------------------------
 
 A primitive is accepted at a ``clk`` edge where ``prim_valid`` and
-``prim_ready`` are both high. Fields follow in the order of the pins.
+``prim_ready`` are both high. ``prim_valid`` may fall before its primitive is
+accepted, and the fields are taken only at the accepting edge. Fields follow
+in the order of the pins.
 
 =====================  ===  ====  ============================================
 Port                   Dir  Bits  Content
@@ -62,10 +64,14 @@ Port                   Dir  Bits  Content
 1.4 AXI4-Lite
 -------------
 
-The slave follows AMBA AXI4-Lite on the east edge, below the tile row. Every ``axi_`` port has an
-820 ps budget against ``aclk``. ``aclk`` is divided from the same source as
-``clk`` outside the block, and its rising edges coincide with every other
-``clk`` edge.
+The slave follows AMBA AXI4-Lite on the west edge, below the tile row. Every
+``axi_`` port has an 820 ps budget against ``aclk``. ``aclk`` is divided from
+the same source as ``clk`` outside the block, and its rising edges coincide
+with every other ``clk`` edge. At the ports, an ``aclk`` rising edge may arrive
+up to 20 ps before or after the ``clk`` edge that it coincides with. Paths
+between the two clocks are timed with 75 ps of setup uncertainty (55 ps for
+``aclk`` and the 20 ps of edge skew) and 28 ps of hold uncertainty, in both
+directions.
 
 =================  ===  ====
 Port               Dir  Bits
@@ -112,7 +118,6 @@ their clock's period as port delay, which only bounds those paths.
 
 Chain 4t + c (t = 0..7, c = 0..3) is chain c of tile t. Chains 32 to 39 hold
 the top's ``clk`` registers and chain 40 its ``aclk`` registers. No chain holds
-more than 2,000 registers or mixes the two clocks. Every chain's input and
-output stand on the south edge under the chain's ends: below tile t for
-chains 4t to 4t + 3, and below the first and last register for chains 32 to
-40 (``flow/rast_chain_pins.tcl``).
+more than 2,000 registers or mixes the two clocks. ``scan_en`` and every chain's
+input and output stand on the west edge above the AXI4-Lite pins, in the
+order of the pin order file.

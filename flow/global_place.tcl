@@ -89,10 +89,6 @@ foreach {clock chains} $scan_chains {
   }
 }
 
-if {$design eq "rast"} {
-  source flow/rast_chain_pins.tcl
-}
-
 # ============================================================================
 # Port buffers and final placement
 # ============================================================================

@@ -7,22 +7,19 @@
 import re
 import sys
 
-# Edge, group and ports in pin order: south from west to east, west and
-# east from south to north. Buses run from bit 0 upwards.
+# Edge, group and ports in pin order: south from west to east, west from
+# south to north. Buses run from bit 0 upwards.
 ORDER = [
     ("south", "cov", ["cov_pixel", "cov_origin", "cov_mask", "cov_line_id", "cov_last",
                       "cov_valid", "cov_ready"]),
     ("south", "clock", ["clk", "rst_n"]),
     ("south", "prim", ["prim_valid", "prim_ready", "prim_x0", "prim_y0", "prim_x1", "prim_y1",
                        "prim_half_width", "prim_profile", "prim_line_id"]),
-    ("east", "axi", ["aclk", "aresetn", "axi_awaddr", "axi_awvalid", "axi_awready", "axi_wdata",
+    ("west", "axi", ["aclk", "aresetn", "axi_awaddr", "axi_awvalid", "axi_awready", "axi_wdata",
                      "axi_wstrb", "axi_wvalid", "axi_wready", "axi_bresp", "axi_bvalid",
                      "axi_bready", "axi_araddr", "axi_arvalid", "axi_arready", "axi_rdata",
                      "axi_rresp", "axi_rvalid", "axi_rready"]),
-    ("west", "scan", ["scan_en"]),
-    # Each chain's ports are placed after the chains are stitched, on the
-    # south edge under the chain's first and last element
-    ("south", "chain", ["scan_in", "scan_out"]),
+    ("west", "scan", ["scan_en", "scan_in", "scan_out"]),
 ]
 
 # Each chain's input and output are listed side by side, from the highest

@@ -4,12 +4,11 @@
 # ============================================================================
 
 # Each group is spread evenly over its own span of the edge, in file order,
-# so that every bus lies under the logic that it serves. A group without a
-# span is placed by a later stage, and must be named in late_pin_groups.
+# so that every bus lies under the logic that it serves
 set pins [dict create]
 set handle [open flow/rast.pins]
 foreach line [split [read $handle] "\n"] {
-  if {[regexp {^(south|west|east)\s+(\w+)\s+(\S+)$} $line -> edge group pin]} {
+  if {[regexp {^(\w+)\s+(\w+)\s+(\S+)$} $line -> edge group pin]} {
     dict lappend pins $edge,$group $pin
   }
 }
@@ -18,11 +17,9 @@ close $handle
 set placed_groups {}
 set pin_length 0.2
 
-# $edge is south, west or east; a span is a fraction of the die width
-# (south) or height (west and east)
+# A span is a fraction of the die width (south) or height (west)
 foreach {edge spans layer} [list south $south_spans $pin_layer_south \
-                                 west  $west_spans  $pin_layer_west \
-                                 east  $east_spans  $pin_layer_east] {
+                                 west  $west_spans  $pin_layer_west] {
   set extent [expr {$edge eq "south" ? $die_width : $die_height}]
   foreach {group span_start span_end} $spans {
     if {![dict exists $pins $edge,$group]} {
@@ -43,10 +40,6 @@ foreach {edge spans layer} [list south $south_spans $pin_layer_south \
           set location [list 0 $position]
           set size     [list $pin_length 0.032]
         }
-        east {
-          set location [list $die_width $position]
-          set size     [list $pin_length 0.032]
-        }
       }
       place_pin -pin_name $name -layer $layer -location $location -pin_size $size \
         -force_to_die_boundary
@@ -56,10 +49,9 @@ foreach {edge spans layer} [list south $south_spans $pin_layer_south \
   }
 }
 
-# Every group of the file is placed here or by a named later stage
+# Every group of the file has a span
 foreach key [dict keys $pins] {
-  lassign [split $key ,] edge group
-  if {$key ni $placed_groups && $group ni $late_pin_groups} {
-    error "pin group $edge $group has no span and is not placed later"
+  if {$key ni $placed_groups} {
+    error "pin group [join [split $key ,] { }] has no span"
   }
 }

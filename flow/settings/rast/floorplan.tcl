@@ -11,23 +11,13 @@ set strip_utilization_max  0.28
 set tile_row_gap           10.0
 set tile_channel           6.0
 
-# Pins, as fractions of the die width (south) and height (west, east).
-# The AXI slave serves the profile store alone (commit_data to its write
-# port), so its pins face the store from the east edge, between the store's
-# top (49 um) and the tile row (86 um). In run r22 they stood on the west
-# edge and axi_awaddr reached commit_data 440 um away, 470 ps late.
+# Pins, as fractions of the die width (south) and height (west). The AXI
+# slave and the scan ports face the channel below the tile row from the west
+# edge, where the top routes under M7.
 set pin_layer_south        M5
 set pin_layer_west         M6
-set pin_layer_east         M6
 set south_spans            {cov 0.06 0.44 clock 0.495 0.505 prim 0.70 0.80}
-set west_spans             {scan 0.30 0.30}
-set east_spans             {axi 0.235 0.365}
-# Each scan chain's ports stand on the south edge under the chain's first
-# and last element, placed after the chains are stitched (flow/rast_chain_pins.tcl).
-# In run r22 they stood on the west edge, and scan_in[28] reached
-# u_tile_7 through 500 um of wire, 1,595 ps late.
-set late_pin_groups        {chain}
-set chain_pin_spacing      0.192
+set west_spans             {axi 0.06 0.36 scan 0.40 0.60}
 
 # Macros, spans as fractions of the core width
 set macro_halo             2.0
