@@ -270,7 +270,7 @@ top-route:     $(TOP)/routed.odb
 top-eco:       $(TOP)/eco.odb
 top-final:     $(TOP)/final.odb
 top-gds:       $(TOP)/final.gds
-top:           top-gds
+top:           top-gds top-views
 
 $(TOP)/synth.stamp: $(TOP_RTL) design.json flow/synth.tcl flow/synth_clock_gate.sv \
                     flow/kit.tcl $(TOP_SET)/synth.tcl FORCE
@@ -318,6 +318,27 @@ $(TOP)/final.gds: $(TOP)/final.def $(TOP)/stream.stamp $(TILE)/final.gds
 	  -rd def_file=$(TOP)/final.def -rd gds_files="$(CELL_GDS) $(TILE)/final.gds" \
 	  -rd top=rast -rd empty="fake.*" -rd out=$@ \
 	  > $(TOP)/stream.log 2>&1 || (tail $(TOP)/stream.log; false)
+
+# Hand-off views from the final database, one corner a session as for the
+# tile: the LEF and the functional model at SS, the model at FF, and each
+# mode's constraints written out at SS with their port budgets as numbers.
+# The netlist, SPEF and GDS are the finish stage's and the stream's files.
+HANDOFF       = $(TOP)/views
+HANDOFF_VIEWS = $(HANDOFF)/rast.lef $(HANDOFF)/rast_ss.lib $(HANDOFF)/rast_ff.lib \
+                $(HANDOFF)/rast.func.sdc $(HANDOFF)/rast.shift.sdc
+
+.PHONY: top-views
+top-views: $(HANDOFF_VIEWS)
+
+$(TOP)/views.stamp: flow/rast_views.tcl $(LOAD) constraints/rast.func.sdc constraints/rast.shift.sdc \
+                    /opt/signoff/sdc.tcl $(TILE_VIEWS) FORCE
+	$(stamp)
+$(HANDOFF_VIEWS) &: $(TOP)/final.odb $(TOP)/final.spef $(TOP)/views.stamp
+	for session in SS/func FF/func SS/shift; do \
+	  corner=$${session%/*}; mode=$${session#*/}; \
+	  $(TOP_FINAL) SOURCE=final VIEW_DIR=$(HANDOFF) VIEW_CORNER=$$corner VIEW_MODE=$$mode \
+	    $(OPENROAD) -log $(TOP)/views_$${corner}_$$mode.log flow/rast_views.tcl || exit 1; \
+	done
 
 
 # The bump feed points are committed and rebuilt only on request, since

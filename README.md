@@ -285,6 +285,7 @@ floorplan check, and the top's synthesis with `signoff run --early`.
 |---|---|
 | `make tile` | Sample tile to GDS and its routed views |
 | `make top` | Top to GDS |
+| `make top-views` | The top's hand-off views in `build/rast/views/`, also built by `make top`: `rast.lef`, `rast_ss.lib`, `rast_ff.lib` and the stand-alone `rast.func.sdc` and `rast.shift.sdc`. The GDS, netlist and SPEF are `final.gds`, `final.v` and `final.spef` in `build/rast/` |
 | `make signoff` | Both levels to GDS, `signoff` at each level and the own checks |
 | `make own-checks` | Every own check: four-state, SLVT share, tile utilization and row, bump feed points, flat timing, scan shift and clock-tree report |
 | `make ci` | The landing checks |
