@@ -361,8 +361,10 @@ CHECK = python3 scripts/check_floorplan.py
 tile-check: $(TILE)/placed.odb
 	$(CHECK) rast_tile $(TILE)/placed.odb
 
-top-check: $(TOP)/placed.odb
-	$(CHECK) rast $(TOP)/placed.odb
+# No dependence on the database, because the own checks run this target
+# too and must never start the flow
+top-check:
+	$(CHECK) rast $(OWN_FROM)/rast/placed.odb
 
 # ============================================================================
 # Sign-off
@@ -436,7 +438,7 @@ $(OWN)/$(OWN_STAGE)/%.v $(OWN)/$(OWN_STAGE)/%.spef: scripts/stage_views.tcl FORC
 .PHONY: clock-report clock-report-tile clock-report-top
 .PHONY: four-state vt-share tile-row tile-utilization bumps
 # Every check runs, and the target fails if one of them failed
-OWN_CHECKS = four-state vt-share tile-utilization tile-row bumps flat-timing scan-shift clock-report
+OWN_CHECKS = four-state vt-share tile-utilization tile-row top-check bumps flat-timing scan-shift clock-report
 own-checks:
 	status=0; for check in $(OWN_CHECKS); do \
 	  $(MAKE) $$check || { echo "own check $$check failed"; status=1; }; \

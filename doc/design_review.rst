@@ -97,7 +97,8 @@ The findings of the first review are listed in the following table.
        turned by 90 degrees its pins face an edge.
      - High
      - Strip at least 52 um tall, macros upright with pins facing the logic.
-     - Floorplan check script in CI.
+     - Floorplan check in CI on the top's detailed placement, which holds
+       the macros, and on the tile's global placement.
    * - 10
      - Over a macro east of centre only M6 carries horizontal wiring, 625
        tracks against at least 660 nets to tiles 5 to 7.

@@ -18,6 +18,7 @@ except ImportError:
 
 UPRIGHT = {"R0", "MX", "MY", "R180"}
 PINS_WEST = {"R0", "MX"}
+EDGES = ("south", "west", "east", "north")
 BUFFERS = re.compile(r"^(BUF|HB)")
 
 
@@ -159,19 +160,40 @@ def pin_box(bterm):
     return None
 
 
-def check_pins(check, block, settings, level, tech):
+def read_pin_rows(check, path):
+    rows = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            match = re.match(r"^(\w+)\s+\w+\s+(\S+)$", line.strip())
+            if not match:
+                continue
+            edge, name = match.groups()
+            check.expect(edge in EDGES, f"{path} line {number}: unknown edge {edge}")
+            check.expect(name not in rows, f"{path} line {number}: second row of {name}")
+            rows.setdefault(name, edge)
+    return rows
+
+
+def pin_edge(box, die):
+    if box.yMin() <= die.yMin():
+        return "south"
+    if box.xMin() <= die.xMin():
+        return "west"
+    if box.xMax() >= die.xMax():
+        return "east"
+    if box.yMax() >= die.yMax():
+        return "north"
+    return None
+
+
+def check_pins(check, block, settings, level, tech, pin_file):
     dbu = block.getDbUnitsPerMicron()
     die = block.getDieArea()
     top_level = layer_order(tech, settings["max_routing_layer"])
     supply_layer = settings["supply_pin_layer"]
-    order = {"south": [], "west": []}
-    expected = {}
-    if level == "rast":
-        with open("flow/rast.pins") as handle:
-            for line in handle:
-                match = re.match(r"^(south|west)\s+\w+\s+(\S+)$", line.strip())
-                if match:
-                    expected[match.group(2)] = match.group(1)
+    rows = read_pin_rows(check, pin_file) if level == "rast" else {}
+    order = {edge: [] for edge in EDGES}
+    signals = set()
 
     for bterm in block.getBTerms():
         name = bterm.getName()
@@ -179,32 +201,38 @@ def check_pins(check, block, settings, level, tech):
             layers = {box.getTechLayer().getName() for pin in bterm.getBPins() for box in pin.getBoxes()}
             check.expect(layers == {supply_layer}, f"supply pins of {name} on {' '.join(sorted(layers))}")
             continue
+        signals.add(name)
         box = pin_box(bterm)
         if not check.expect(box is not None, f"pin {name} is not placed"):
             continue
         check.expect(box.getTechLayer().getRoutingLevel() <= top_level,
                      f"pin {name} on {box.getTechLayer().getName()} above the top routing layer")
-        if box.yMin() <= die.yMin():
-            edge = "south"
-        elif box.xMin() <= die.xMin():
-            edge = "west"
-        elif box.xMax() >= die.xMax():
-            edge = "east"
-        else:
-            edge = "north"
+        edge = pin_edge(box, die)
+        if not check.expect(edge is not None, f"pin {name} is not on the die boundary"):
+            continue
         if level == "rast_tile":
             reach = float(settings["pin_side_reach"]) * dbu
             check.expect(edge == "south" or (edge in ("west", "east") and box.yMax() <= reach),
                          f"pin {name} on the {edge} edge, away from the south strip")
-        else:
-            check.expect(expected.get(name) == edge, f"pin {name} on the {edge} edge, not {expected.get(name)}")
-            if edge in order:
-                order[edge].append((box.xMin() if edge == "south" else box.yMin(), name))
+            continue
+        if not check.expect(name in rows, f"pin {name} has no row in {pin_file}"):
+            continue
+        if check.expect(rows[name] == edge, f"pin {name} on the {edge} edge, not {rows[name]}"):
+            order[edge].append((box.xMin() if edge in ("south", "north") else box.yMin(), name))
+
     if level == "rast":
+        for name in rows:
+            check.expect(name in signals, f"row of {name} in {pin_file} names no pin of the design")
+
+        # Each edge runs from south to north or from west to east
         for edge, pins in order.items():
             placed = [name for _, name in sorted(pins)]
-            wanted = [name for name in expected if expected[name] == edge]
-            check.expect(placed == wanted, f"{edge} pins are not in the order of flow/rast.pins")
+            on_edge = set(placed)
+            wanted = [name for name, row in rows.items() if row == edge and name in on_edge]
+            for have, want in zip(placed, wanted):
+                if not check.expect(have == want, f"{edge} pins leave the order of {pin_file} at {have}, "
+                                                  f"where {want} was expected"):
+                    break
 
 
 # ============================================================================
@@ -289,10 +317,15 @@ def check_scan(check, block, settings):
 # ============================================================================
 
 def main(argv):
-    if len(argv) not in (2, 3, 4):
-        sys.exit("usage: check_floorplan.py LEVEL [DATABASE [SETTINGS]]\n"
-                 "DATABASE defaults to the newer of the placed and global checkpoints, and\n"
-                 "SETTINGS, read last, replaces the values that it sets")
+    overrides = argv[3:]
+    settings_files = [path for path in overrides if path.endswith(".tcl")]
+    pin_files = [path for path in overrides if path.endswith(".pins")]
+    if (len(argv) < 2 or len(settings_files) > 1 or len(pin_files) > 1
+            or len(settings_files) + len(pin_files) != len(overrides)):
+        sys.exit("usage: check_floorplan.py LEVEL [DATABASE [SETTINGS.tcl] [PINS.pins]]\n"
+                 "DATABASE defaults to the newer of the placed and global checkpoints,\n"
+                 "SETTINGS, read last, replaces the values that it sets, and PINS is read\n"
+                 "at the top in place of flow/rast.pins")
     level = argv[1]
     if len(argv) > 2:
         database = argv[2]
@@ -301,13 +334,15 @@ def main(argv):
         if not found:
             sys.exit(f"check_floorplan: no placed database of {level}")
         database = max(found, key=os.path.getmtime)
+    pin_file = pin_files[0] if pin_files else "flow/rast.pins"
     print(f"check_floorplan {level}: {database}")
     settings = {}
     for path in sorted(glob.glob(f"flow/settings/{level}/*.tcl")):
         settings.update(read_settings(path))
-    if len(argv) == 4:
-        settings.update(read_settings(argv[3]))
-    settings.update(read_settings(f"build/{level}/outline.tcl"))
+    for path in settings_files:
+        settings.update(read_settings(path))
+    # Outline of the database's own build
+    settings.update(read_settings(os.path.join(os.path.dirname(database), "outline.tcl")))
     with open(f"signoff/{level}.limits.toml", "rb") as handle:
         limits = tomllib.load(handle)
 
@@ -320,7 +355,7 @@ def main(argv):
     check_settings(check, settings, limits, tech)
     check_placement(check, block, settings, level)
     check_macros(check, block, settings)
-    check_pins(check, block, settings, level, tech)
+    check_pins(check, block, settings, level, tech, pin_file)
     check_scan(check, block, settings)
 
     for failure in check.failures:

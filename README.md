@@ -278,8 +278,9 @@ The test command, which `.ci/run` calls, is:
 
 It runs the model tests, the project's own check tests, `signoff run` with
 `lock,design,bench,coverage,mutants` on the top and `lock,design` on the tile,
-the tile's flow through global placement with `signoff run --early` and the
-floorplan check, and the top's synthesis with `signoff run --early`.
+the tile's flow through global placement and the top's through detailed
+placement. Each placed database gets `signoff run --early` and the floorplan
+check, which must also fail on its bad inputs in `tests/cases/check_floorplan/`.
 
 | Target | Result |
 |---|---|
