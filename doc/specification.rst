@@ -178,7 +178,7 @@ record are not used and their values are undefined.
 
 Note that the walk range is clipped along the major axis only. A line that
 runs just outside the viewport along the major axis walks its columns, finds
-no row on screen and costs one clock for every three columns.
+no row on screen and costs one clock for each column (4.3).
 
 3.5 Band half-extent
 --------------------
@@ -302,8 +302,11 @@ The distances at the origin of row r of column c are::
 4.3 Packing
 -----------
 
-The walker issues one beat per clock while it is not stalled. A beat has eight
-slots. The packer fills the slots from slot 0 upwards with the next stamps of
+While it is not stalled, the walker generates one column and issues at most
+one beat per clock. A beat waits until every column that it takes has been
+generated, so a run of columns of at most eight stamps, empty ones included,
+costs one clock for each column, and a run of longer columns one clock for
+each beat. A beat has eight slots. The packer fills the slots from slot 0 upwards with the next stamps of
 the line in walk order, across column boundaries, with these limits:
 
 1. A beat takes stamps from at most three consecutive columns. A column whose
@@ -325,9 +328,8 @@ stamp::
     last = col > col_last
 
 A beat is issued as a coverage word when it holds at least one stamp or when
-``last`` is set. A beat with no stamp and ``last`` clear is dropped. The
-walker generates one column a clock, so a run of columns with no stamp costs
-one clock for each column. This affects timing only, never a word. A line with ``empty`` set gives one word with no stamp and the last
+``last`` is set. A beat with no stamp and ``last`` clear is dropped. This
+affects timing only, never a word. A line with ``empty`` set gives one word with no stamp and the last
 flag. So does a line whose columns hold no stamp at all.
 
 The stamp mask has bit k set when slot k holds a stamp, so it always has the
@@ -502,21 +504,26 @@ Address    Name         Access  Content
 Byte b of staging word k holds weight 4k + b of the profile. Writes to the
 staging words honour ``axi_wstrb``. A write to ``COMMIT`` stores the eight
 staging words into the profile named by bits 5:0 of the written data (byte 0
-must be strobed, or the write does nothing), and reads of ``COMMIT`` return
-the index of the last commit in bits 5:0, which is undefined before the first
-commit. Writes to ``ID`` and ``STATUS`` are answered OKAY and change nothing.
+must be strobed, or the write does nothing and is answered OKAY), and reads
+of ``COMMIT`` return bits 5:0 of the last ``COMMIT`` write with byte 0
+strobed, from its write handshake on, also when ``aresetn`` dropped that
+commit. The value is undefined before the first such write. Writes to ``ID`` and ``STATUS`` are answered OKAY and change nothing.
 Reserved bits read 0. Any other address, an unaligned one included, gives
-SLVERR, and a write to it changes nothing. ``STATUS`` bit 0 clears at the
-edge where the commit's B response becomes valid.
+SLVERR, and a write to it changes nothing. ``STATUS`` bit 0 sets at the
+commit's write handshake and clears at the edge where its B response becomes
+valid. ``aresetn`` clears it.
 
 8.2 Transactions
 ----------------
 
 The slave takes AW and W in either order and answers on B once both have been
 taken. It accepts no further AW or W until that B response has been
-accepted. Reads take AR and answer on R in the next clock at the earliest, one
-read at a time. A read returns the register contents before any write that
-completes at the same edge as the read's AR handshake.
+accepted. The next AW or W is accepted at the edge after the B handshake at
+the earliest, and the next AR at the edge after the R handshake. Reads take AR
+and answer on R in the next clock at the earliest, one read at a time. A write
+takes effect at its write handshake, the edge at which the later of AW and W
+is accepted. A read returns the contents before every write whose handshake is
+at the read's AR handshake edge or later.
 
 8.3 Profile commit
 ------------------
@@ -547,7 +554,9 @@ Reset        Minimum        Effect
 ``rst_n``    8 clk cycles   Empties every pipeline, FIFO and queue. Lines and
                             words in flight are lost. Profiles are kept.
 ``aresetn``  4 aclk cycles  Ends any AXI4-Lite transaction without a response.
-                            A commit whose row is not yet written is dropped.
+                            A write whose handshake has passed keeps its
+                            effect. A commit whose row is not yet written is
+                            dropped.
 ===========  =============  ==================================================
 
 ``prim_ready`` and ``cov_valid`` are gated by the raw ``rst_n`` pin, and the
@@ -560,8 +569,9 @@ B response has not been given is either applied whole or not at all, and never
 twice. A core reset that clears the acknowledge before the AXI4-Lite side has
 seen it makes the core write the same row again with the same data, which is
 not visible at the ports. The staging words and the profile store are not
-reset. A primitive offered in the first clock after ``rst_n`` rises is
-accepted one clock later, because ``prim_ready`` is a register.
+reset. ``prim_ready`` rises at the second edge that samples ``rst_n`` high,
+so a primitive offered from the first clock after ``rst_n`` rises is accepted
+at the third.
 
 ``rst_n`` is registered once for each unit: the primitive FIFO, line setup,
 profile store, stall copies, walker, the tiles, sideband, collector, coverage
