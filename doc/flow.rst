@@ -102,12 +102,22 @@ Settings are kept by stage in ``flow/settings/LEVEL/`` (``synth.tcl``,
 ``floorplan.tcl``, ``pdn.tcl`` and ``place.tcl``), so that a placement setting
 restarts placement alone. Kit views are referenced where they lie, under
 ``$FLOW_HOME/platforms/asap7``, by ``flow/kit.tcl``. Tool runs use 8 threads
-(``THREADS``).
+(``THREADS``), except the top's detailed routing, which uses 12
+(``ROUTE_THREADS_rast``). The router repeats exactly only at a fixed thread
+count.
 
-CI (``make ci``) builds the tile through global placement (``make
-tile-global``), holds it to the floorplan and scan targets with
-``scripts/check_floorplan.py`` and runs ``signoff run --early`` on the same
-database. Note that ``make -n`` lists every stage, because it does not run the
+CI (``make ci``) builds the tile through global placement and the top through
+detailed placement (``make tile-global`` and ``make top-place``), holds both
+to the floorplan and scan targets with ``scripts/check_floorplan.py`` and runs
+``signoff run --early`` on the same databases. The top is checked after
+detailed placement, because global placement leaves tie cells at the SRAM
+pins inside the macro halos.
+
+``make top-views`` writes the top's hand-off views into ``build/rast/views/``
+from the final database, one corner a session as for the tile (section 9):
+the abstract LEF, the timing models at SS and FF, and each mode's SDC as
+written out by ``write_sdc``, so that the port budgets of the sourced
+clock-arrival procedures stand as plain numbers. Note that ``make -n`` lists every stage, because it does not run the
 stamp recipes that decide.
 
 2. Constraints
@@ -734,8 +744,9 @@ Utilization         cells over the core outside macro halos, at most the
 Vt mix              SLVT cells at most 35% of the cells
 Keep-outs           no cell within the halo of a macro
 Macros              never turned, SRAM pins facing west, SRAMs in the strip
-Pins                tile pins south or low on the sides, top pins on the edge
-                    and in the order of ``flow/rast.pins``
+Pins                tile pins south or low on the sides; every top pin on the
+                    edge of its row of ``flow/rast.pins``, in the file's
+                    order on each edge, and every row naming a pin
 Layers              no pin above the top routing layer, supply pins on their
                     layer
 Scan                every flop a scan flop on one chain, at most 2,000 flops
@@ -748,3 +759,8 @@ check fail::
 
     python3 scripts/check_floorplan.py rast_tile build/rast_tile/placed.odb \
       tests/cases/check_floorplan/rast_tile_wrong_layers.tcl
+
+``tests/cases/check_floorplan/rast_wrong_pins.pins``, a pin order file with an
+AXI4-Lite pin marked east, two pins swapped, a missing row and a row that
+names no pin, makes the top's check fail when given after the database. CI requires each bad input to
+end with status 1 and to print every line of its ``.fails`` list.
