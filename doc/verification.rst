@@ -201,7 +201,7 @@ Run                  Stimulus and checks
                      lines when a core reset comes, and commits taken up to 4
                      cycles before the end of a core reset or written up to 3
                      cycles after it
-``column_queue``     112 lines of one ramp profile, back to back with
+``column_queue``     Lines of one ramp profile, back to back with
                      ``cov_ready`` high, whose columns take every entry of the
                      walker's column queue (section 7.2)
 ===================  ==========================================================
@@ -334,15 +334,15 @@ and a stamp's distance keeps only bits 16 and up of its sum with the row
 steps. A lower bit therefore shows only where it carries into those bits and
 a sample of that stamp then lies on a profile index step. No line of the
 other runs does both for bit 10 in the first entry, and the walker's unit
-bench, which fails the mutant, is not part of the sign-off's mutant check.
+bench is not part of the sign-off's mutant check.
 
-The ``column_queue`` run covers every bit of the pushed distance in every
-entry, so that the same fault in another bit or entry is also caught. It
-commits weight 255 - 8i at index i to profile 19, so that every index step
-changes a sample weight by 8 and a pixel's coverage by 2. For a bit b below
-16, the distance of the stamp k rows after the first moves by one 2^-10
-pixel unit under the following rule, where L is the low 16 bits of its
-unmodified distance sum:
+The ``column_queue`` run covers every bit of the pushed distance in each of
+the queue's five entries (``COLUMN_DEPTH``), so that the same fault in
+another bit or entry is also caught. It commits weight 255 - 8i at index i
+to profile 19, so that every index step changes a sample weight by 8 and a
+pixel's coverage by 2. For a bit b below 16, the distance of the stamp k
+rows after the first moves by one 2^-10 pixel unit under the following rule,
+where L is the low 16 bits of its unmodified distance sum:
 
 =========  ==============================  ==========================
 Bit b      Condition on the pushed value   Condition on L
@@ -351,29 +351,37 @@ Held at 0  Bit b set                       L < 2^b
 Held at 1  Bit b clear                     L >= 2^16 - 2^b
 =========  ==============================  ==========================
 
-The run's 112 lines were found by a search with the model and are kept in
+For each entry and each of bits 1 to 33, held at 0 and held at 1, at least
+two lines of the run have a column in that entry whose words change. Bit 0
+can never show, because every step that the walker adds to a pushed distance
+is a multiple of twice ``unit_major`` and so never carries out of bit 0. A
+mutant of bit 0 is therefore equivalent. No formal check of this argument
+was run.
+
+The run's 122 lines were found by a search with the model and are kept in
 the generator as fixed coordinates. The search is not part of the
 repository. The queue entry that a column takes depends on the rows of the
-columns ahead of it, so the lines are of three kinds. Edge lines lie within
-8 pixels of the top or left edge of the viewport, which clips their columns
-to a few rows. The following table gives each kind, its rows per column and
-the pushes into each entry over the run, 3,050 in all.
+columns ahead of it, so the lines are of four kinds. Edge lines lie within 8
+pixels of an edge of the viewport, which clips their columns to a few rows.
+Nine-row lines are edge lines with 9 rows in every column, and they come
+last. A new line always starts a new beat, so once one nine-row line has
+run, each following one pushes the same entries, with six of every eight
+columns in entry 2. The following table gives each kind, its rows per
+column and the pushes into each entry over the run.
 
-======  =====  ===================  =====  =======  =======  =======  =======
-Kind    Lines  Half-width (pixels)  Rows   Entry 0  Entry 1  Entry 2  Entry 3
-======  =====  ===================  =====  =======  =======  =======  =======
-Wide       26  12.1 to 15.9         23-35        6       14       51      975
-Medium     36  1.5 to 4.4           11-17        8       35      722       32
-Edge       50  0.25 to 4.0          3-9        262      847       68       30
-======  =====  ===================  =====  =======  =======  =======  =======
+========  =====  ===================  =====  =======  =======  =======  =======  =======
+Kind      Lines  Half-width (pixels)  Rows   Entry 0  Entry 1  Entry 2  Entry 3  Entry 4
+========  =====  ===================  =====  =======  =======  =======  =======  =======
+Wide         26  12.1 to 15.9         23-35        4       14       12       61      955
+Medium       36  1.5 to 4.4           11-17        8       24       39      685       41
+Edge         52  0.25 to 4.0          3-9        264      796      111       48       39
+Nine-row      8  0.34 to 4.86         9            1        9      132       44        0
+Total       122                                  277      843      294      838    1,035
+========  =====  ===================  =====  =======  =======  =======  =======  =======
 
-For each entry and each of bits 1 to 33, held at 0 and held at 1, at least
-two lines of the run have a column in that entry whose words change. A wide
-line ahead of an edge line puts a column with a positive distance into entry
-3, which bits 31 to 33 held at 1 need. Bit 0 can never show, because every
-step that the walker adds to a pushed distance is a multiple of twice
-``unit_major`` and so never carries out of bit 0. A mutant of bit 0 is
-therefore equivalent. No formal check of this argument was run.
+Bits 31 to 33 held at 1 are covered by columns whose pushed distance is
+positive, which only a clipped column has. Edge lines that follow a wide or
+medium line push such columns into entries 3 and 4.
 
 The following table gives the runs on copies of the RTL outside the
 repository, each simulated with the top bench.
@@ -382,34 +390,21 @@ repository, each simulated with the top bench.
 RTL                                           Result
 ============================================  ================================
 Unmodified                                    All twelve runs pass,
-                                              ``column_queue`` in 6,450
+                                              ``column_queue`` in 6,658
                                               ``clk`` cycles
 Mutant 13 written in                          ``column_queue`` fails at cycle
-                                              4,150 (word 9 of line 69), the
+                                              4,117 (word 9 of line 69), the
                                               other eleven runs pass
 One bit of the pushed distance forced in      ``column_queue`` alone fails
-one entry at run time, for every entry, bit   all 264 cases of bits 1 to 33
-and value (272 cases)                         and passes the 8 cases of bit 0
+one entry at run time, for every entry, bit   all 330 cases of bits 1 to 33
+and value (340 cases)                         and passes the 10 cases of bit 0
 ============================================  ================================
 
-Before the run was added, 67 of the 272 forced cases passed every other
-run. The cover was also recomputed, with the entries from a simulation and the
-words from the model, with a wide line or an edge line put ahead of the run.
-This moves the queue state of every later column, and the cover stayed
-complete with at least two lines for each case.
-
-With the run in the bench, the mutant check of the sign-off with the default
-seed catches mutant 13 in ``column_queue``. It gives 29 of 30 caught, with one
-mutant proved equivalent and replaced, and 20 of 20 in control logic.
-Mutant 26 (section 7.3) is the only survivor.
-
-With the column queue at five entries (``COLUMN_DEPTH`` 5), the run's 3,050
-pushes fall as 257, 802, 162, 794 and 1,035 into entries 0 to 4. Of the 340
-forced cases, ``column_queue`` fails all but the 10 of bit 0 and 15 in entry
-2 (bits 1 to 4, 6 to 9 and 13 held at 0, bits 1 to 5 and 9 held at 1).
-Mutant 13 is still caught. Eight of the 15 pass every run of the bench: bits
-1 to 4 and 6 to 8 held at 0 and bit 1 held at 1 in entry 2, so the run's
-lines do not cover every low bit of entry 2.
+The cover was also recomputed, with the entries from a simulation and the
+words from the model, with a wide, a medium or an edge line put ahead of the
+run. This changes the queue state of the lines that follow, and the cover
+stayed complete with at least two lines for each case. The sign-off's mutant
+check has not been run with the queue at five entries.
 
 7.3 Equivalent Mutant
 ---------------------
