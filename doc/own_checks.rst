@@ -34,11 +34,14 @@ Check                 Target                     Script                         
 ``bumps``             Sign-off's feed points     ``scripts/check_bumps.py``       Committed feed points, and those
                       are those of the top's                                      generated again from the top's
                       grid                                                        power grid by ``flow/bumps.tcl``
+``top_floorplan``     Floorplan and scan         ``scripts/check_floorplan.py``   Placed database of the top, pin
+                      targets, pins on their                                      order file
+                      edges in order
 ====================  =========================  ===============================  =================================
 
-The last three checks read the final views of a level, which exist only after
-routing. Before that they can be run on stand-ins of the placed or clock-tree
-stage, as given in section 8.
+``flat_timing``, ``scan_shift`` and ``clock_tree`` read the final views of a
+level, which exist only after routing. Before that they can be run on
+stand-ins of the placed or clock-tree stage, as given in section 8.
 
 2. Four-State Simulation
 ========================
