@@ -51,6 +51,7 @@ r35    rast         sign-off             -153.4      -30,760   -13.5       0    
 r36    rast         sign-off             -132.8      -2,174    -11.1       0         0      16,210
 r37    rast         global route         -106.2      -14,258   11.2        0         n/a    n/r
 r38    rast         sign-off             -111.5      -1,759    -11.1       0         0      16,210
+r40    rast_tile    sign-off             8.45        0         6.88        0         0      4,967
 =====  ===========  ===================  ==========  ========  ==========  ========  =====  ===========
 
 2. Records
@@ -156,4 +157,6 @@ r38    rast         sign-off             -111.5      -1,759    -11.1       0    
 * ``r38_top_clock_swaps.rst``: r36's routed top through the routed repair
   with clock-gate buffers swapped by flavour; setup -111.5 ps on 27
   endpoints (r36: -132.8 ps on 31), SIGNOFF OPEN with 25 checks passed.
+* ``r40_tile_rebuild.rst``: the tile rebuilt by make on a new machine at
+  r29's inputs; SIGNOFF PASS with r29's figures.
 * ``signoff_r8.rst``: the sign-off run of the routed tile.

@@ -17,6 +17,27 @@ rast,synth_cells,84605
 rast,timed_endpoints,68257
 rast,wire_length_um,1.22375e+06
 rast_tile,bench_cycles,4007
+rast_tile,bench_dot_lines_clocks,600
+rast_tile,bench_edge_x2_clocks,1028
+rast_tile,bench_edge_x3_clocks,1029
+rast_tile,bench_edge_x5_clocks,1030
+rast_tile,bench_edge_y2_clocks,1028
+rast_tile,bench_edge_y3_clocks,1029
+rast_tile,bench_edge_y5_clocks,1030
+rast_tile,bench_empty_lines_clocks,600
+rast_tile,bench_empty_lines_ready_low,0
+rast_tile,bench_outside_x12_clocks,109
+rast_tile,bench_outside_x24_clocks,217
+rast_tile,bench_outside_x48_clocks,433
+rast_tile,bench_outside_x8_clocks,73
+rast_tile,bench_outside_x96_clocks,865
+rast_tile,bench_outside_x9_clocks,82
+rast_tile,bench_outside_y12_clocks,109
+rast_tile,bench_outside_y24_clocks,217
+rast_tile,bench_outside_y48_clocks,433
+rast_tile,bench_outside_y8_clocks,73
+rast_tile,bench_outside_y96_clocks,865
+rast_tile,bench_outside_y9_clocks,82
 rast_tile,bench_ready_low_pct,30.48
 rast_tile,bench_stamps_per_clock,7.965
 rast_tile,bench_workload_end_ns,3638.3
