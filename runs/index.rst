@@ -51,6 +51,7 @@ r35    rast         sign-off             -153.4      -30,760   -13.5       0    
 r36    rast         sign-off             -132.8      -2,174    -11.1       0         0      16,210
 r37    rast         global route         -106.2      -14,258   11.2        0         n/a    n/r
 r38    rast         sign-off             -111.5      -1,759    -11.1       0         0      16,210
+r39    rast         sign-off             -117.4      -7,782    -7.5        0         0      17,810
 r40    rast_tile    sign-off             8.45        0         6.88        0         0      4,967
 =====  ===========  ===================  ==========  ========  ==========  ========  =====  ===========
 
@@ -157,6 +158,11 @@ r40    rast_tile    sign-off             8.45        0         6.88        0    
 * ``r38_top_clock_swaps.rst``: r36's routed top through the routed repair
   with clock-gate buffers swapped by flavour; setup -111.5 ps on 27
   endpoints (r36: -132.8 ps on 31), SIGNOFF OPEN with 25 checks passed.
+* ``r39_top_west_pins.rst``: the top laid out on a new machine with the
+  walker's deeper queues, its AXI4-Lite and scan ports on the west edge and
+  the crossing uncertainty; setup -117.4 ps on 215 endpoints, the far
+  tiles' chain ports missing their functional-mode budgets, hold -7.5 ps,
+  the clocks check passing, SIGNOFF OPEN.
 * ``r40_tile_rebuild.rst``: the tile rebuilt by make on a new machine at
   r29's inputs; SIGNOFF PASS with r29's figures.
 * ``signoff_r8.rst``: the sign-off run of the routed tile.

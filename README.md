@@ -10,24 +10,25 @@ radix-4 Booth weight products. The top (`rast`) holds the primitive FIFO, line
 setup, the stamp walker, the collector, the coverage FIFO, the output queue,
 the AXI4-Lite slave and eleven SRAM macros.
 
-![Routed top after fill, run r38 (the routing of r36)](runs/top_final_r38.png)
+![Routed top after fill, run r39](runs/top_final_r39.png)
 
 The design is **not signed off**. The sample tile is: `signoff run` gives
 **SIGNOFF PASS rast_tile** with 26 checks passed, setup +8.45 ps at SS and
-hold +6.88 ps at FF (run r29, signed off again with the top's RTL of r36).
-The top, on a die of 539.5 x 224.9 um with the eight tiles as hardened
-blocks, routes without a router marker and passes LVS, DRC (on the windows
-that it samples), routing, static IR, grid, macros, equivalence and the
-function checks: **SIGNOFF OPEN rast**, 25 checks passed (run r38, which is
-r36's routing through the current routed repair). After that repair, which
-swaps threshold flavours, clock-gate buffers among them, and keeps every
-wire, it misses setup by 111.5 ps at SS on 27 endpoints and hold by 11.1 ps
-at FF on 36, the slew limit on 19 pins, the size estimate, and two clock
-items (port skew on one register, clock-pin slew on four pins). Its worst
-setup paths run through the broadcast's select-and-add into `st_axial`. The misses and their causes
-are listed in `signoff/pending` and in the run records, and
-`runs/index.rst` holds the history of both levels. The RTL freeze and the
-RTL changes made under it are described below.
+hold +6.88 ps at FF (run r40, the tile of r29 rebuilt on a new machine).
+The top, on a die of 545.5 x 227.3 um with the eight tiles as hardened
+blocks, its AXI4-Lite and scan ports on the west edge, routes without a
+router marker and passes LVS, DRC (on the windows that it samples),
+routing, static IR, grid, macros, clocks, equivalence, gate-level
+simulation and the function checks: **SIGNOFF OPEN rast** (run r39). After
+the routed repair, which swaps threshold flavours, clock-gate buffers among
+them, and keeps every wire, it misses setup by 117.4 ps at SS on 215
+endpoints, the far tiles' chain outputs in the functional mode by 146.5 ps,
+hold by 7.5 ps at FF on 9 endpoints, the slew limit on 25 pins and the size
+estimate. Every timing figure of the top is an estimate, because the SRAM
+macros have typical views only, which sign-off derates by 10%. The misses
+and their causes are listed in `signoff/pending` and in the run records,
+and `runs/index.rst` holds the history of both levels. The RTL freeze and
+the RTL changes made under it are described below.
 
 ## Targets and results
 
@@ -38,29 +39,33 @@ sign-off run of the routed tile and CI; the model figure is from
 
 | Item | Target | Measured | Run | Commit |
 |---|---|---|---|---|
-| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed; again from r29's database with the top's RTL of r34 and of r36 | r29, r34, r36 | f80eb72, e72dfe0, 25ef1b2 |
+| Sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks passed, rebuilt on a new machine at r29's inputs with r29's figures (r40); again from r29's database with the top's RTL of r34 and of r36 | r40, r29 | bfee328, f80eb72 |
 | Core clock, tile | 909 ps at SS, 5% OCV | sign-off +8.45 ps (r29); +2.8 ps (r21) | r29, r21 | f80eb72, 0f26d08 |
 | Hold, tile | met at FF | sign-off +6.88 ps, hold repaired at global routing and no routed repair (r29); -0.55 ps on 4 shift links in r27 | r29, r27 | f80eb72, 1784cec |
 | Routing and DRC, tile | clean | 0 router markers after 15 passes; routing, DRC (its sampled windows) and LVS checks passed (r29) | r29 | f80eb72 |
 | Clocks, tile | port skew 45.5 ps, clock slew 60 ps at TT | every clocks item passed at sign-off (r29, and r25 with registers moved off branch nets); own report: insertion 216.1 to 298.9 ps at SS, 82.8 ps apart (r29); r21: port skew 50.7 ps on 2 of 416 port registers | r29, r25, r21 | f80eb72, 847a073, 0f26d08 |
 | Power, tile | for IR | 14.03 mW in the workload at TT | r29 | f80eb72 |
-| Core clock, top | 909 ps at SS, 5% OCV | sign-off -111.5 ps, 27 endpoints, TNS -1.76 ns, on r36's routing after the routed repair with clock-gate swaps (r38); r36: -132.8 ps, 31 endpoints, TNS -2.2 ns, after the routed repair's threshold swaps (-155.1 ps on 462 before them in the flow's report; r35: -153.4 ps on 873, TNS -30.8 ns), worst into the broadcast's `st_axial`; `cov_valid` meets its output budget | r38, r36 | d1b1492, 5b43b80 |
-| Hold, top | met at FF | sign-off -11.1 ps, 36 endpoints at FF, -5.5 ps on one at TT (r38); r36: 37 at FF, and -0.6 ps on one at SS; hold repaired after the second routings (r35: -13.5 ps on 146) | r38, r36 | d1b1492, 5b43b80 |
-| Global routing, top | no overflow | 0 overflow in the full routing, the clock nets' routing alone and the signal nets' around them | r36, r35 | 25ef1b2, f718381 |
-| Routing, top | clean | 0 markers after 10 passes; routing, DRC (its sampled windows) and LVS checks pass | r36 | 25ef1b2 |
-| Static IR, top | 2% per rail | 1.88% VDD, 1.78% VSS, worst at the coverage FIFO SRAMs (r35: 1.87%, 1.77%) | r36 | 5b43b80 |
-| Flat timing, both levels | setup at SS, hold at FF | setup -111.5 ps on 102 endpoints, 55.8 ps short into the tiles, hold -11.1 ps on 37 (r38); r36: -132.8 ps on 106, -11.1 ps on 38 | r38, r36 | d1b1492, 5b43b80 |
-| Clock skew, top | port registers within 45 ps of the mean | port skew 66.6 ps at SS on 1 of 2,079 port registers (`u_walker.op[257]`), clock-pin slew 65.1 ps at TT on 4 pins (r38; r36: 66.0 ps and 65.1 ps; r35: 56.6 ps on 6, 97.4 ps on 39) | r38, r36 | d1b1492, 5b43b80 |
+| Core clock, top | 909 ps at SS, 5% OCV | estimate: sign-off -117.4 ps, 215 of 36,755 endpoints, TNS -7.78 ns, worst into the broadcast's `st_axial`; the far tiles' `scan_out` ports in the functional mode -146.5 ps on 12 outputs, since their chains cross the strip to the west edge (r39); r38: -111.5 ps on 27 on r36's routing | r39, r38 | 3688c16, d1b1492 |
+| Hold, top | met at FF | estimate: sign-off -7.5 ps, 9 endpoints at FF (r39); r38: -11.1 ps on 36; hold repaired after the second routings to +6.2 ps on the global routes | r39, r38 | 3688c16, d1b1492 |
+| Global routing, top | no overflow | 0 overflow in the full routing, the clock nets' routing alone and the signal nets' around them | r39, r36 | 3688c16, 25ef1b2 |
+| Routing, top | clean | 0 markers after 10 passes at 12 threads; routing, DRC (its sampled windows) and LVS checks pass | r39 | 3688c16 |
+| Static IR, top | 2% per rail | 1.72% VDD at a primitive FIFO SRAM, 1.84% VSS at a coverage FIFO SRAM (r39); r36: 1.88%, 1.78% | r39, r36 | 3688c16, 5b43b80 |
+| Flat timing, both levels | setup at SS, hold at FF | estimate: setup -181.5 ps on 338 endpoints, worst `scan_in[29]` into `u_tile_7` in the functional mode (-92.3 ps out of the tiles), hold -7.5 ps on 13 (r39); r38: -111.5 ps on 102, -11.1 ps on 37 | r39, r38 | 3688c16, d1b1492 |
+| Clock skew, top | port registers within 45 ps of the mean | estimate: every clocks item passes at sign-off, port skew and clock-pin slew included (r39); r38: 66.6 ps on `u_walker.op[257]`, 65.1 ps clock-pin slew on 4 pins | r39, r38 | 3688c16, d1b1492 |
 | Sustained workload | at least 7 stamps per clock | 7.965 stamps per clock | bench `workload` | 9a08a04 |
+| Walker rate | a new line with no bubble, one primitive a clock | 600 one-word lines in 600 clocks with `prim_ready` high, 300 two-word lines in 600, columns outside and along the viewport edges at one clock a column | bench `one_beat`, `clipped` | 10964f6 |
 | Backpressure run | bit-exact, ready low 27-33% | bit-exact, 30.47% low | bench `backpressure` | 9a08a04 |
 | Distance accuracy | within 1/64 pixel | worst 0.0029 pixel over 7.6 M samples | model tests | 9a08a04 |
 | Tile size | about 26,000 cells | 36,065 after synthesis | r0 | 3fca53e |
-| Top size | about 16,000 cells of its own | 84,605 after synthesis (69,899 logic); 78,124 in the synthesized netlist, buffers and ties aside, as sign-off counts | r36 | 25ef1b2 |
-| SLVT share | at most 35% of cells | top 6.2% after the routed repair's swaps (r38 and r36), tile 4.2% routed | r38, r29 | 5b43b80, f80eb72 |
+| Top size | about 16,000 cells of its own | 87,921 after synthesis (71,635 logic, 16,234 flops); 81,253 in the synthesized netlist, buffers and ties aside, as sign-off counts (r39); r36: 78,124 | r39, r36 | 3688c16, 25ef1b2 |
+| SLVT share | at most 35% of cells | top 7.8% after the routed repair's swaps (r39), tile 4.2% routed | r39, r40 | 3688c16, bfee328 |
+| Edges | south: wide interfaces, clock and reset; west: AXI4-Lite and scan | all 796 signal pins on the edge of their row of `flow/rast.pins`, in order: 605 south, 191 west (floorplan check on the placed database, in CI) | r39 | 3688c16, a14f42c |
+| Clock crossing | setup uncertainty 55 ps (AXI) | paths between `aclk` and `clk` timed with 75 ps setup and 28 ps hold uncertainty, 20 ps of it port-edge skew: setup +145.6 ps (`aclk` to `clk`) and +383.9 ps at SS, hold +10.1 ps and +38.5 ps at FF (own sta session on the final database) | r39 | 3688c16 |
+| Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC | `make top` writes `build/rast/views/` (LEF, `rast_ss.lib`, `rast_ff.lib`, stand-alone SDCs of both modes) beside the GDS, netlist and SPEF | r39 | 6d6de77 |
 | Tile starting utilization | 58% | 57.97% at the floorplan | r8 | ac87ab3 |
-| Outline | 2.4:1, long edge south | 539.460 x 224.910 um from the synthesis of r36 (539.244 x 224.910 um in r34 and r35) | r36 | 25ef1b2 |
-| Scan chains | at most 2,000 flops | tile 4 x 567 or 568, top 8 x 1,787 to 1,789 and 355; all 41 shift through the routed netlists (r36: 32,812 flops), with the top's chains stitched again by clock leaf | r8, r9, r31, r36 | ac87ab3, 644e3ec, df02ef0, 5b43b80 |
-| Mutants | 26 of 30, 14 of 20 control | 29 of 30 (mutant 26 argued equivalent), 20 of 20, with the `column_queue` run, at the RTL of r36 | bench | 25ef1b2 |
+| Outline | 2.4:1, long edge south | 545.508 x 227.340 um from the synthesis of r39 (539.460 x 224.910 um in r36) | r39 | 3688c16 |
+| Scan chains | at most 2,000 flops | tile 4 x 567 or 568, top 8 x 1,984 or 1,985 and 355; all 41 shift through the routed netlists (r39: 34,386 flops) | r39, r40 | 3688c16, bfee328 |
+| Mutants | 26 of 30, 14 of 20 control | 29 of 30 (mutant 26 argued equivalent), 20 of 20, at the walker's new queue depths (CI); the tile's draw 96.7% and 85% (r40) | bench | 10964f6, bfee328 |
 | Coverage | 90% lines and branches | 99.60% lines, 99.17% branches | bench | 9a08a04 |
 | Static IR | 3% per rail (tile 1%) | tile 0.15% (VSS), 1.03 mV | r8 | ac87ab3 |
 
@@ -123,40 +128,45 @@ sign-off run of the routed tile and CI; the model figure is from
 - The top's routed repair as a make stage: threshold-voltage swaps that keep
   every wire, with a check that no net lost its wire (r36: 1,032 swaps,
   setup -155.1 to -132.8 ps in the flow's report).
+- The walker's rate on short lines and short or empty columns: one-word
+  lines at one a clock with `prim_ready` high, and columns at one a clock,
+  checked by the bench's rate groups (commit 10964f6, r39).
+- The top's pins on the required edges: AXI4-Lite and scan on the west,
+  the coverage port, clock and reset and the primitive input on the south,
+  held by the floorplan check on the top's placed database in CI (r39).
+- The top's clocks check: every item passes, port skew and clock-pin slew
+  included (r39; `rast:clocks` removed).
+- The top's hand-off views by `make top` (LEF, Liberty at SS and FF,
+  stand-alone SDCs), with the GDS, netlist and SPEF (r39).
 
 ## Open items
 
-- r37 built the top again from its clock tree with useful skew by gate
-  subtree (`flow/rast_clock_skew.tcl`); setup at its global routing was
-  -106.2 ps against r36's -92.3 ps, so that skew is off
-  (`cts_skew_max` 0), and its detailed routing was stopped in its third
-  pass for time (`runs/r37_top_useful_skew.rst`). The leaf split past clock
-  inverters (clock-pin slew), the scan-enable repair after the gate copies
-  (slew) and the 15 ps hold margin after the second routings have not
-  reached a routed top yet.
-- The routed repair swaps clock gates' own buffers by flavour since
-  commit d1b1492: on r36's routing (r38) setup went from -132.8 to
-  -111.5 ps, and r38 is the newest sign-off (`runs/r38_top_clock_swaps.rst`).
-  r38 ran by hand in a scratch folder on r36's databases; `make` has not
-  built that combination.
-- The top's sign-off run of r38 (as r36's) passes LVS, DRC, routing, IR and
-  equivalence and leaves size, slack, electrical and clocks open (rows
-  `rast:size`, `rast:slack`, `rast:electrical`, `rast:clocks`; own check:
-  `flat_timing`).
-- Slack: setup -111.5 ps at SS on 27 endpoints, most of them into the
-  broadcast's `st_axial` and `st_perp` registers; hold -11.1 ps at FF on
-  36, mostly the line setup's delay lines into the line queue (r38; r36:
-  -132.8 ps on 31). The
-  slot-select copies took the select's buffer chain from 240 to 50 ps, and
-  the 80 ps margin after the tree halved the failing endpoints at global
-  routing, but the worst path is now long in logic and its capture clock
-  comes 77.5 ps before its launch clock. The gate subtrees, balanced
-  against placement estimates, spread over 83 ps once the clock nets are
-  routed (r36, sections 2 and 3); moving the leaf split ahead of the
-  balancing did not help (trial, not kept), and balancing the gates again
-  against the global routes narrowed their means to 27 ps but took setup
-  at global routing from -99.2 to -134.1 ps, since the early gates had
-  helped the failing paths (trial, r36 section 7).
+- r39 laid the top out once with the walker's deeper queues, the AXI4-Lite
+  and scan ports on the west edge and the crossing uncertainty
+  (`runs/r39_top_west_pins.rst`). Its sign-off leaves size, slack and
+  electrical open (rows `rast:size`, `rast:slack`, `rast:electrical`; own
+  check: `flat_timing`); the clocks check passes and its row was removed.
+- The far tiles' chain ports miss their functional-mode budgets now that
+  they stand on the west edge: `u_tile_7` to `scan_out[29]` by 146.5 ps at
+  sign-off (12 outputs), and `scan_in[29]` into `u_tile_7` by 181.5 ps in
+  flat timing. The chains cross about 500 um of strip, 700 ps through 14
+  buffers, and the ports carry 10% and 30% of the period in that mode,
+  where they are not sampled; shift at 100 MHz meets. A functional-mode
+  bound that suits unsampled ports is a constraint change and needs a new
+  layout.
+- Setup: -117.4 ps at SS on 215 endpoints, the worst into the broadcast's
+  `st_axial`, whose launch clock arrives about 100 ps after its capture
+  clock; `cov_ready` into the output queue's read selects misses by up to
+  94.6 ps in the flow's report, with the capture clock 53.5 ps before the
+  mean arrival that the port budget counts from. The AXI4-Lite write
+  address into the staging words at the east end, -78.1 ps at global
+  routing, meets after the routed repair (+3.7 ps).
+- Hold: -7.5 ps at FF on 9 endpoints, the line setup's `s6_mantissa` into
+  its delay line (r39; r38: -11.1 ps on 36).
+- Electrical: 25 pins over the slew limit at SS, worst 332.6 ps, 24 of
+  them loads of one 86-load net in the walker's column queue. The scan
+  enable repair after the gate copies (commit 60ee30f) cleared r38's
+  misses at the output queue's scan enables.
 - Routed repair: the top's make stage (`flow/rast_eco.tcl`) swaps
   threshold flavours for setup and slew and keeps every wire: on r36,
   -155.1 to -132.8 ps, 462 to 31 endpoints, 47 to 24 slew pins in the
@@ -165,26 +175,17 @@ sign-off run of the routed tile and CI; the model figure is from
   session), which its wire check now stops. A repair with new cells and a
   reroute of their nets was as slow as a full detailed routing and was
   removed from the script after r36 (it stands at commit 5b43b80).
-- Clocks: port skew 66.0 ps at SS on `u_walker.op[257]`, clock-pin slew
-  65.1 ps at TT on 4 pins (r36). The leaf split now takes inverter dummy
-  loads (616 leaves of r35 were skipped), which cleared the read selects'
-  skew and most of r35's clock-pin slew misses.
-- Electrical: 19 pins over the slew limit at SS, worst 359.0 ps at the scan
-  enables of the output queue's clock-gate copies, whose shared net was not
-  buffered again after the copies. The fix (commit 60ee30f) left no slew
-  miss at the tree stage in a trial on r36's placement; it has not been in a
-  full run.
-- IR passes since r33 (`rast:ir` removed): 1.88% on `VDD` at coverage FIFO
-  bank 3 and 1.78% on `VSS` at bank 1 in r36 (r33: 1.91% and 1.79%), with M5 straps of their own over
-  the 128x64 SRAMs (r31: 2.07% and 2.04%). r22's first figure of 10.60%
-  came from feed points of an earlier outline; `make bumps` catches that,
-  and did so again in r33, whose die grew with its synthesis, before the
-  feed points were generated again.
+- IR passes since r33 (`rast:ir` removed): 1.72% on `VDD` at primitive FIFO
+  bank 1 and 1.84% on `VSS` at coverage FIFO bank 2 in r39 (r36: 1.88% and
+  1.78%), with M5 straps of their own over the 128x64 SRAMs. The feed
+  points follow the die, which grows with the synthesis; `make bumps`
+  compares them with the grid, and they were generated again for r39.
 - `make signoff` has not been run from a clean checkout end to end as one
-  command. On a new machine (r27, r28) every level was rebuilt from an
-  empty `build/` by make targets. r36 was built by `make top` from the
-  top's synthesis through its routed repair and GDS, against the signed-off
-  tile; the sign-off runs and own checks ran by hand after it.
+  command. On new machines (r27 and r28, r39 and r40) every level was
+  rebuilt from an empty `build/` by make targets: for r39, `make tile`,
+  `make top-place`, then `top-cts`, `top-grt`, `top-route` and `top` with
+  `TOP_TREE_VIEWS=cts`. The sign-off runs and own checks ran by hand after
+  it.
 - Top clock and signal routes: against the full global routing, the
   gated clock branches take detours round the crowded strip, so that
   leaves arrive up to 200 ps late (r28, section 3). Since r30 the clock
@@ -263,6 +264,10 @@ two more, which landed in commit 25ef1b2 with their reasons: `cov_valid`
 from a register of its own (it missed its output budget by 30.9 ps), and
 the broadcast's slot selects held in four kept copies (one register drove
 103 select gates through 240 ps of buffers on the worst path) (run r36).
+The walker's setup queue and column queue were deepened in commit 10964f6
+(line entries 4 to 6, operand entries 2 to 6, column credits 4 to 5),
+because the bench's rate groups failed: one-word lines took three clocks
+each and runs of short columns four clocks for three (run r39).
 
 ## Using the repository
 
@@ -285,10 +290,10 @@ check, which must also fail on its bad inputs in `tests/cases/check_floorplan/`.
 | Target | Result |
 |---|---|
 | `make tile` | Sample tile to GDS and its routed views |
-| `make top` | Top to GDS |
+| `make top` | Top to GDS and its hand-off views |
 | `make top-views` | The top's hand-off views in `build/rast/views/`, also built by `make top`: `rast.lef`, `rast_ss.lib`, `rast_ff.lib` and the stand-alone `rast.func.sdc` and `rast.shift.sdc`. The GDS, netlist and SPEF are `final.gds`, `final.v` and `final.spef` in `build/rast/` |
 | `make signoff` | Both levels to GDS, `signoff` at each level and the own checks |
-| `make own-checks` | Every own check: four-state, SLVT share, tile utilization and row, bump feed points, flat timing, scan shift and clock-tree report |
+| `make own-checks` | Every own check: four-state, SLVT share, tile utilization and row, the top's floorplan check, bump feed points, flat timing, scan shift and clock-tree report |
 | `make ci` | The landing checks |
 
 Every stage has its own target (`tile-cts`, `top-grt` and so on, listed in
