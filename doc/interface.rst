@@ -1,6 +1,6 @@
-==================================
+====================================
 Helenor-RAST Interface Specification
-==================================
+====================================
 
 1. Ports
 ========

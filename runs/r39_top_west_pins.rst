@@ -1,6 +1,6 @@
-==================================================================
+=======================================================================
 Run r39: Top with West AXI4-Lite and Scan Pins and Deeper Walker Queues
-==================================================================
+=======================================================================
 
 1. What Changed
 ===============
@@ -154,14 +154,12 @@ final database and its SPEF, one corner a session, with ``report_checks
 between the clocks carries the 75 ps setup and 28 ps hold inter-clock
 uncertainty of the constraints, and the following table gives the worst.
 
-==================  =====================  =====================
-Direction           Setup at SS            Hold at FF
-==================  =====================  =====================
-``aclk`` to ``clk``  +145.6 ps, store         +10.1 ps, store's
-                    address (commit index)  commit point
-``clk`` to ``aclk``  +383.9 ps, ``bvalid``    +38.5 ps,
-                                           ``commit_req``
-==================  =====================  =====================
+=====================  ==============================  ==============================
+Direction              Setup at SS                     Hold at FF
+=====================  ==============================  ==============================
+``aclk`` to ``clk``    +145.6 ps, store address        +10.1 ps, store's commit point
+``clk`` to ``aclk``    +383.9 ps, ``bvalid``           +38.5 ps, ``commit_req``
+=====================  ==============================  ==============================
 
 The ``aclk`` group's worst setup path, the write address into the staging
 words, meets by 3.7 ps after the routed repair.

@@ -51,7 +51,7 @@ sign-off run of the routed tile and CI; the model figure is from
 | Routing, top | clean | 0 markers after 10 passes at 12 threads; routing, DRC (its sampled windows) and LVS checks pass | r39 | 3688c16 |
 | Static IR, top | 2% per rail | 1.72% VDD at a primitive FIFO SRAM, 1.84% VSS at a coverage FIFO SRAM (r39); r36: 1.88%, 1.78% | r39, r36 | 3688c16, 5b43b80 |
 | Flat timing, both levels | setup at SS, hold at FF | estimate: setup -181.5 ps on 338 endpoints, worst `scan_in[29]` into `u_tile_7` in the functional mode (-92.3 ps out of the tiles), hold -7.5 ps on 13 (r39); r38: -111.5 ps on 102, -11.1 ps on 37 | r39, r38 | 3688c16, d1b1492 |
-| Clock skew, top | port registers within 45 ps of the mean | estimate: every clocks item passes at sign-off, port skew and clock-pin slew included (r39); r38: 66.6 ps on `u_walker.op[257]`, 65.1 ps clock-pin slew on 4 pins | r39, r38 | 3688c16, d1b1492 |
+| Clock skew, top | port registers within 45 ps of the mean | estimate: every clocks item passes at sign-off, port skew 36.6 ps and clock-pin slew 45.8 ps at TT (r39); r38: 66.6 ps on `u_walker.op[257]`, 65.1 ps clock-pin slew on 4 pins | r39, r38 | 3688c16, d1b1492 |
 | Sustained workload | at least 7 stamps per clock | 7.965 stamps per clock | bench `workload` | 9a08a04 |
 | Walker rate | a new line with no bubble, one primitive a clock | 600 one-word lines in 600 clocks with `prim_ready` high, 300 two-word lines in 600, columns outside and along the viewport edges at one clock a column | bench `one_beat`, `clipped` | 10964f6 |
 | Backpressure run | bit-exact, ready low 27-33% | bit-exact, 30.47% low | bench `backpressure` | 9a08a04 |
