@@ -103,7 +103,14 @@ port budget counts from.
 
 ``signoff run signoff/rast.toml -j 8 --record`` ran on the final database
 once the hand-off views were written, with ``make own-checks THREADS=4``
-beside it. Its open and failed items:
+beside it. It ended ``SIGNOFF FAIL rast`` with 25 checks passed, because
+the clocks check found nothing under its pending row (``fail pending/*:
+nothing fails under the pending row rast:clocks: remove the row``). The row
+was removed and the full run repeated, which gave::
+
+    SIGNOFF OPEN rast (not signed off): 26 passed; open: size, slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its open items:
 
 .. code-block:: text
 
@@ -119,13 +126,17 @@ beside it. Its open and failed items:
          fail hold/shift/FF: the same 9 endpoints
    OPEN  electrical   7 of 13 items passed
          fail slew/func/SS: 25 pins over; worst _84365_/A2 0.3326 ns (at most 0.32)
-   FAIL  clocks       16 of 17 items passed
-         fail pending/*: nothing fails under the pending row rast:clocks: remove the row
+   PASS  clocks       16 of 16 items passed
 
-The clocks check passes every item of its own, so the row ``rast:clocks``
-was removed: the leaf split past clock-inverter dummy loads (commit
-979c7c8) cleared the clock-pin slew miss, and ``u_walker.op[257]`` no
-longer hangs on a repeated leaf. Of the 25 slew pins, 24 are loads of one
+The other checks pass, among them LVS, DRC (no violation in its windows),
+routing, IR (1.72% on ``VDD``, 1.84% on ``VSS``), gate-level simulation
+(24 items, with the longer rate runs), equivalence, crossings and mutants.
+Coverage is 99.63% of lines and 99.22% of branches.
+
+The clocks check passes every item (port skew 36.6 ps, clock-pin slew
+45.8 ps at TT): the leaf split past clock-inverter dummy loads (commit
+979c7c8) cleared the clock-pin slew miss of r38, and the new tree has no
+port register beyond the skew limit. Of the 25 slew pins, 24 are loads of one
 net, ``net21622``, which a ``BUFx10`` drives into 86 gates of the walker's
 column queue. The routed repair swaps flavours only and cannot split it.
 The scan-enable slew misses of r38 are gone.

@@ -19,7 +19,8 @@ The top, on a die of 545.5 x 227.3 um with the eight tiles as hardened
 blocks, its AXI4-Lite and scan ports on the west edge, routes without a
 router marker and passes LVS, DRC (on the windows that it samples),
 routing, static IR, grid, macros, clocks, equivalence, gate-level
-simulation and the function checks: **SIGNOFF OPEN rast** (run r39). After
+simulation and the function checks: **SIGNOFF OPEN rast**, 26 checks
+passed (run r39). After
 the routed repair, which swaps threshold flavours, clock-gate buffers among
 them, and keeps every wire, it misses setup by 117.4 ps at SS on 215
 endpoints, the far tiles' chain outputs in the functional mode by 146.5 ps,
@@ -66,7 +67,7 @@ sign-off run of the routed tile and CI; the model figure is from
 | Outline | 2.4:1, long edge south | 545.508 x 227.340 um from the synthesis of r39 (539.460 x 224.910 um in r36) | r39 | 3688c16 |
 | Scan chains | at most 2,000 flops | tile 4 x 567 or 568, top 8 x 1,984 or 1,985 and 355; all 41 shift through the routed netlists (r39: 34,386 flops) | r39, r40 | 3688c16, bfee328 |
 | Mutants | 26 of 30, 14 of 20 control | 29 of 30 (mutant 26 argued equivalent), 20 of 20, at the walker's new queue depths (CI); the tile's draw 96.7% and 85% (r40) | bench | 10964f6, bfee328 |
-| Coverage | 90% lines and branches | 99.60% lines, 99.17% branches | bench | 9a08a04 |
+| Coverage | 90% lines and branches | 99.63% lines, 99.22% branches at the top's sign-off | r39 | 3688c16 |
 | Static IR | 3% per rail (tile 1%) | tile 0.15% (VSS), 1.03 mV | r8 | ac87ab3 |
 
 ## Closed
