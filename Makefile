@@ -204,7 +204,7 @@ $(TILE)/placed.odb: $(TILE)/global.odb $(TILE)/placed.stamp
 # Estimated views of the placed tile, one corner a session, so that the top
 # can be placed while the tile is routed. The slow-corner session also writes
 # the LEF.
-$(TILE)/abstract.stamp: flow/abstract.tcl $(LOAD) FORCE
+$(TILE)/abstract.stamp: flow/abstract.tcl flow/views.tcl $(LOAD) FORCE
 	$(stamp)
 $(TILE_ESTIMATES) &: $(TILE)/placed.odb $(TILE)/abstract.stamp
 	$(call tile_views,placed,$(ESTIMATE),estimate)
@@ -330,7 +330,7 @@ HANDOFF_VIEWS = $(HANDOFF)/rast.lef $(HANDOFF)/rast_ss.lib $(HANDOFF)/rast_ff.li
 .PHONY: top-views
 top-views: $(HANDOFF_VIEWS)
 
-$(TOP)/views.stamp: flow/rast_views.tcl $(LOAD) constraints/rast.func.sdc constraints/rast.shift.sdc \
+$(TOP)/views.stamp: flow/rast_views.tcl flow/views.tcl $(LOAD) constraints/rast.func.sdc constraints/rast.shift.sdc \
                     /opt/signoff/sdc.tcl $(TILE_VIEWS) FORCE
 	$(stamp)
 $(HANDOFF_VIEWS) &: $(TOP)/final.odb $(TOP)/final.spef $(TOP)/views.stamp

@@ -9,6 +9,7 @@
 set source $::env(SOURCE)
 set mode   [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
 source flow/load.tcl
+source flow/views.tcl
 load_checkpoint $source {} $mode
 set views $::env(VIEW_DIR)
 file mkdir $views
@@ -66,49 +67,16 @@ if {$mode ne "func"} {
 }
 
 # ============================================================================
-# Abstract
+# Abstract and timing model
 # ============================================================================
 
-# Every occupied layer is blocked whole, since the chip reaches the top at its
-# pins alone. The tool blocks the extent of the shapes, which stops short of
-# the north and east edges, so the blockage is widened to the die.
 if {$view_corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views/rast.lef.tmp
-  set die [[ord::get_db_block] getDieArea]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set outline [format "RECT  %.3f %.3f %.3f %.3f ;" \
-    [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
-    [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
-  set handle [open $views/rast.lef.tmp]
-  set lef [read $handle]
-  close $handle
-  set obs_start [string first "  OBS" $lef]
-  if {$obs_start < 0} {
-    error "rast_views: no OBS section in the top LEF"
-  }
-  set obs [string range $lef $obs_start end]
-  regsub -all {RECT\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s*;} $obs $outline obs
-  set handle [open $views/rast.lef w]
-  puts -nonewline $handle "[string range $lef 0 [expr {$obs_start - 1}]]$obs"
-  close $handle
-  file delete $views/rast.lef.tmp
+  write_die_abstract $views/rast.lef
 }
-
-# ============================================================================
-# Timing model
-# ============================================================================
 
 # The clock ports' driving cell would be counted into every arc of the model
 set_drive 0 [get_ports {clk aclk}]
 
 set view [string tolower $view_corner]
-write_timing_model -library_name rast_$view $views/rast_$view.lib.tmp
-
-set handle [open $views/rast_$view.lib.tmp]
-set model [read $handle]
-close $handle
-set handle [open $views/rast_$view.lib w]
-puts $handle "/* rast at $view_corner from its $source database: $basis */"
-puts -nonewline $handle $model
-close $handle
-file delete $views/rast_$view.lib.tmp
+write_model rast_$view $views/rast_$view.lib \
+  "rast at $view_corner from its $source database: $basis"
