@@ -287,6 +287,8 @@ It runs the model tests, the project's own check tests, `signoff run` with
 the tile's flow through global placement and the top's through detailed
 placement. Each placed database gets `signoff run --early` and the floorplan
 check, which must also fail on its bad inputs in `tests/cases/check_floorplan/`.
+With the top's placement it takes 36 to 41 minutes on this machine, against
+the aim of 20 (local runs at commits 78ff18a and 08040a1).
 
 | Target | Result |
 |---|---|
